@@ -66,6 +66,14 @@ package lpm_pkg;
   localparam int RES_TAG_LSB       = 16;
   localparam int RES_RESULT_LSB    = 0;
 
+  // Top pipeline item kinds, req_in to dispatch and rsp_merge
+  localparam logic [2:0] ITEM_LOOKUP     = 3'd0;
+  localparam logic [2:0] ITEM_WRITE_DIR  = 3'd1;
+  localparam logic [2:0] ITEM_WRITE_TBM  = 3'd2;
+  localparam logic [2:0] ITEM_WRITE_NODE = 3'd3;
+  localparam logic [2:0] ITEM_RETRY      = 3'd5;
+  localparam logic [2:0] ITEM_BAD        = 3'd6;
+
   // Ring packet types, ring_*_data[47:46]
   localparam logic [1:0] RING_READ_REQ  = 2'd0;
   localparam logic [1:0] RING_WRITE_REQ = 2'd1;

@@ -1,0 +1,884 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst
+   Intrados-LPM specification and implementation plan
+   ---------------------------------------------------------------------------
+
+##########################
+Intrados-LPM Specification
+##########################
+
+1 Design
+========
+
+Intrados-LPM resolves IPv4 longest-prefix matches for a router search
+coprocessor. It is built in IHP SG13G2 for 140 MHz and has two levels. The top,
+``intrados_lpm``, takes requests from the host, resolves the first 12 key bits
+from two on-chip SRAMs and hands the rest of each walk to one of four channels.
+The channel partition, ``lpm_channel``, is hardened once and placed four times
+(``u_channel0`` to ``u_channel3``). Each channel serves one RLDRAM controller,
+runs on that controller's clock and resolves the last 20 key bits in five
+RLDRAM levels. All channels hold identical tables, so any lookup can go to any
+channel.
+
+A channel can be stopped, reset and restarted over the register ring while the
+other three keep serving lookups. With nothing pending, the root clock gates
+stop the channel and top clocks.
+
+The planned sizes are given in the following table.
+
+=====================  ==========  ==================  ==========
+Item                   Top         Channel, each       Block
+=====================  ==========  ==================  ==========
+Placed cells           13,000      17,500              83,000
+SRAM macros            2           3                   14
+Threads (``THREADS``)  none        128 (64 to 192)     512
+=====================  ==========  ==================  ==========
+
+``THREADS`` is a parameter of ``lpm_channel``. Its value is set once, after the
+first synthesis, to bring the partition nearest its planned size, and it is not
+overridden at instantiation. Any value from 64 to 192 holds the rate of
+section 5. Thread numbers are 8 bits wide.
+
+
+2 Lookup function
+=================
+
+2.1 Trie
+--------
+
+The 32-bit key is resolved in seven steps of a tree-bitmap trie with a 4-bit
+stride, as listed in the following table.
+
+==============  ============  ==========================  ==============
+Step            Key bits      Storage                     Prefixes
+==============  ============  ==========================  ==============
+Direct table    31:24         ``u_dir_table``, 256x64     /0 to /8
+TBM level       23:20         ``u_tbm_table``, 256x64     /8 to /11
+L0              19:16         RLDRAM bank group 0         /12 to /15
+L1              15:12         RLDRAM bank group 1         /16 to /19
+L2              11:8          RLDRAM bank group 2         /20 to /23
+L3              7:4           RLDRAM bank group 3         /24 to /27
+L4              3:0           RLDRAM bank group 4         /28 to /32
+==============  ============  ==========================  ==============
+
+The direct table is indexed by key[31:24]. Each entry holds the route of the
+longest prefix of length 0 to 8 that covers its /8, because the host expands
+shorter prefixes into all the /8s they cover. An entry may name a TBM node, which
+resolves key[23:20] and may point to an L0 node. A /8 prefix can be held either
+in the direct entry or in bit 0 of the TBM node's internal bitmap. Each RLDRAM
+level is one bank group, so successive reads of a walk always change bank group.
+
+2.2 Direct-table entry
+----------------------
+
+A direct-table entry is 64 bits wide. Its fields are listed in the following
+table.
+
+=======  =============  ==========================================================
+Bits     Field          Content
+=======  =============  ==========================================================
+15:0     result         route index of the longest prefix /0 to /8 covering the /8
+16       result valid   the result field holds a route
+24:17    TBM index      address of the TBM node in ``u_tbm_table``
+25       TBM valid      the /8 has a TBM node
+63:26    unused         ignored by the hardware and written as zero
+=======  =============  ==========================================================
+
+2.3 Tree-bitmap node
+--------------------
+
+The TBM level and L0 to L4 share one 64-bit node format, given in the following
+table.
+
+=======  ================  =====  ==========================================
+Bits     Field             Width  Content
+=======  ================  =====  ==========================================
+14:0     internal bitmap   15     prefixes of length 0 to 3 within the stride
+30:15    external bitmap   16     children, or /32 prefixes in an L4 node
+47:31    child pointer     17     index of the first child
+63:48    result pointer    16     route index of the first result
+=======  ================  =====  ==========================================
+
+A node resolves one nibble n of the key. Internal bit 2^l - 1 + v marks the
+prefix of length l (0 to 3) within the stride whose value is v, the top l bits
+of the nibble. External bit n marks a child for nibble n. An L4 node has no
+children, and its external bit n marks instead the /32 prefix whose last
+nibble is n.
+
+A node is evaluated for nibble n by the following rules. Result sums are taken
+modulo 2^16 and child sums modulo 2^17.
+
+1. The internal match is the longest l, tried from 3 down to 0, whose bit
+   idx = 2^l - 1 + (n >> (4 - l)) is set. Its result is the result pointer plus
+   the number of internal bits set below idx. A match replaces the best result
+   so far.
+2. In an L4 node with external bit n set, the result is the result pointer plus
+   the number of internal bits set plus the number of external bits set below n.
+   This /32 match takes precedence over any internal match of the node.
+3. In the TBM node and in L0 to L3, an external bit n that is set gives the
+   child index, the child pointer plus the number of external bits set below n.
+   The next read is RLDRAM address {level + 1, child index}. The TBM node's
+   child is L0 node {0, child index}.
+4. The walk ends after L4, or at a node with no child for its nibble. The lookup
+   returns the best result found (hit), or no result (miss).
+
+For example, nibble 0xA tests internal bits 12 (l = 3, v = 5), 5 (l = 2, v = 2),
+2 (l = 1, v = 1) and 0, in that order.
+
+2.4 Route indices
+-----------------
+
+Results are route indices, not next hops. The results of a node are consecutive,
+first in internal-bitmap order and then, in an L4 node, in order of the /32
+nibble. The host keeps a table from route index to next hop, so two prefixes in
+one node that share a next hop simply get two route indices. There are at most
+65,536 route indices.
+
+2.5 RLDRAM word and SEC-DED code
+--------------------------------
+
+An RLDRAM address has 20 bits. Bits 19:17 give the bank group, which equals the
+level (0 to 4 for L0 to L4), and bits 16:0 the node index. Each level thus holds
+up to 131,072 nodes in each channel. Lookups never read bank groups 5 to 7.
+Node writes may address them and are not checked.
+
+An RLDRAM word has 72 bits. Bits 63:0 hold the node and bits 71:64 the check
+bits c[7:0] of an extended Hamming (72,64) code. The top computes the check bits
+for each RLDRAM node write. Top-table words carry no code.
+
+The code places the word on positions 1 to 71 of a Hamming code. Data bit i sits
+on the (i+1)-th position, counting up from 3, that is not a power of two, as the
+following table shows.
+
+=========================  =================
+Positions                  Bits
+=========================  =================
+1, 2, 4, 8, 16, 32, 64     c0 to c6
+3, 5, 6, 7                 d0 to d3
+9 to 15                    d4 to d10
+17 to 31                   d11 to d25
+33 to 63                   d26 to d56
+65 to 71                   d57 to d63
+=========================  =================
+
+Check bit c[j] (j = 0 to 6) is the XOR of the data bits whose position has bit j
+set. Check bit c[7] is the XOR of word bits 70:0, which gives the whole word even
+parity.
+
+A channel decodes each word it reads. The syndrome s[6:0] is the stored c[6:0]
+XOR the recomputed c[6:0], and p is the XOR of all 72 bits received. The
+outcomes are listed in the following table.
+
+=========================  =====  ==============================================
+Syndrome s                 p      Outcome
+=========================  =====  ==============================================
+0                          0      no error
+0                          1      c7 flipped, the node is used as read
+2^j                        1      cj flipped, the node is used as read
+a data position, up to 71  1      that data bit is flipped back
+above 71                   1      uncorrectable
+not 0                      0      two bits flipped, uncorrectable
+=========================  =====  ==============================================
+
+A word with p = 1 and s up to 71 counts as corrected, whether the flipped
+bit is a data bit or a check bit. A walk that corrects at least one word sets the
+corrected flag of its result. An uncorrectable word ends the walk with status
+ECC error. Corrected words are not written back. The host removes a stored error
+by writing the node again.
+
+
+3 Node writes
+=============
+
+3.1 Write path
+--------------
+
+A node write replaces one 64-bit word of the direct table, the TBM table or the
+RLDRAM, and each write is atomic, so a walk reads either the old or the new word.
+All node writes pass through ``write_buf``, which holds eight. A write takes
+an entry when it is accepted and frees it when it completes. A write that finds
+``write_buf`` full is accepted, is not performed and is answered with status
+write retry. The request port therefore never stalls on writes.
+
+A top-table write is performed by ``top_walk`` in request order and takes one
+cycle of its SRAM from the lookup stream. An RLDRAM write is encoded and sent to
+each running channel in request order, ahead of any later lookup to that
+channel. A channel that is not running gets the write later, by replay, before
+its first lookup after restart (section 9.3). Within a channel, the controller
+accepts a write command before any read of a lookup that followed the write in
+``dsp_fifo``, because the channel starts no lookup behind a write until that
+write's command has been accepted.
+
+A lookup accepted after a write sees the write in all channels. A lookup
+accepted before a write reads each node either before or after it.
+
+3.2 Completion
+--------------
+
+A write completes, and status write done is returned, when both of these hold:
+
+a. the controllers of all channels have accepted the write command (a top-table write
+   has been performed), and
+b. all lookups accepted before the moment of (a) have been answered.
+
+Rule (b) lets the host reuse the memory of nodes that a write has unlinked. A
+walk that started before the write could otherwise still read a node that the
+host has rewritten for another purpose, and return a wrong route with good
+status.
+
+Rule (b) is built with two epochs. Each lookup carries the epoch bit that is
+current when it is accepted, and the top counts outstanding lookups for each
+epoch, per channel and in its own pipeline. When a write reaches (a), the top
+flips the current epoch as soon as the count of the other epoch is zero. The
+write completes when the count of the epoch it closed reaches zero. Lookups lost
+in a forced channel reset are removed from the counts when the reset asserts.
+
+A write that a channel has not yet received cannot complete while that channel
+is stopped, in reset or out of service. While that lasts, at most eight writes
+are held, and later writes are answered write retry.
+
+
+4 Units and pipeline
+====================
+
+4.1 Top
+-------
+
+The top holds the units in the following table. All run on the gated
+``clk_core`` except ``ring_node`` and the ungated branch of
+``clock_reset_ctrl``.
+
+======================  ==========================================================
+Unit                    Function
+======================  ==========================================================
+``req_in``              request register and skid buffer, opcode decode
+``top_walk``            direct-table and TBM reads, node evaluation, top-table
+                        writes, lookups that end at the top
+``dispatch``            least-loaded channel choice, per-channel and per-epoch
+                        outstanding counts
+``write_buf``           eight node writes, SEC-DED encoding, per-channel done
+                        mask, replay, completion
+``rsp_merge``           round-robin merge of channel results, top results and
+                        write answers, ring counters
+``clock_reset_ctrl``    reset synchronizers, test multiplexers, root gate, stop
+                        and reset sequencers for each channel
+``ring_node``           register-ring node on ``clk_ring``, crossing to the
+                        register file on ``clk_core``
+======================  ==========================================================
+
+A lookup is registered by ``req_in`` and reads the direct table and then the TBM
+table in ``top_walk``. A lookup with no TBM node, or with no child for key[23:20],
+ends at the top and goes to ``rsp_merge``. The others go to ``dispatch`` with
+their key[19:0], tag, epoch, L0 node index and best result so far.
+``dispatch`` sends each to the running channel with the fewest outstanding lookups
+among those whose ``dsp_ready`` is high. ``rsp_merge`` holds its answers while
+``rsp_ready`` is low, so back-pressure reaches the channels through ``res_fifo``.
+
+4.2 Channel
+-----------
+
+Each channel holds the units in the following table.
+
+======================  ==========================================================
+Unit                    Function
+======================  ==========================================================
+``dsp_fifo``            asynchronous FIFO from ``clk_core`` to ``mclk``, 8 entries
+``res_fifo``            asynchronous FIFO from ``mclk`` to ``clk_core``, 8 entries
+``thread_alloc``        free-thread list, context set-up from ``dsp_fifo``
+``u_ctx_key``           context SRAM, key remainder and tag
+``u_ctx_walk``          context SRAM, best result, level and status
+``u_ctx_next``          context SRAM, next node address
+``issue``               a ready vector of ``THREADS`` bits per bank group and one of
+                        finished threads, a round-robin picker per vector, the
+                        bank-group selector
+``mc_if``               command register with a two-entry skid buffer, read-data
+                        port register, node-write commands
+``ecc_check``           syndrome, single-bit correction, double-bit detection
+``child_index``         masked popcount and pointer add for child and result
+``chan_ctrl``           test multiplexer, root gate, idle detection, stop
+                        handshake, reset synchronizers
+======================  ==========================================================
+
+4.3 Thread loop
+---------------
+
+A thread waits for one RLDRAM read per level. The loop from node data at the
+channel's read port to the same thread's next command takes 8 ``mclk`` cycles
+without contention, as the following table shows. It has no spare cycle, so any
+added stage must be paid for by merging two others.
+
+====  ============================================  ===================================
+Edge  Register loaded                               Work in the cycle before
+====  ============================================  ===================================
+1     read port register (data, tag)                input delay, 2.9 ns
+2     syndrome, ``u_ctx_key`` and ``u_ctx_walk``    syndrome trees
+      read address
+3     corrected node, context read data             correction, SRAM access
+4     next address, result, level, done             masked popcount and pointer add
+5     ``u_ctx_walk`` and ``u_ctx_next`` written,    write-back
+      ready bit set
+6     picker candidate for each bank group          round-robin pick
+7     ``u_ctx_next`` read address                   bank-group selection
+8     command register                              SRAM access
+====  ============================================  ===================================
+
+The bank-group selector never picks one group in two successive cycles. This
+also gives each picker the cycle it needs to see the ready bit that the last
+issue cleared. ``mc_if`` keeps the group of the last accepted read and never
+presents a read to that group next, so that its skid buffer cannot undo the
+spacing.
+
+The read port has no ready, so the loop never stalls. A thread that finishes
+pushes its result into ``res_fifo`` when there is space. Otherwise it parks the
+result in ``u_ctx_walk`` and sets its bit in the finished vector, and a drain
+picks parked threads in cycles without a read return. A thread returns to the
+free list only after its result is in ``res_fifo``. Read data whose tag names a
+thread that is not waiting for a read is dropped.
+
+
+5 Rate
+======
+
+The sustained rate is 0.6 lookups per ``clk_core`` cycle (three per five
+cycles). It is shown at the worst case, with all reads returned after 32
+cycles, all walks five levels deep and ``cmd_ready`` high. The following table
+derives the load on each channel with all four running.
+
+====================================  ============  ===========================
+Quantity                              Value         Derivation
+====================================  ============  ===========================
+Lookups per channel per cycle         0.15          0.6 / 4
+Reads per channel per ``mclk`` cycle  0.75          0.15 x 5 levels
+Cycles per level                      40 at most    32 read latency + 8 loop
+Cycles per lookup                     about 220     5 x 40, entry and exit
+Busy threads per channel              about 33      0.15 x 220
+====================================  ============  ===========================
+
+A channel can issue at most one read per cycle. Even the smallest allowed
+``THREADS`` (64) is nearly twice the busy threads, so the rate is held over the
+whole range. The figures assume that ``mclk`` is no slower than ``clk_core``,
+since the clocks are asynchronous at one nominal frequency.
+
+With one channel stopped, the other three serve 0.45 lookups per ``clk_core``
+cycle. Each is held to the same 0.75 reads per cycle, which gives 0.15 lookups
+per cycle per channel with five-level walks. Holding 0.6 would take 1.0 read per
+cycle in each running channel, the bare peak, which leaves no cycle for node
+writes and no slack for the bank-group spacing. The request port applies the
+back-pressure through ``req_ready``.
+
+
+6 Memories
+==========
+
+The design uses 14 SRAM macros of the PDK, listed in the following table. Each
+sits behind a wrapper that ties the BIST inputs off, sets the bit mask to all
+ones and ties ``A_DLY`` and ``B_DLY`` to 1.
+
+================================================  =================  =======  ================
+Instances                                         Wrapper            Per      Size (um)
+================================================  =================  =======  ================
+``u_top_walk.u_dir_table``, ``u_tbm_table``       lpm_sram_sp256x64  top      784.48 x 118.78
+``u_ctx_key``, ``u_ctx_walk``, ``u_ctx_next``     lpm_sram_dp256x32  channel  702.83 x 136.97
+================================================  =================  =======  ================
+
+The single-port wrapper serves ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and the
+two-port wrapper ``RM_IHPSG13_2P_256x32_c2_bm_bist``. In the two-port macro,
+port A writes and port B reads, both on the gated ``mclk``. Loop writes take
+priority over writes from ``thread_alloc``.
+
+Read data appears 5.3 ns after the clock at the slow corner. Each SRAM output
+therefore goes straight into a register placed at the macro's pins, with no
+logic between. The two-port macro has no conflict handling, so a read and a
+write of one address in one cycle return undefined data. The loop does not read
+and write one thread's context in the same cycle.
+
+Reset does not clear any SRAM, and the contents of the direct and TBM tables are
+undefined after power-up.
+
+
+7 Clocks and modes
+==================
+
+7.1 Clocks
+----------
+
+The block has the clocks in the following table. The ``mclk`` clocks are
+asynchronous to ``clk_core`` and to each other, and ``clk_ring`` is
+asynchronous to all of them.
+
+================  ==========  =========  =========  =========================  ==============================
+Clock             Pin side    Frequency  Period     Source                     Domain
+================  ==========  =========  =========  =========================  ==============================
+``clk_core``      north       140 MHz    7.143 ns   chip PLL                   top logic, each channel's
+                                                                               ``clk_core`` side
+``mclk0..3``      south       140 MHz    7.143 ns   controller N               channel N's thread engine
+``clk_ring``      west        25 MHz     40 ns      register ring              ring node
+``clk_scan``      north       20 MHz     50 ns      test pin                   every root, in shift only
+================  ==========  =========  =========  =========================  ==============================
+
+7.2 Roots, gates and the ungated branch
+---------------------------------------
+
+Each root starts with a test multiplexer (``lpm_clock_mux``), which selects
+``clk_scan`` when ``test_mode`` is 1. The roots are built as follows.
+
+* ``clk_core`` in the top passes the multiplexer and then splits. The ungated
+  branch clocks the wake, stop and gate-enable logic and their synchronizers.
+  The root gate (``lpm_clock_gate``, an ``sg13g2_slgcp_1`` with its test enable
+  on ``test_mode``) feeds the gated tree, which clocks the rest of the top's
+  ``clk_core`` logic and the channels' ``clk_core`` pins.
+* ``clk_ring`` passes its multiplexer into the ring tree with no gate, because
+  the ring node must forward every packet.
+* ``mclk`` in each channel passes the multiplexer and splits into an ungated
+  branch for ``chan_ctrl`` and a root gate for the gated ``mclk`` tree.
+* A channel's ``clk_core`` pin feeds its ``clk_core`` side directly. It already
+  comes from the top's gated tree and carries ``clk_scan`` in shift mode.
+
+A register on the ungated branch that meets a port, such as the one that samples
+``req_valid``, is balanced to the gated tree's insertion. Port registers must sit
+near the mean clock arrival.
+
+7.3 Gate enables
+----------------
+
+A gate closes only at the end of an idle count, and the latch of
+``sg13g2_slgcp_1`` makes the change free of glitches. Each enable register
+resets to 1, which holds the gate open while its domain is in reset. The opening
+and closing conditions are given in the following table.
+
+==================  ================================  ==========================================
+Gate                Opens on                          Closes after
+==================  ================================  ==========================================
+top ``clk_core``    ``req_valid`` (sampled on the     16 ``clk_core`` cycles with nothing
+                    ungated branch), a ring access    pending anywhere, if CONTROL[8] is 1
+channel ``mclk``    the synchronized "``dsp_fifo``    16 ``mclk`` cycles idle (no thread busy,
+                    holds an entry" level, a change   FIFOs empty, ``mc_if`` empty, no parked
+                    of the synchronized               result)
+                    ``stop_req``
+==================  ================================  ==========================================
+
+Nothing is pending in the top when no lookup or write is outstanding, no answer
+waits in ``rsp_merge``, no ring access is in progress and no channel sequence of
+section 9 is running. ``req_ready`` is low while the top's gate is closed. The
+"``dsp_fifo`` holds an entry" level is a ``clk_core`` register in the channel
+that shows the FIFO's write side. CONTROL[8] reaches only the top's gate, since
+the channel has no port for it. A channel's gate therefore closes when the
+channel is idle, whatever the value of CONTROL[8].
+
+7.4 Modes and scan
+------------------
+
+The block has two modes, each with its own SDC at each level, as the following
+table shows.
+
+========  =============  ===========  ======================================  ===============================
+Mode      ``test_mode``  ``scan_en``  Clocks                                  Resets
+========  =============  ===========  ======================================  ===============================
+func      0              0            ``clk_core``, ``mclk0..3``,             as section 8
+                                      ``clk_ring``
+shift     1              1            ``clk_scan`` alone, through every root  held inactive by ``test_mode``
+========  =============  ===========  ======================================  ===============================
+
+In shift mode the root gates are held open by their test enable. The channel's
+shift SDC names the clock on its ``clk_core`` pin ``clk_scan``.
+
+The block has 20 scan chains, allotted as the following table shows. No chain
+crosses a root.
+
+==============  ==============  ==============================================
+Chains          Level           Clocks in func
+==============  ==============  ==============================================
+0 to 3          top             three on ``clk_core``, one on ``clk_ring``
+4N+4 to 4N+7    channel N       three on ``mclk``, one on the ``clk_core`` side
+==============  ==============  ==============================================
+
+The chains are stitched after synthesis. In the RTL the top ties its own
+``scan_out[3:0]`` low and connects ``scan_in[4N+7:4N+4]`` and
+``scan_out[4N+7:4N+4]`` to ``u_channelN``, and each channel ties its
+``scan_out[3:0]`` low.
+
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+The chip reset ``rst_n`` asserts asynchronously everywhere and releases through
+each domain's own two-stage synchronizer (``lpm_reset_sync``). Each synchronizer
+asserts its output as soon as its input falls, releases it on the second clock
+edge after its input rises (the third if the first stage resolves late), and is
+held inactive by ``test_mode``. The
+synchronizers are listed in the following table.
+
+=========  ================================  ================================================
+Level      Synchronizer clock                Releases
+=========  ================================  ================================================
+top        a leaf of the gated ``clk_core``  the top's logic on the gated tree
+top        ungated ``clk_core`` branch       wake, stop and gate-enable logic
+top        ``clk_ring``                      the ring node
+channel    ``clk_core`` pin                  the channel's ``clk_core`` side, FIFO ends there
+channel    a leaf of the gated ``mclk``      the thread engine, FIFO ends there
+channel    ungated ``mclk`` branch           ``chan_ctrl``, ``stop_ack``
+=========  ================================  ================================================
+
+Each synchronizer is clocked from a leaf of the tree that clocks the flops it
+releases. Release is then timed against the clock that those flops see, which
+meets recovery at the slow corner and removal at the fast one. Only the stop,
+wake and gate-enable logic uses the ungated branches.
+
+The top drives each channel's ``rst_n`` pin with ``rst_n`` AND NOT that
+channel's reset bit, a ``clk_core`` register in ``clock_reset_ctrl``. A channel
+reset therefore asserts and releases in the same way as the chip reset, for that
+channel alone.
+
+8.2 Minimum lengths
+-------------------
+
+The minimum length of each reset is given in the following table. The testbench
+applies each reset at exactly this length.
+
+==================  ===================================================================
+Reset               Minimum length
+==================  ===================================================================
+``rst_n``           low for 100 ns
+channel reset       16 ``clk_core`` cycles (114.3 ns), and until the top has seen
+                    ``stop_ack`` low
+==================  ===================================================================
+
+Assertion needs no clock. A flop that must hold a value after reset has an
+asynchronous reset from its domain's synchronizer. Both ends of ``dsp_fifo`` and
+``res_fifo``, all ``lpm_sync`` cells and both registers of each toggle handshake
+are cleared by the same reset, so each crossing starts empty and balanced on
+both sides without a clock edge. Wide data registers without a reset are
+qualified by flags that have one.
+
+Two things in the chip reset need time. The reset must first reach all reset
+pins through its buffer tree at the slow corner. Each root gate must then open.
+Its enable register is set at once, but the gate's latch takes the enable only
+while its clock is low, so the gated tree runs again within one period of its
+root clock (7.143 ns). The synchronizers on gated leaves thus have a running
+clock when the reset is released. Together these need about 10 ns, and 100 ns
+leaves a wide margin. Note that ``rst_n`` does not clear the controllers. A read
+accepted just before ``rst_n`` can return up to 32 ``mclk`` cycles (229 ns)
+later, after its thread number has been given to a new lookup. The controllers
+must therefore be reset with ``rst_n``.
+
+The channel reset clears the channel's three domains, which are a subset of
+those that ``rst_n`` clears, and 16 ``clk_core`` cycles exceed the 100 ns that
+suffice there. A drained channel has closed its gate, and the reset reopens it
+within one ``mclk`` period. The handshake adds one condition. ``stop_ack`` is a
+register on the channel's ungated ``mclk`` branch and falls as soon as the
+channel reset asserts. The top's synchronizer of ``stop_ack`` is cleared only by
+``rst_n``, so it can show the old acknowledgement for up to three ``clk_core``
+cycles. The top holds the reset until that synchronizer shows 0, so that the
+acknowledgement it waits for after the release is a new one. This takes three
+cycles at most and lies inside the 16.
+
+8.3 Reset of one domain
+-----------------------
+
+A channel reset is the only reset of part of the block. The top's ``clk_core``
+and ``clk_ring`` domains are reset only by ``rst_n``. A channel reset clears, in
+that channel, all threads, both ends of both FIFOs, ``mc_if``, ``chan_ctrl``
+and the channel's synchronizers. It leaves the RLDRAM, the controller, the top's
+tables, ``write_buf``, the ring counters and the other channels as they are.
+While it lasts, the channel takes no dispatch transfer, offers no result,
+presents no controller command and drops any read data. The top and the other
+channels keep serving lookups.
+
+The domains of the block leave a reset at different clock edges. A crossing
+stays closed until both of its sides are out of reset. ``dsp_ready`` and
+``res_valid`` stay low until both sides of the channel are out of reset, and a
+ring request waits in its handshake until the top's ``clk_core`` logic is out
+of reset.
+
+
+9 Stop, restart, reset and idle
+===============================
+
+9.1 Channel states
+------------------
+
+Each channel is in one of the states in the following table, which STATUS shows
+on the ring. A channel is running when ``dispatch`` may send it lookups and
+writes.
+
+=========================  ========  ========  ==============  =======
+State                      stopped   in reset  out of service  running
+=========================  ========  ========  ==============  =======
+running                    0         0         0               1
+draining (steps 1 to 3)    0         0         0               0
+stopped                    1         0         0               0
+in reset                   0         1         0 or 1          0
+waiting for ``stop_ack``   0         0         0 or 1          0
+out of service             1         0         1               0
+restarting (step 5)        0         0         0               0
+=========================  ========  ========  ==============  =======
+
+9.2 Stop
+--------
+
+A ring write that sets a channel's stop bit (CONTROL[3:0]) starts a four-phase
+handshake between ``clock_reset_ctrl`` and the channel's ``chan_ctrl``. The
+steps are the following.
+
+1. ``dispatch`` sends the channel no new lookup or write. Writes for it are
+   held in ``write_buf`` and still go to the running channels.
+2. The top raises ``stop_req`` once no transfer to the channel is pending, and
+   at least two ``clk_core`` cycles after the last one.
+3. The channel finishes all threads, pushes all results into ``res_fifo``,
+   has all write commands accepted by its controller, and waits until
+   ``dsp_fifo`` is empty at both ends. It then raises ``stop_ack`` and closes its
+   root gate.
+4. The channel is stopped when the top sees ``stop_ack``, its outstanding count
+   for the channel is zero and ``res_fifo`` is empty.
+
+Step 3 tests the write end of ``dsp_fifo`` through the synchronized
+"``dsp_fifo`` holds an entry" level, which is the only view of it that reaches
+``mclk``. The level changes one cycle after a transfer, and step 2 keeps
+``stop_req`` at least a cycle behind it. The two synchronizers then cannot
+reorder them, and the channel cannot acknowledge a stop with an entry still
+crossing. For the same reason each push into ``res_fifo`` happens at least one
+cycle before the ``stop_ack`` that covers it.
+
+``chan_ctrl`` runs on the ungated branch, opens the gate on any change of the
+synchronized ``stop_req`` and raises ``stop_ack`` there, so a channel that has
+gated itself still answers a stop.
+
+9.3 Restart and write replay
+----------------------------
+
+Clearing the stop bit of a stopped channel that is in service restarts it, as
+follows.
+
+5. The top drops ``stop_req``. The channel opens its gate and drops ``stop_ack``.
+   When the top sees ``stop_ack`` low, ``write_buf`` replays to the channel, in
+   order, every write that the channel has not completed. ``dispatch`` then uses
+   the channel again.
+
+The replayed writes enter ``dsp_fifo`` ahead of any lookup, so the first
+lookup after a restart sees all writes accepted before it. A stop bit cleared
+before ``stop_req`` has risen returns the channel to running through the same
+replay. One cleared after ``stop_req`` has risen takes effect once the top has
+seen ``stop_ack`` high, because the handshake always runs to its end.
+
+9.4 Channel reset
+-----------------
+
+A ring write of 1 to a channel's reset bit (CONTROL[7:4]) runs the following
+sequence. The bit reads 1 until the sequence has finished.
+
+1. A running or draining channel is first stopped as in section 9.2. The drain
+   time-out of section 9.5 runs meanwhile.
+2. The top asserts the channel reset for 16 ``clk_core`` cycles and until its
+   synchronizer shows ``stop_ack`` low.
+3. The top releases the reset, keeps ``stop_req`` high and waits for
+   ``stop_ack`` to rise again. The sequence has then finished.
+4. A channel that is out of service stays stopped. Otherwise it stays stopped if
+   its stop bit is set, and restarts as in section 9.3 if it is clear.
+
+A drained channel holds no lookup and no unanswered write, so its reset loses
+nothing. The replay after its restart repeats no write that the channel had
+completed.
+
+9.5 Drain time-out and out of service
+-------------------------------------
+
+A controller that no longer answers would keep a reset waiting forever in the
+drain. After a reset request, a timer of 4,096 ``clk_core`` cycles therefore runs
+while the drain has not finished. It counts only while that channel's
+``res_fifo`` is empty at the ``clk_core`` end, and restarts from zero whenever a
+result is taken from it. A host that holds ``rsp_ready`` low thus keeps
+``res_fifo`` full and cannot cause a time-out.
+
+On expiry the reset asserts at once (step 2). The lookups outstanding in the
+channel are added to its LOST counter, removed from the epoch counts, and get no
+response. The host must time them out. The channel is then out of service.
+``dispatch`` does not use it, and replay does not start, until the host writes 1
+to its RELEASE bit. A command that ``mc_if`` is presenting when the reset
+asserts is withdrawn, and a read accepted before it can still return data. The host must
+therefore reset the controller, or see it idle, before it writes RELEASE, to
+keep late read data away from new threads. Writes that the controller had
+accepted but whose completion the reset discarded are replayed after RELEASE.
+The replay keeps their order, so each node ends with its last value.
+
+9.6 Idle
+--------
+
+The gates of section 7.3 close by themselves when nothing is pending, and the
+channel's stop handshake works on its ungated branch, so stops, resets and
+restarts behave the same whether a channel is gated or not.
+
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is about 3,440 x 1,565 um (2.2:1), to be corrected from the first
+synthesis. Its regions are listed in the following table, from south to north.
+
+===============  ==========================  ============================================
+Region           Size (um)                   Contents
+===============  ==========================  ============================================
+south strip      3,440 x 25                  the top's buffers for the controller ports
+channels         four of 830 x 1,345         ``u_channel0`` (west) to ``u_channel3``
+top band         3,440 x 195                 the top's logic and its two SRAMs
+===============  ==========================  ============================================
+
+The width is four channels of 830 um, three gaps of 30 um and 15 um at each end
+(4 x 830 + 3 x 30 + 2 x 15 = 3,440). The gaps between channels hold no cells,
+and 30 um is the most that the requirements allow. The height is the strip, a
+channel and the band (25 + 1,345 + 195 = 1,565). The south strip holds six rows
+of 3.78 um (22.7 um).
+
+The pins of each edge are counted in the following table against the routing
+pitch of the layer that carries them.
+
+=======  =========================================  =====  ==========================
+Edge     Pins                                       Count  Length at the pitch
+=======  =========================================  =====  ==========================
+north    host ports, test ports, clocks, ``rst_n``  177    85 um at 0.48 um
+south    controller N ports and ``mclkN``, each     185    89 um of 830 um at 0.48 um
+west     ring ports and ``clk_ring``                99     42 um of 195 um at 0.42 um
+=======  =========================================  =====  ==========================
+
+10.2 Top band
+-------------
+
+Both top SRAMs stand against the north edge, with their pins facing south into
+the logic. ``u_dir_table`` lies west and ``u_tbm_table`` east of a window at the
+centre, where the host ports and ``clk_core`` enter. Each SRAM is 118.78 um
+tall, which leaves 76.2 um, or 20 rows, of logic below it. ``req_in`` and
+``top_walk`` sit below the window, and each channel's part of ``dispatch`` and
+``rsp_merge`` sits above that channel. The ring node lies at the west end.
+
+10.3 Channel
+------------
+
+In each channel the controller pins lie along the south edge and the pins to the
+top along the north edge. An SRAM blocks Metal1 to Metal4, and Metal5 runs east
+to west, so north-south nets pass an SRAM that stands in R0 only through the gap
+beside it. ``u_ctx_next`` is 702.83 um wide and leaves 127 um of the 830 um.
+After its halo, about 110 um remain, or 229 tracks on each of Metal2 and Metal4
+at 0.48 um. About 300 of these 458 tracks are usable once cell pins and supply
+straps are served. With three SRAMs in R0 about 320 nets would have to cross, so
+the floorplan keeps one such row.
+
+``u_ctx_next`` stands in R0 against the west edge, just north of a strip along
+the south edge that holds the port and command registers, with its pins facing
+that strip, because its read register is the command register. About 210 nets
+cross its row. ``u_ctx_key`` and ``u_ctx_walk`` are turned 90 degrees, which the
+macros allow. They stand side by side against the west edge above
+``u_ctx_next``, 2 x 136.97 um wide and 702.83 um tall, and face each other
+across a channel that holds their read registers and the return stage. The issue
+logic, ``ecc_check`` and ``child_index`` lie east of them, and the FIFOs,
+``thread_alloc`` and the ``clk_core`` side of ``chan_ctrl`` fill the north band.
+About 0.5% spare cells are scattered after global placement at both levels for
+later metal-only changes.
+
+10.4 Utilization
+----------------
+
+Utilization is the standard-cell area, without fill, decap and tap cells, over
+the core area less all macros and partitions with its halo. The targets and the
+room they give are derived in the following table, before halos.
+
+============================  ==================  ==================
+Quantity                      Channel             Top
+============================  ==================  ==================
+Core area (um2)               1,116,350           756,800 (band and strip)
+Macros (um2)                  288,800             186,360
+Area for cells (um2)          827,550             570,440
+Target utilization            52%                 54%
+Standard-cell area (um2)      430,300             308,000
+Planned cells                 17,500              13,000
+Mean area per cell (um2)      24.6                23.7
+============================  ==================  ==================
+
+The outline thus holds a mean cell of about 24 um2 at both levels, between a
+NAND2 (7.3 um2) and a scan flip-flop (63.5 um2). The first synthesis gives the
+real mean, from which the outline is corrected. The south strip holds little
+more than the port buffers, so the top band runs denser than the top's mean.
+
+
+11 Power grid
+=============
+
+The channel has Metal1 rails, Metal5 straps over the SRAMs and the logic, and
+TopMetal1 straps, which are its supply pins. The Metal5 straps cross the
+vertical Metal4 supply pins of ``u_ctx_next``. The turned SRAMs have their
+Metal4 supply pins running east to west, parallel to Metal5, so they are joined
+from the TopMetal1 straps instead.
+
+The top routes up to TopMetal1. Its grid has Metal1 rails, Metal5 straps across
+the vertical Metal4 supply pins of its SRAMs, TopMetal1 straps, and TopMetal2
+straps on the chip's pitch. The TopMetal2 straps are the top's supply pins and
+reach the channels' TopMetal1 pins where they cross them. TopMetal2 is left
+otherwise to the chip. Each SRAM's ``VDDARRAY`` pins join the ``VDD`` grid.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The channel has 2.0% (21.6 mV at 1.08 V), measured from the
+points where the top's TopMetal2 straps cross its pins, and the top 1.0%
+(10.8 mV).
+
+
+12 Budgets
+==========
+
+The budgets are listed in the following table. Timing budgets hold at the slow
+corner (1.08 V, 125 C) with 5% OCV, and hold is also checked at the fast corner.
+
+=================================  ==========================================================
+Item                               Budget
+=================================  ==========================================================
+Cells                              channel 17,500, top 13,000 (locked ceilings twice these)
+Utilization                        channel 52%, top 54%, gaps between channels 30 um at most
+Clock uncertainty                  setup 0.2 ns, hold 0.05 ns
+Skew within a domain               0.6 ns
+Insertion, ``clk_core``            2.7 ns
+Insertion, ``mclk``                4.6 ns from block pin to channel flops, root gate
+                                   included, planned at about 3.0 ns
+Host ports                         3.6 ns input and output, from the mean clock arrival
+Controller ports                   output 2.5 ns, input 2.9 ns, from the ``mclkN`` pin
+Ring ports                         16 ns input and output, from the mean clock arrival
+Scan ports                         30% of the ``clk_scan`` period in shift
+Recovery and removal               met on every reset pin
+Static IR drop                     channel 2.0%, top 1.0%
+Idle power                         standard cells at most 15% of full load
+=================================  ==========================================================
+
+Each controller sends its own ``mclk``, and the registers behind its ports sit
+inside a channel, out of sight of the top's budgets. The controller budgets
+therefore count from the ``mclkN`` pin at both levels. A command output leaves
+7.143 - 2.5 - 0.2 = 4.44 ns after the pin's edge. The command register's
+clock-to-output and its route to the south edge take about 1.0 ns, which leaves
+about 3.4 ns of insertion. The channel's ``mclk`` insertion is planned at about
+3.0 ns for that reason. Hold on the read inputs is repaired inside the channel,
+next to the port registers.
+
+Idle power and full-load power are both taken from the testbench's workload run,
+which marks a sustained window and an idle window.
+
+
+13 Verification
+===============
+
+The block is verified by a self-checking testbench of the top, written from this
+specification, in which the channel is tested where it stands. A reference
+model walks the same tables, and each result is also checked against a linear
+longest-prefix search of the prefix list that built them.
+
+In the workload run the controller models answer each read after 32 cycles
+with ``cmd_ready`` high, and the prefix list forces five-level walks. It prints
+the lookup rate in ``clk_core`` cycles over its sustained window and marks the
+sustained and idle windows for power. In the other runs the controller models
+answer after 8 to 32 cycles, hold ``cmd_ready`` low at random and inject single-
+and double-bit errors.
+
+The stop, drain, reset and restart handshake of section 9 is model-checked in
+Murphi, because losing or repeating no lookup across it is a main requirement.
+Measured figures are kept with the run records, not in this specification.
