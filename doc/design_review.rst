@@ -64,7 +64,8 @@ The findings of the first review are listed in the following table.
        cycles.
      - moderate
      - ``mc_if`` keeps the group of the last accepted read and never presents a
-       read to that group next.
+       read to that group in the next cycle. A rule against any two reads in a
+       row to one group would stall for good when only one group has work.
      - Testbench assertion on each controller port, in all runs (planned).
    * - R4
      - Controller models that answer after 8 to 32 cycles with random stalls

@@ -180,7 +180,7 @@ Commands to one address are executed in the order they are accepted.      contro
 ``mcN_cmd_ready`` may be low for any number of cycles.                    controller
 The controller is reset with ``rst_n``, and after a forced channel reset  controller
 before RELEASE is written.
-Two successive accepted reads never address one bank group.               block
+Reads accepted in successive ``mclkN`` cycles never address one group.    block
 Lookups read bank groups 0 to 4 only.                                     block
 A write is accepted before any read of a lookup dispatched after it.      block
 Read data whose tag names a thread that is not waiting is dropped.        block

@@ -326,8 +326,12 @@ Edge  Register loaded                               Work in the cycle before
 The bank-group selector never picks one group in two successive cycles. This
 also gives each picker the cycle it needs to see the ready bit that the last
 issue cleared. ``mc_if`` keeps the group of the last accepted read and never
-presents a read to that group next, so that its skid buffer cannot undo the
-spacing.
+presents a read to that group in the next cycle, so that its skid buffer cannot
+undo the spacing. Two reads accepted in successive ``mclk`` cycles therefore
+never address one bank group. The rule is about adjacent cycles, not about
+adjacent reads: a rule that forbade any two reads in a row to one group would
+stall for good whenever only one group has work, for example after a burst of
+new lookups that all wait for L0.
 
 The read port has no ready, so the loop never stalls. A thread that finishes
 pushes its result into ``res_fifo`` when there is space. Otherwise it parks the

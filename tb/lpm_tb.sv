@@ -1,0 +1,2135 @@
+// ---------------------------------------------------------------------------
+// lpm_tb.sv
+// Self-checking testbench of intrados_lpm
+// ---------------------------------------------------------------------------
+
+module lpm_tb;
+
+  import lpm_ref_pkg::*;
+  import lpm_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // -------------------------------------------------------------------------
+  // Constants
+  // -------------------------------------------------------------------------
+
+  localparam int KIND_LOOKUP = 0;
+  localparam int KIND_WRITE  = 1;
+  localparam int KIND_LOAD   = 2;
+  localparam int KIND_BAD    = 3;
+
+  localparam bit [7:0] REG_ID        = 8'h00;
+  localparam bit [7:0] REG_CONTROL   = 8'h01;
+  localparam bit [7:0] REG_STATUS    = 8'h02;
+  localparam bit [7:0] REG_RELEASE   = 8'h03;
+  localparam bit [7:0] REG_LOST      = 8'h04;
+  localparam bit [7:0] REG_CORRECTED = 8'h08;
+  localparam bit [7:0] REG_ECCERR    = 8'h0C;
+
+  localparam bit [31:0] ID_VALUE      = 32'h4C50_4D01;
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_0100;
+
+  localparam bit [1:0] RING_READ      = 2'd0;
+  localparam bit [1:0] RING_WRITE     = 2'd1;
+  localparam bit [1:0] RING_READ_RSP  = 2'd2;
+  localparam bit [1:0] RING_WRITE_RSP = 2'd3;
+
+  // A packet driven after ring edge k is sampled at k+1 and forwarded, so the bench sees it at k+2
+  localparam int RING_FORWARD_EDGES = 2;
+  localparam int RING_ANSWER_EDGES  = 18;
+
+  localparam real CLK_RING_PERIOD = 40.0;
+  localparam real CLK_SCAN_PERIOD = 50.0;
+  localparam real RST_MIN_NS      = 100.0;
+
+  // -------------------------------------------------------------------------
+  // Ports
+  // -------------------------------------------------------------------------
+
+  logic        clk_core;
+  logic        clk_ring;
+  logic        clk_scan;
+  logic [3:0]  mclk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  logic        req_valid;
+  logic        req_ready;
+  logic [95:0] req_data;
+  logic        rsp_valid;
+  logic        rsp_ready;
+  logic [31:0] rsp_data;
+
+  logic [3:0]  mc_cmd_valid;
+  logic [3:0]  mc_cmd_ready;
+  logic [3:0]  mc_cmd_write;
+  logic [19:0] mc_cmd_addr  [4];
+  logic [7:0]  mc_cmd_tag   [4];
+  logic [71:0] mc_cmd_wdata [4];
+  logic [3:0]  mc_rd_valid;
+  logic [7:0]  mc_rd_tag    [4];
+  logic [71:0] mc_rd_data   [4];
+
+  logic        ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [47:0] ring_out_data;
+
+  // -------------------------------------------------------------------------
+  // Clocks
+  // -------------------------------------------------------------------------
+
+  real core_period;
+  real reset_fall_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.143;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // Each controller clock runs within 0.3% of 7.143 ns, at its own phase
+  for (genvar n = 0; n < 4; n++) begin : g_mclk
+    localparam real PERIOD = (n == 0) ? 7.151 : (n == 1) ? 7.137 : (n == 2) ? 7.162 : 7.129;
+    localparam real PHASE  = 1.3 + 1.45 * n;
+    initial begin
+      mclk[n] = 1'b0;
+      #(PHASE);
+      forever #(PERIOD / 2.0) mclk[n] = ~mclk[n];
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #(3.0);
+    forever #(CLK_RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+  end
+
+  initial begin
+    clk_scan  = 1'b0;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+  end
+
+  // -------------------------------------------------------------------------
+  // Device under test
+  // -------------------------------------------------------------------------
+
+  intrados_lpm dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .clk_scan       (clk_scan),
+    .mclk0          (mclk[0]),
+    .mclk1          (mclk[1]),
+    .mclk2          (mclk[2]),
+    .mclk3          (mclk[3]),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .mc0_cmd_valid  (mc_cmd_valid[0]),
+    .mc0_cmd_ready  (mc_cmd_ready[0]),
+    .mc0_cmd_write  (mc_cmd_write[0]),
+    .mc0_cmd_addr   (mc_cmd_addr[0]),
+    .mc0_cmd_tag    (mc_cmd_tag[0]),
+    .mc0_cmd_wdata  (mc_cmd_wdata[0]),
+    .mc0_rd_valid   (mc_rd_valid[0]),
+    .mc0_rd_tag     (mc_rd_tag[0]),
+    .mc0_rd_data    (mc_rd_data[0]),
+    .mc1_cmd_valid  (mc_cmd_valid[1]),
+    .mc1_cmd_ready  (mc_cmd_ready[1]),
+    .mc1_cmd_write  (mc_cmd_write[1]),
+    .mc1_cmd_addr   (mc_cmd_addr[1]),
+    .mc1_cmd_tag    (mc_cmd_tag[1]),
+    .mc1_cmd_wdata  (mc_cmd_wdata[1]),
+    .mc1_rd_valid   (mc_rd_valid[1]),
+    .mc1_rd_tag     (mc_rd_tag[1]),
+    .mc1_rd_data    (mc_rd_data[1]),
+    .mc2_cmd_valid  (mc_cmd_valid[2]),
+    .mc2_cmd_ready  (mc_cmd_ready[2]),
+    .mc2_cmd_write  (mc_cmd_write[2]),
+    .mc2_cmd_addr   (mc_cmd_addr[2]),
+    .mc2_cmd_tag    (mc_cmd_tag[2]),
+    .mc2_cmd_wdata  (mc_cmd_wdata[2]),
+    .mc2_rd_valid   (mc_rd_valid[2]),
+    .mc2_rd_tag     (mc_rd_tag[2]),
+    .mc2_rd_data    (mc_rd_data[2]),
+    .mc3_cmd_valid  (mc_cmd_valid[3]),
+    .mc3_cmd_ready  (mc_cmd_ready[3]),
+    .mc3_cmd_write  (mc_cmd_write[3]),
+    .mc3_cmd_addr   (mc_cmd_addr[3]),
+    .mc3_cmd_tag    (mc_cmd_tag[3]),
+    .mc3_cmd_wdata  (mc_cmd_wdata[3]),
+    .mc3_rd_valid   (mc_rd_valid[3]),
+    .mc3_rd_tag     (mc_rd_tag[3]),
+    .mc3_rd_data    (mc_rd_data[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // -------------------------------------------------------------------------
+  // Controller models
+  // -------------------------------------------------------------------------
+
+  for (genvar n = 0; n < 4; n++) begin : g_controller
+    lpm_mc_model u_mc (
+      .mclk      (mclk[n]),
+      .rst_n     (rst_n),
+      .channel   (n),
+      .cmd_valid (mc_cmd_valid[n]),
+      .cmd_ready (mc_cmd_ready[n]),
+      .cmd_write (mc_cmd_write[n]),
+      .cmd_addr  (mc_cmd_addr[n]),
+      .cmd_tag   (mc_cmd_tag[n]),
+      .cmd_wdata (mc_cmd_wdata[n]),
+      .rd_valid  (mc_rd_valid[n]),
+      .rd_tag    (mc_rd_tag[n]),
+      .rd_data   (mc_rd_data[n])
+    );
+
+    // Quiet command port while the chip is in reset
+    always @(posedge mclk[n])
+      if (!rst_n && $realtime > reset_fall_ns && mc_cmd_valid[n])
+        fail($sformatf("mc%0d_cmd_valid high during rst_n", n));
+  end
+
+  // -------------------------------------------------------------------------
+  // Bench state
+  // -------------------------------------------------------------------------
+
+  typedef struct {
+    int        kind;
+    bit [3:0]  opcode;
+    bit [19:0] address;
+    bit [63:0] payload;
+    int        write_index;
+  } request_t;
+
+  typedef struct {
+    bit           busy;
+    int           kind;
+    bit [3:0]     opcode;
+    bit [31:0]    key;
+    longint       order;
+    longint       accepted_cycle;
+    int           write_index;
+    bit [3:0]     barred;
+    bit [3:0][31:0] restart_mark;
+    bit           closed;
+    bit           timed_out;
+  } pending_t;
+
+  typedef struct {
+    pending_t  entry;
+    bit [31:0] data;
+    longint    answered;
+  } answer_t;
+
+  typedef struct {
+    longint due;
+    int     write_index;
+  } resend_t;
+
+  string     test_name;
+  int        seed;
+  lpm_ref    ref_model;
+  lpm_random random;
+  int        errors;
+  longint    core_cycle;
+  longint    accepted_count;
+
+  // Request side
+  request_t  request_queue [$];
+  request_t  current;
+  bit [7:0]  current_tag;
+  bit        presenting;
+  bit [7:0]  free_tags [$];
+  int        gap_percent;
+  bit        traffic_on;
+  int        traffic_left;
+  bit [31:0] keys [$];
+  bit [31:0] channel_keys [$];
+  resend_t   resend_queue [$];
+  bit        resend_retries;
+  int        resend_delay;
+
+  // Response side
+  int        rsp_stall_percent;
+  bit        hold_responses;
+  bit        rsp_waiting;
+  bit [31:0] rsp_waiting_data;
+  pending_t  pending [256];
+  int        outstanding;
+  answer_t   deferred [$];
+  longint    response_timeout;
+  longint    last_answer_cycle;
+
+  // Channel view of the bench
+  bit [3:0]  barred_now;
+  int        restarts [4];
+  bit [31:0] control_shadow;
+  longint    reset_request_cycle [4];
+
+  // Write commands each controller must see
+  int        rldram_writes_done;
+  bit [3:0]  write_count_exact;
+
+  // Expected ring counters
+  int        expected_corrected [4];
+  int        expected_ecc [4];
+  bit        counters_exact;
+
+  // Check counts
+  int        lookups_checked;
+  int        lookup_answers;
+  int        linear_checks;
+  int        reference_checks;
+  int        writes_done;
+  int        writes_retried;
+  int        loads_done;
+  int        bad_checked;
+  int        ring_checked;
+  int        forward_checked;
+  int        completion_checks;
+  int        events;
+  int        lost_declared;
+  int        answered_by_channel [4];
+  int        depth_count [6];
+  int        status_count [8];
+
+  // Sustained window
+  bit        window_open;
+  int        window_answers;
+
+  // Shared next hop
+  bit [31:0] shared_keys [$];
+  bit [15:0] shared_routes [$];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR %0t %s", $time, message);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Host request port
+  // -------------------------------------------------------------------------
+
+  function automatic bit [95:0] request_word(request_t item, bit [7:0] tag);
+    bit [95:0] word;
+    word = '0;
+    word[95:92] = item.opcode;
+    word[71:64] = tag;
+    case (item.kind)
+      KIND_LOOKUP: begin
+        word[91:72] = 20'(random.next());
+        word[63:32] = 32'(random.next());
+        word[31:0]  = item.payload[31:0];
+      end
+      KIND_BAD: begin
+        word[91:72] = 20'(random.next());
+        word[63:0]  = random.next();
+      end
+      default: begin
+        if (item.opcode == OPCODE_WRITE_NODE)
+          word[91:72] = item.address;
+        else
+          word[91:72] = {12'(random.next()), item.address[7:0]};
+        word[63:0] = item.payload;
+      end
+    endcase
+    return word;
+  endfunction
+
+  function automatic void accept_request();
+    pending_t entry;
+    accepted_count++;
+    entry.busy           = 1'b1;
+    entry.kind           = current.kind;
+    entry.opcode         = current.opcode;
+    entry.key            = current.payload[31:0];
+    entry.order          = accepted_count;
+    entry.accepted_cycle = core_cycle;
+    entry.write_index    = current.write_index;
+    entry.barred         = barred_now;
+    entry.closed         = 1'b0;
+    entry.timed_out      = 1'b0;
+    for (int n = 0; n < 4; n++)
+      entry.restart_mark[n] = 32'(restarts[n]);
+    if (current.kind == KIND_WRITE)
+      ref_model.write_accepted(current.write_index, accepted_count);
+    pending[current_tag] = entry;
+    outstanding++;
+    presenting = 1'b0;
+  endfunction
+
+  function automatic void present_next();
+    if (!presenting && request_queue.size() > 0 && free_tags.size() > 0 && !random.chance(gap_percent)) begin
+      int pick;
+      current = request_queue.pop_front();
+      pick = int'(random.below(free_tags.size()));
+      current_tag = free_tags[pick];
+      free_tags.delete(pick);
+      presenting = 1'b1;
+      req_data <= request_word(current, current_tag);
+    end
+    req_valid <= presenting;
+  endfunction
+
+  function automatic void feed_traffic();
+    while (resend_queue.size() > 0 && resend_queue[0].due <= core_cycle) begin
+      resend_t item;
+      item = resend_queue.pop_front();
+      push_write(ref_model.repeat_write(item.write_index));
+    end
+    if (traffic_on && traffic_left != 0 && request_queue.size() < 2 && keys.size() > 0) begin
+      push_lookup(keys[random.below(keys.size())]);
+      if (traffic_left > 0)
+        traffic_left--;
+    end
+  endfunction
+
+  function automatic void push_lookup(bit [31:0] key);
+    request_t item;
+    item.kind        = KIND_LOOKUP;
+    item.opcode      = OPCODE_LOOKUP;
+    item.address     = '0;
+    item.payload     = {32'd0, key};
+    item.write_index = -1;
+    request_queue.push_back(item);
+  endfunction
+
+  function automatic void push_write(int write_index);
+    request_t item;
+    write_t   entry;
+    if (write_index < 0)
+      return;
+    entry = ref_model.writes[write_index];
+    item.kind        = KIND_WRITE;
+    item.opcode      = 4'(entry.space);
+    item.address     = entry.address;
+    item.payload     = entry.word[63:0];
+    item.write_index = write_index;
+    request_queue.push_back(item);
+  endfunction
+
+  function automatic void push_load(int space, bit [19:0] address, bit [63:0] word);
+    request_t item;
+    item.kind        = KIND_LOAD;
+    item.opcode      = 4'(space);
+    item.address     = address;
+    item.payload     = word;
+    item.write_index = -1;
+    request_queue.push_back(item);
+  endfunction
+
+  function automatic void push_bad();
+    request_t item;
+    item.kind        = KIND_BAD;
+    item.opcode      = 4'(random.range(4, 15));
+    item.address     = '0;
+    item.payload     = '0;
+    item.write_index = -1;
+    request_queue.push_back(item);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Host response port
+  // -------------------------------------------------------------------------
+
+  function automatic void release_tag(bit [7:0] tag);
+    pending[tag].busy = 1'b0;
+    free_tags.push_back(tag);
+    outstanding--;
+  endfunction
+
+  function automatic string outcome_text(outcome_queue_t outcomes);
+    string text;
+    text = "";
+    foreach (outcomes[i])
+      text = {text, $sformatf(" (status %0d result %h depth %0d)", outcomes[i].status, outcomes[i].result,
+                              outcomes[i].depth)};
+    return text;
+  endfunction
+
+  function automatic void check_lookup(answer_t answer);
+    outcome_queue_t outcomes;
+    outcome_t       linear;
+    bit [2:0]       status;
+    bit [1:0]       channel;
+    bit [2:0]       depth;
+    bit [15:0]      result;
+    int             match_count;
+    int             corrected_votes;
+    status  = answer.data[31:29];
+    channel = answer.data[28:27];
+    depth   = answer.data[26:24];
+    result  = answer.data[15:0];
+    lookups_checked++;
+    status_count[status]++;
+    if (depth <= 5)
+      depth_count[depth]++;
+
+    // Reference walk over every table state the lookup could meet
+    outcomes = ref_model.walk_all(answer.entry.key, answer.entry.order, answer.answered);
+    match_count = 0;
+    corrected_votes = 0;
+    foreach (outcomes[i]) begin
+      if (outcomes[i].status == status && outcomes[i].result == result && outcomes[i].depth == depth) begin
+        match_count++;
+        corrected_votes += int'(outcomes[i].corrected);
+      end
+    end
+    if (match_count == 0)
+      fail($sformatf("lookup tag %h key %h (accepted cycle %0d): status %0d result %h depth %0d, expected%s",
+                     answer.data[23:16], answer.entry.key, answer.entry.accepted_cycle, status, result, depth,
+                     outcome_text(outcomes)));
+
+    // Linear search of the prefix list, where the outcome is unique
+    if (outcomes.size() == 1 && outcomes[0].status != STATUS_ECC_ERROR) begin
+      linear = ref_model.search_at(answer.entry.key, answer.entry.order);
+      linear_checks++;
+      if (linear.status != status || linear.result != result)
+        fail($sformatf("lookup key %h: status %0d result %h, linear search gives status %0d result %h",
+                       answer.entry.key, status, result, linear.status, linear.result));
+    end
+
+    // Channel field
+    if (depth == 0) begin
+      if (channel != 0)
+        fail($sformatf("lookup key %h ended at the top but names channel %0d", answer.entry.key, channel));
+    end else begin
+      if (answer.entry.barred[channel] && 32'(restarts[channel]) == answer.entry.restart_mark[channel])
+        fail($sformatf("lookup key %h walked by channel %0d, which was stopped or out of service", answer.entry.key,
+                       channel));
+    end
+
+    // Expected ring counters
+    if (depth != 0) begin
+      if (status == STATUS_ECC_ERROR)
+        expected_ecc[channel]++;
+      if (match_count > 0 && corrected_votes == match_count)
+        expected_corrected[channel]++;
+      else if (corrected_votes != 0)
+        counters_exact = 1'b0;
+    end
+
+    // Shared next hops
+    foreach (shared_keys[i])
+      if (shared_keys[i] == answer.entry.key && status == STATUS_HIT)
+        shared_routes.push_back(result);
+  endfunction
+
+  // Deferred answers are queued in answer order, so the ready ones lead
+  function automatic void process_deferred();
+    longint oldest;
+    oldest = ref_model.oldest_pending();
+    while (deferred.size() > 0 && deferred[0].answered < oldest)
+      check_lookup(deferred.pop_front());
+  endfunction
+
+  function automatic void check_zero_fields(bit [31:0] data, string what);
+    if (data[28:24] != 0 || data[15:0] != 0)
+      fail($sformatf("%s response %h has channel, depth or result set", what, data));
+  endfunction
+
+  function automatic void handle_response(bit [31:0] data);
+    bit [7:0] tag;
+    pending_t entry;
+    bit [2:0] status;
+    tag    = data[23:16];
+    status = data[31:29];
+    last_answer_cycle = core_cycle;
+    if (!pending[tag].busy) begin
+      fail($sformatf("response %h for tag %h, which is not outstanding", data, tag));
+      return;
+    end
+    entry = pending[tag];
+    release_tag(tag);
+    if (entry.kind == KIND_LOOKUP) begin
+      lookup_answers++;
+      if (data[26:24] != 0)
+        answered_by_channel[data[28:27]]++;
+    end
+    if (window_open && entry.kind == KIND_LOOKUP)
+      window_answers++;
+
+    case (entry.kind)
+      KIND_LOOKUP: begin
+        answer_t answer;
+        if (entry.closed)
+          fail($sformatf("lookup tag %h key %h answered after a later write was done", tag, entry.key));
+        if (entry.timed_out)
+          fail($sformatf("lookup tag %h answered after its time-out", tag));
+        if (!(status inside {STATUS_HIT, STATUS_MISS, STATUS_ECC_ERROR})) begin
+          fail($sformatf("lookup tag %h answered with status %0d", tag, status));
+        end else begin
+          answer.entry    = entry;
+          answer.data     = data;
+          answer.answered = accepted_count;
+          if (ref_model.writes_resolved_up_to(accepted_count))
+            check_lookup(answer);
+          else
+            deferred.push_back(answer);
+        end
+      end
+
+      KIND_WRITE, KIND_LOAD: begin
+        check_zero_fields(data, "write");
+        if (status == STATUS_WRITE_DONE) begin
+          if (entry.kind == KIND_WRITE) begin
+            ref_model.write_resolved(entry.write_index, 1'b1);
+            writes_done++;
+            if (entry.opcode == OPCODE_WRITE_NODE)
+              rldram_writes_done++;
+          end else begin
+            loads_done++;
+          end
+          completion_checks++;
+          for (int t = 0; t < 256; t++)
+            if (pending[t].busy && pending[t].kind == KIND_LOOKUP && pending[t].order < entry.order)
+              pending[t].closed = 1'b1;
+        end else if (status == STATUS_WRITE_RETRY) begin
+          writes_retried++;
+          if (entry.kind == KIND_WRITE) begin
+            ref_model.write_resolved(entry.write_index, 1'b0);
+            if (resend_retries) begin
+              resend_t item;
+              item.due = core_cycle + longint'(resend_delay);
+              item.write_index = entry.write_index;
+              resend_queue.push_back(item);
+            end
+          end else begin
+            fail("table load answered write retry");
+          end
+        end else begin
+          fail($sformatf("write tag %h answered with status %0d", tag, status));
+        end
+        process_deferred();
+      end
+
+      KIND_BAD: begin
+        bad_checked++;
+        check_zero_fields(data, "bad command");
+        if (status != STATUS_BAD_COMMAND)
+          fail($sformatf("opcode %h answered with status %0d", entry.opcode, status));
+      end
+
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_timeouts();
+    for (int t = 0; t < 256; t++) begin
+      if (pending[t].busy && !pending[t].timed_out && core_cycle - pending[t].accepted_cycle > response_timeout) begin
+        pending[t].timed_out = 1'b1;
+        fail($sformatf("no response for tag %h (kind %0d, key %h) after %0d cycles", t, pending[t].kind,
+                       pending[t].key, response_timeout));
+      end
+    end
+  endfunction
+
+  // Requests lost in a chip reset
+  function automatic void flush_pending();
+    for (int t = 0; t < 256; t++) begin
+      if (pending[t].busy) begin
+        if (pending[t].kind == KIND_WRITE) begin
+          resend_t item;
+          write_count_exact = '0;
+          ref_model.write_resolved(pending[t].write_index, 1'b0);
+          item.due = core_cycle + longint'(resend_delay);
+          item.write_index = pending[t].write_index;
+          resend_queue.push_back(item);
+        end
+        release_tag(8'(t));
+      end
+    end
+    process_deferred();
+    rsp_waiting = 1'b0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_n) begin
+      if (req_ready && $realtime > reset_fall_ns)
+        fail("req_ready high during rst_n");
+      if (rsp_valid && $realtime > reset_fall_ns)
+        fail("rsp_valid high during rst_n");
+      rsp_waiting = 1'b0;
+      rsp_ready <= !hold_responses;
+      present_next();
+    end else begin
+
+      // Response stability while rsp_ready is low
+      if (rsp_waiting && (!rsp_valid || rsp_data != rsp_waiting_data))
+        fail($sformatf("rsp_valid or rsp_data changed before the transfer (%h)", rsp_waiting_data));
+      rsp_waiting = rsp_valid && !rsp_ready;
+      rsp_waiting_data = rsp_data;
+      if (rsp_valid && rsp_ready)
+        handle_response(rsp_data);
+
+      if (req_valid && req_ready && presenting)
+        accept_request();
+
+      feed_traffic();
+      present_next();
+      rsp_ready <= !hold_responses && !random.chance(rsp_stall_percent);
+      if (core_cycle % 64 == 0)
+        check_timeouts();
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Ring master
+  // -------------------------------------------------------------------------
+
+  longint    ring_cycle;
+  bit        ring_send;
+  bit [47:0] ring_send_data;
+  longint    ring_sent_cycle;
+  bit [47:0] ring_seen [$];
+  longint    ring_seen_cycle [$];
+  int        ring_seen_resets [$];
+  bit        ring_busy;
+  int        chip_resets;
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (!rst_n) begin
+      if (ring_out_valid && $realtime > reset_fall_ns)
+        fail("ring_out_valid high during rst_n");
+    end else if (ring_out_valid) begin
+      ring_seen.push_back(ring_out_data);
+      ring_seen_cycle.push_back(ring_cycle);
+      ring_seen_resets.push_back(chip_resets);
+    end
+    ring_in_valid <= ring_send;
+    ring_in_data  <= ring_send ? ring_send_data : 48'(random.next());
+    if (ring_send)
+      ring_sent_cycle = ring_cycle;
+    ring_send = 1'b0;
+  end
+
+  task automatic ring_lock();
+    while (ring_busy)
+      @(posedge clk_ring);
+    ring_busy = 1'b1;
+    if (ring_seen.size() > 0) begin
+      fail($sformatf("unexpected ring packet %h", ring_seen[0]));
+      ring_seen.delete();
+      ring_seen_cycle.delete();
+      ring_seen_resets.delete();
+    end
+  endtask
+
+  task automatic ring_transmit(bit [47:0] packet);
+    ring_send_data = packet;
+    ring_send = 1'b1;
+    while (ring_send)
+      @(posedge clk_ring);
+  endtask
+
+  // One request to this node. With may_drop set, a missing answer is allowed.
+  task automatic ring_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                             output bit [31:0] reply, input bit may_drop = 1'b0);
+    bit [47:0] expected;
+    bit        answered;
+    longint    sent;
+    int        resets_at_send;
+    ring_lock();
+    ring_transmit({write ? RING_WRITE : RING_READ, 6'd0, address, data});
+    sent = ring_sent_cycle;
+    resets_at_send = chip_resets;
+    answered = 1'b0;
+    reply = '0;
+    while (!answered && ring_cycle - sent <= RING_ANSWER_EDGES) begin
+      if (ring_seen.size() > 0) begin
+        bit [47:0] packet;
+        int        resets_at_arrival;
+        packet = ring_seen.pop_front();
+        void'(ring_seen_cycle.pop_front());
+        resets_at_arrival = ring_seen_resets.pop_front();
+        answered = 1'b1;
+        reply = packet[31:0];
+        expected = {write ? RING_WRITE_RSP : RING_READ_RSP, 6'd0, address, write ? data : packet[31:0]};
+        ring_checked++;
+        if (packet != expected)
+          fail($sformatf("ring answer %h to request at address %h, expected %h", packet, address, expected));
+        if (resets_at_arrival != resets_at_send)
+          fail($sformatf("ring answer %h after a chip reset that followed its request", packet));
+      end else begin
+        @(posedge clk_ring);
+      end
+    end
+    if (!answered && !may_drop)
+      fail($sformatf("no ring answer within 16 clk_ring cycles (%s %h)", write ? "write" : "read", address));
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_read(input bit [7:0] address, output bit [31:0] value);
+    ring_access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic ring_write(input bit [7:0] address, input bit [31:0] value);
+    bit [31:0] reply;
+    ring_access(1'b1, address, value, reply);
+  endtask
+
+  task automatic expect_register(input bit [7:0] address, input bit [31:0] value, input string name);
+    bit [31:0] reply;
+    ring_read(address, reply);
+    if (reply != value)
+      fail($sformatf("%s reads %h, expected %h", name, reply, value));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Channel control
+  // -------------------------------------------------------------------------
+
+  // A stop is known to be in force once its ring write has been answered
+  task automatic set_stop(int channel, bit stop);
+    if (!stop) begin
+      restarts[channel]++;
+      barred_now[channel] = 1'b0;
+    end
+    control_shadow[channel] = stop;
+    ring_write(REG_CONTROL, control_shadow);
+    if (stop)
+      barred_now[channel] = 1'b1;
+    events++;
+  endtask
+
+  task automatic request_reset(int channel);
+    controllers[channel].channel_reset_expected();
+    reset_request_cycle[channel] = core_cycle;
+    ring_write(REG_CONTROL, control_shadow | (32'd1 << (4 + channel)));
+    events++;
+  endtask
+
+  task automatic wait_reset_done(int channel, int limit);
+    bit [31:0] value;
+    longint    start;
+    start = core_cycle;
+    do begin
+      ring_read(REG_CONTROL, value);
+    end while (value[4 + channel] && core_cycle - start < limit);
+    if (value[4 + channel])
+      fail($sformatf("reset of channel %0d not finished after %0d cycles", channel, limit));
+  endtask
+
+  task automatic wait_status(bit [31:0] mask, bit [31:0] value, int limit, string what);
+    bit [31:0] reply;
+    longint    start;
+    start = core_cycle;
+    do begin
+      ring_read(REG_STATUS, reply);
+    end while ((reply & mask) != value && core_cycle - start < limit);
+    if ((reply & mask) != value)
+      fail($sformatf("STATUS %h after %0d cycles, waiting for %s", reply, limit, what));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Tables and traffic
+  // -------------------------------------------------------------------------
+
+  function automatic bit [31:0] key_under(bit [31:0] value, int length);
+    return value | (32'(random.next()) & ~lpm_ref::mask_of(length));
+  endfunction
+
+  // Clusters of prefixes under a few /8s, so that walks run deep
+  function automatic void make_mixed_prefixes(int count, int slash8_count);
+    bit [31:0] bases [$];
+    for (int i = 0; i < slash8_count; i++)
+      bases.push_back({8'(random.next()), 24'd0});
+    for (int i = 0; i < 12; i++)
+      ref_model.add_prefix(32'(random.next()), random.range(1, 8), 8'(random.next()));
+    for (int i = 0; i < count; i++) begin
+      bit [31:0] value;
+      int        length;
+      value = key_under(bases[random.below(bases.size())], 8);
+      if (random.chance(60))
+        value[23:12] = 12'(random.below(6));
+      length = random.chance(50) ? random.range(24, 32) : random.range(8, 23);
+      ref_model.add_prefix(value, length, 8'(random.next()));
+    end
+    foreach (ref_model.prefixes[i]) begin
+      keys.push_back(key_under(ref_model.prefixes[i].value, ref_model.prefixes[i].length));
+      if (random.chance(50))
+        keys.push_back(key_under(bases[random.below(bases.size())] | 32'(random.below(6) << 12), 20));
+    end
+    for (int i = 0; i < 40; i++)
+      keys.push_back(32'(random.next()));
+  endfunction
+
+  // Only /28 to /32 below a few /8s, so every walk reads all five levels
+  function automatic void make_deep_prefixes(int count);
+    bit [31:0] bases [$];
+    bit [31:0] long_prefixes [$];
+    int        lengths [$];
+    for (int i = 0; i < 4; i++)
+      bases.push_back({8'(random.next()), 24'd0});
+    for (int i = 0; i < count; i++) begin
+      bit [31:0] value;
+      int        length;
+      value = key_under(bases[random.below(bases.size())], 8);
+      length = random.range(28, 32);
+      ref_model.add_prefix(value, length, 8'(random.next()));
+      long_prefixes.push_back(value);
+      lengths.push_back(length);
+    end
+    for (int i = 0; i < count / 3; i++)
+      ref_model.add_prefix(key_under(bases[random.below(bases.size())], 8), random.range(8, 27), 8'(random.next()));
+    for (int i = 0; i < 4 * count; i++) begin
+      int pick;
+      pick = int'(random.below(long_prefixes.size()));
+      keys.push_back(key_under(long_prefixes[pick] & lpm_ref::mask_of(28), 28));
+    end
+  endfunction
+
+  // Nested prefixes at every stride boundary and around it, /32 included
+  function automatic void make_boundary_prefixes();
+    int lengths [$] = '{0, 1, 7, 8, 9, 11, 12, 13, 15, 16, 17, 19, 20, 21, 23, 24, 25, 27, 28, 29, 31, 32};
+    for (int b = 0; b < 6; b++) begin
+      bit [31:0] base;
+      base = 32'(random.next());
+      foreach (lengths[i])
+        if (random.chance(75) || lengths[i] % 4 == 0)
+          ref_model.add_prefix(base, lengths[i], 8'(random.next()));
+      for (int n = 0; n < 4; n++)
+        ref_model.add_prefix({base[31:4], 4'(random.next())}, 32, 8'(random.next()));
+      keys.push_back(base);
+      for (int length = 0; length < 32; length++) begin
+        bit [31:0] key;
+        key = base;
+        key[31 - length] = ~key[31 - length];
+        keys.push_back(key);
+        keys.push_back(key_under(base, length));
+      end
+    end
+
+    // Prefixes that share one next hop get their own route indices
+    begin
+      bit [31:0] base;
+      base = 32'(random.next());
+      ref_model.add_prefix(base, 16, 8'd77);
+      ref_model.add_prefix(base, 24, 8'd77);
+      ref_model.add_prefix(base, 30, 8'd77);
+      ref_model.add_prefix(base, 32, 8'd77);
+      for (int length = 16; length <= 32; length += 1) begin
+        bit [31:0] key;
+        key = key_under(base, length);
+        shared_keys.push_back(key);
+        keys.push_back(key);
+      end
+    end
+  endfunction
+
+  // Reference tables against the linear search
+  function automatic void check_reference();
+    foreach (keys[i]) begin
+      outcome_t walked;
+      outcome_t searched;
+      walked   = ref_model.walk(keys[i]);
+      searched = ref_model.search(keys[i]);
+      reference_checks++;
+      if (walked.depth != 0)
+        channel_keys.push_back(keys[i]);
+      if (walked.status != searched.status || walked.result != searched.result)
+        fail($sformatf("reference tables give %0d/%h for key %h, the prefix list %0d/%h", walked.status,
+                       walked.result, keys[i], searched.status, searched.result));
+    end
+  endfunction
+
+  function automatic void preload_controllers();
+    foreach (ref_model.initial_word[key]) begin
+      if ((key >> 20) == longint'(SPACE_NODE)) begin
+        for (int n = 0; n < 4; n++)
+          controllers[n].memory[20'(key)] = ref_model.initial_word[key];
+      end
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // A burst sent back to back spreads over every running channel
+  task automatic expect_every_channel_serves(int count, string when);
+    expect_every_channel_serves_except(4'b0000, count, when);
+  endtask
+
+  task automatic expect_every_channel_serves_except(bit [3:0] stopped, int count, string when);
+    int served_before [4];
+    int saved_gap;
+    served_before = answered_by_channel;
+    saved_gap = gap_percent;
+    gap_percent = 0;
+    for (int i = 0; i < count; i++)
+      push_lookup(channel_keys[random.below(channel_keys.size())]);
+    wait_lookups_answered(6000, when);
+    gap_percent = saved_gap;
+    for (int n = 0; n < 4; n++)
+      if (!stopped[n] && answered_by_channel[n] == served_before[n])
+        fail($sformatf("channel %0d served none of %0d lookups %s", n, count, when));
+  endtask
+
+  task automatic wait_lookups_answered(int limit, string what);
+    longint start;
+    int     waiting;
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      waiting = request_queue.size() + int'(presenting);
+      for (int t = 0; t < 256; t++)
+        waiting += int'(pending[t].busy && pending[t].kind == KIND_LOOKUP);
+    end while (waiting > 0 && core_cycle - start < limit);
+    if (waiting > 0)
+      fail($sformatf("%s: %0d lookups unanswered after %0d cycles", what, waiting, limit));
+  endtask
+
+  task automatic wait_writes_done(int count, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (writes_done < count && core_cycle - start < limit)
+      @(posedge clk_core);
+    if (writes_done < count)
+      fail($sformatf("%s: %0d writes short after %0d cycles", what, count - writes_done, limit));
+  endtask
+
+  // Every request answered
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    start = core_cycle;
+    while ((request_queue.size() > 0 || presenting || outstanding > 0 || resend_queue.size() > 0)
+           && core_cycle - start < limit)
+      @(posedge clk_core);
+    if (request_queue.size() > 0 || presenting || outstanding > 0 || resend_queue.size() > 0)
+      fail($sformatf("%s: %0d requests outstanding and %0d queued after %0d cycles", what, outstanding,
+                     request_queue.size(), limit));
+    if (deferred.size() > 0)
+      fail($sformatf("%s: %0d answers never checked", what, deferred.size()));
+  endtask
+
+  // At most eight writes in flight, so that no load meets a full write_buf
+  task automatic load_word(int space, bit [19:0] address);
+    while (outstanding + request_queue.size() + int'(presenting) >= 8)
+      @(posedge clk_core);
+    push_load(space, address, ref_model.initial_word[space_key(space, address)][63:0]);
+  endtask
+
+  task automatic load_top_tables();
+    for (int entry = 0; entry < 256; entry++)
+      load_word(SPACE_DIR, 20'(entry));
+    foreach (ref_model.nodes[i])
+      if (ref_model.nodes[i].stride == 0)
+        load_word(SPACE_TBM, ref_model.nodes[i].address);
+    wait_quiet(20000, "table load");
+  endtask
+
+  task automatic chip_reset(real length_ns);
+    #(0.1 + real'(random.below(6900)) / 1000.0);
+    reset_fall_ns = $realtime;
+    rst_n = 1'b0;
+    chip_resets++;
+    flush_pending();
+    for (int n = 0; n < 4; n++)
+      controllers[n].reset_controller();
+    barred_now = '0;
+    control_shadow = CONTROL_RESET;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_up(bit built = 1'b0);
+    if (!built) begin
+      ref_model.build();
+      check_reference();
+    end
+    preload_controllers();
+    #(RST_MIN_NS + 100.0);
+    rst_n = 1'b1;
+    wait_cycles(10);
+    load_top_tables();
+  endtask
+
+  function automatic void set_controllers(int latency_min, int latency_max, int stall);
+    for (int n = 0; n < 4; n++) begin
+      controllers[n].latency_min   = latency_min;
+      controllers[n].latency_max   = latency_max;
+      controllers[n].stall_percent = stall;
+    end
+  endfunction
+
+  function automatic int writes_in_flight();
+    int count;
+    count = ref_model.pending_writes + resend_queue.size() + int'(presenting && current.kind == KIND_WRITE);
+    foreach (request_queue[i])
+      count += int'(request_queue[i].kind == KIND_WRITE);
+    return count;
+  endfunction
+
+  function automatic int plan_any_write();
+    int pick;
+    pick = int'(random.below(10));
+    if (pick < 6)
+      return ref_model.plan_node_update();
+    if (pick < 8)
+      return ref_model.plan_dir_update();
+    return ref_model.plan_spare_write();
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // End-of-run checks
+  // -------------------------------------------------------------------------
+
+  // Replays repeat no completed write, except after a forced reset
+  task automatic compare_memories();
+    bit [71:0] image [bit [19:0]];
+    ref_model.final_image(image);
+    for (int n = 0; n < 4; n++) begin
+      int differences;
+      if (write_count_exact[n] && controllers[n].writes != rldram_writes_done)
+        fail($sformatf("controller %0d took %0d write commands for %0d RLDRAM writes", n, controllers[n].writes,
+                       rldram_writes_done));
+      differences = 0;
+      foreach (image[address])
+        if (!controllers[n].memory.exists(address) || controllers[n].memory[address] != image[address])
+          differences++;
+      foreach (controllers[n].memory[address])
+        if (!image.exists(address))
+          differences++;
+      if (differences != 0)
+        fail($sformatf("RLDRAM of channel %0d differs from the expected tables in %0d words", n, differences));
+    end
+  endtask
+
+  task automatic expect_counters_zero(bit [7:0] base, string name);
+    for (int n = 0; n < 4; n++)
+      expect_register(base + 8'(n), 32'd0, $sformatf("%s%0d", name, n));
+  endtask
+
+  task automatic finish_run();
+    int controller_errors;
+    int spacing_checks;
+    controller_errors = 0;
+    spacing_checks = 0;
+    for (int n = 0; n < 4; n++) begin
+      controller_errors += controllers[n].errors;
+      spacing_checks += controllers[n].spacing_checks;
+    end
+    errors += controller_errors;
+    if (deferred.size() > 0)
+      fail($sformatf("%0d lookup answers left unchecked", deferred.size()));
+    $display("CHECKED lookups %0d (linear %0d, reference keys %0d), writes done %0d, retries %0d, loads %0d",
+             lookups_checked, linear_checks, reference_checks, writes_done, writes_retried, loads_done);
+    $display("CHECKED bad commands %0d, completion orders %0d, ring answers %0d, forwards %0d, events %0d",
+             bad_checked, completion_checks, ring_checked, forward_checked, events);
+    $display("CHECKED bank-group spacing %0d, lost lookups %0d, by channel %0d %0d %0d %0d", spacing_checks,
+             lost_declared, answered_by_channel[0], answered_by_channel[1], answered_by_channel[2],
+             answered_by_channel[3]);
+    $display("CHECKED depths %0d %0d %0d %0d %0d %0d, hit %0d miss %0d ecc %0d", depth_count[0], depth_count[1],
+             depth_count[2], depth_count[3], depth_count[4], depth_count[5], status_count[0], status_count[1],
+             status_count[2]);
+    $display("ERRORS %0d", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: workload
+  // -------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint start_cycle;
+    real    start_ns;
+    real    end_ns;
+    real    rate;
+    make_deep_prefixes(160);
+    set_controllers(32, 32, 0);
+    start_up();
+
+    // Sustained window
+    gap_percent = 0;
+    rsp_stall_percent = 0;
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    start_ns = $realtime;
+    start_cycle = core_cycle;
+    window_answers = 0;
+    window_open = 1'b1;
+    wait_cycles(3000);
+    window_open = 1'b0;
+    end_ns = $realtime;
+    rate = real'(window_answers) / real'(core_cycle - start_cycle);
+    traffic_on = 1'b0;
+    wait_quiet(3000, "workload drain");
+
+    // Idle window, long after every root gate has closed
+    wait_cycles(200);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    $display("FIGURE sustained_start_ns %0.1f", start_ns);
+    $display("FIGURE sustained_end_ns %0.1f", end_ns);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(1500);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (depth_count[5] != lookups_checked)
+      fail($sformatf("%0d of %0d workload lookups were not five-level walks", lookups_checked - depth_count[5],
+                     lookups_checked));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: stop storm
+  // -------------------------------------------------------------------------
+
+  bit storm_running;
+
+  task automatic storm_writer();
+    while (storm_running) begin
+      wait_cycles(random.range(20, 70));
+      if (random.chance(10))
+        push_bad();
+      else if (writes_in_flight() < 6)
+        push_write(plan_any_write());
+    end
+  endtask
+
+  task automatic storm_event();
+    int channel;
+    int stopped;
+    channel = int'(random.below(4));
+    stopped = $countones(control_shadow[3:0]);
+    if (control_shadow[channel]) begin
+      if (random.chance(65))
+        set_stop(channel, 1'b0);
+      else if (core_cycle - reset_request_cycle[channel] > 400)
+        request_reset(channel);
+      else
+        set_stop(channel, 1'b0);
+    end else begin
+      if (random.chance(35) && core_cycle - reset_request_cycle[channel] > 400)
+        request_reset(channel);
+      else if (stopped < 3 || random.chance(10))
+        set_stop(channel, 1'b1);
+      else
+        request_reset(channel);
+    end
+  endtask
+
+  task automatic run_stop_storm();
+    longint start_cycle;
+    make_mixed_prefixes(220, 6);
+    set_controllers(8, 32, 10);
+    start_up();
+    gap_percent = 10;
+    rsp_stall_percent = 10;
+    response_timeout = 20000;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+
+    storm_running = 1'b1;
+    fork
+      storm_writer();
+    join_none
+    start_cycle = core_cycle;
+    while (events < 420 && core_cycle - start_cycle < 38000) begin
+      storm_event();
+      wait_cycles(random.range(0, 12));
+    end
+    storm_running = 1'b0;
+    $display("INFO %0d stop, restart and reset events in %0d clk_core cycles", events, core_cycle - start_cycle);
+    if (events < 400 || core_cycle - start_cycle > 40000)
+      fail($sformatf("only %0d events in %0d cycles", events, core_cycle - start_cycle));
+
+    // Every channel back, every request answered
+    traffic_on = 1'b0;
+    for (int n = 0; n < 4; n++)
+      if (control_shadow[n])
+        set_stop(n, 1'b0);
+    for (int n = 0; n < 4; n++)
+      wait_reset_done(n, 6000);
+    wait_quiet(20000, "stop storm drain");
+    wait_status(32'h000F_FFFF, 32'h0000_F000, 2000, "all channels running and write_buf empty");
+    expect_counters_zero(REG_LOST, "LOST");
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: resets
+  // -------------------------------------------------------------------------
+
+  task automatic recover_after_chip_reset(int ring_edge, int stale_channel, int stale_delay);
+    bit [31:0] reply;
+
+    // Read data that no thread waits for, a few mclk cycles after rst_n rises
+    controllers[stale_channel].inject_stale(stale_delay);
+
+    // Ring packet sampled at a chosen clk_ring edge after rst_n rises. One before the fourth may be dropped.
+    repeat (ring_edge - 2)
+      @(posedge clk_ring);
+    ring_access(1'b0, REG_ID, 32'd0, reply, ring_edge < 4);
+    if (ring_edge < 4 && reply == 0)
+      ring_read(REG_ID, reply);
+    if (reply != ID_VALUE)
+      fail($sformatf("ID reads %h after rst_n", reply));
+    expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after rst_n");
+    expect_register(REG_STATUS, 32'h0000_F000, "STATUS after rst_n");
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] reply;
+    make_mixed_prefixes(160, 5);
+    set_controllers(8, 32, 10);
+    start_up();
+    gap_percent = 15;
+    rsp_stall_percent = 10;
+
+    // Chip reset alone in mid-traffic, at its minimum length and a random phase
+    for (int i = 0; i < 6; i++) begin
+      traffic_on = 1'b1;
+      wait_cycles(random.range(120, 400));
+      traffic_on = 1'b0;
+      push_lookup(keys[random.below(keys.size())]);
+      chip_reset(RST_MIN_NS);
+      events++;
+      recover_after_chip_reset(2 + i % 4, i % 4, 1 + i % 4);
+      expect_every_channel_serves(48, "after a chip reset in mid-traffic");
+    end
+    traffic_on = 1'b0;
+    wait_quiet(4000, "after chip resets");
+
+    // Chip reset in each clk_core cycle of a ring transfer
+    for (int offset = 0; offset < 44; offset++) begin
+      fork
+        ring_access(1'b0, REG_STATUS, 32'd0, reply, 1'b1);
+      join_none
+      @(posedge clk_ring);
+      wait_cycles(offset);
+      push_lookup(keys[random.below(keys.size())]);
+      chip_reset(RST_MIN_NS);
+      events++;
+      while (ring_busy)
+        @(posedge clk_ring);
+      repeat (4) @(posedge clk_ring);
+      expect_register(REG_ID, ID_VALUE, "ID after a reset during a ring transfer");
+      if (offset % 4 == 3)
+        expect_every_channel_serves(32, "after a chip reset during a ring transfer");
+    end
+
+    // Chip resets while parked results drain
+    for (int i = 0; i < 6; i++) begin
+      traffic_on = 1'b1;
+      wait_cycles(150);
+      hold_responses = 1'b1;
+      wait_cycles(random.range(200, 400));
+      traffic_on = 1'b0;
+      hold_responses = 1'b0;
+      wait_cycles(random.range(0, 24));
+      chip_reset(RST_MIN_NS);
+      events++;
+      repeat (4) @(posedge clk_ring);
+      expect_every_channel_serves(48, "after a chip reset with parked results");
+    end
+    wait_quiet(4000, "after the ring-transfer sweep");
+
+    // Each channel reset alone in mid-traffic
+    traffic_on = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      wait_cycles(random.range(100, 300));
+      request_reset(n);
+      wait_reset_done(n, 6000);
+    end
+
+    // Read data on a drained channel during and after its reset, which must be dropped
+    for (int n = 0; n < 4; n++) begin
+      set_stop(n, 1'b1);
+      wait_status(32'd1 << n, 32'd1 << n, 2000, "channel stopped before its reset");
+      request_reset(n);
+      for (int k = 1; k <= 40; k += 3)
+        controllers[n].inject_stale(k);
+      wait_reset_done(n, 6000);
+      for (int k = 1; k <= 4; k++)
+        controllers[n].inject_stale(k);
+      wait_cycles(30);
+      set_stop(n, 1'b0);
+    end
+    traffic_on = 1'b0;
+    expect_every_channel_serves(48, "after the channel resets");
+
+    // All channel resets together, then a chip reset in the middle of a channel sequence
+    wait_cycles(200);
+    for (int n = 0; n < 4; n++)
+      controllers[n].channel_reset_expected();
+    ring_write(REG_CONTROL, control_shadow | 32'h0000_00F0);
+    events += 4;
+    for (int n = 0; n < 4; n++)
+      wait_reset_done(n, 6000);
+    for (int offset = 0; offset < 40; offset += 3) begin
+      int channel;
+      channel = offset % 4;
+      traffic_on = 1'b1;
+      wait_cycles(random.range(50, 150));
+      request_reset(channel);
+      wait_cycles(offset);
+      traffic_on = 1'b0;
+      chip_reset(RST_MIN_NS);
+      events++;
+      repeat (4) @(posedge clk_ring);
+      expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after a chip reset during a channel reset");
+      expect_every_channel_serves(32, "after a chip reset during a channel reset");
+    end
+
+    // Back-to-back chip resets at the minimum length and spacing
+    for (int i = 0; i < 3; i++) begin
+      chip_reset(RST_MIN_NS);
+      #(RST_MIN_NS);
+    end
+    repeat (4) @(posedge clk_ring);
+    expect_every_channel_serves(48, "after back-to-back chip resets");
+    expect_counters_zero(REG_LOST, "LOST");
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: review findings
+  // -------------------------------------------------------------------------
+
+  task automatic run_findings();
+    int        answers_before;
+    int        done_before;
+    ref_model.route_base = 16'hFFE8;
+    ref_model.tbm_base = 8'hFE;
+    for (int level = 0; level < 5; level++)
+      ref_model.level_base[level] = 17'h1FFFD - 17'(level);
+    ref_model.tbm_slash8_percent = 50;
+    make_boundary_prefixes();
+    set_controllers(8, 32, 15);
+    start_up();
+    gap_percent = 10;
+    rsp_stall_percent = 5;
+
+    // Every stride boundary and /32
+    foreach (keys[i])
+      push_lookup(keys[i]);
+    wait_quiet(8000, "boundary keys");
+    if (shared_routes.size() < 2)
+      fail("too few answers for the shared next hop");
+    foreach (shared_routes[i])
+      if (ref_model.next_hop(shared_routes[i]) != 8'd77)
+        fail($sformatf("route %h maps to next hop %0d, not 77", shared_routes[i], ref_model.next_hop(shared_routes[i])));
+
+    // Responses held back for several hundred cycles under load
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    hold_responses = 1'b1;
+    wait_cycles(450);
+    hold_responses = 1'b0;
+    wait_cycles(200);
+    traffic_on = 1'b0;
+    wait_quiet(6000, "held responses");
+
+    // Stop, reset and restart of idle-gated channels
+    wait_cycles(300);
+    set_stop(1, 1'b1);
+    wait_status(32'h0000_0002, 32'h0000_0002, 400, "idle channel 1 stopped");
+    request_reset(1);
+    wait_reset_done(1, 1000);
+    set_stop(2, 1'b1);
+    request_reset(3);
+    wait_reset_done(3, 1000);
+    set_stop(1, 1'b0);
+    set_stop(2, 1'b0);
+    wait_status(32'h0000_F000, 32'h0000_F000, 400, "every channel running");
+    for (int n = 0; n < 4; n++)
+      answered_by_channel[n] = 0;
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    wait_quiet(6000, "after idle stops");
+    for (int n = 0; n < 4; n++)
+      if (answered_by_channel[n] == 0)
+        fail($sformatf("channel %0d served no lookup after its idle stop and restart", n));
+
+    // Writes while a channel is stopped
+    set_stop(3, 1'b1);
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    done_before = writes_done;
+    for (int i = 0; i < 6; i++)
+      push_write(ref_model.plan_node_update(1'b1));
+    answers_before = lookup_answers;
+    wait_cycles(700);
+    if (writes_done != done_before)
+      fail("an RLDRAM write was done while channel 3 was stopped");
+    if (lookup_answers - answers_before < 100)
+      fail($sformatf("only %0d lookups answered while channel 3 was stopped", lookup_answers - answers_before));
+    set_stop(3, 1'b0);
+    wait_writes_done(done_before + 6, 8000, "writes replayed to channel 3");
+
+    // One channel alone, with more lookups than it has threads
+    traffic_on = 1'b0;
+    wait_quiet(6000, "before single-channel bursts");
+    set_controllers(32, 32, 30);
+    gap_percent = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int other = 0; other < 4; other++)
+        if (other != n)
+          set_stop(other, 1'b1);
+      answers_before = answered_by_channel[n];
+      for (int i = 0; i < 250; i++)
+        push_lookup(channel_keys[random.below(channel_keys.size())]);
+      wait_quiet(12000, $sformatf("burst on channel %0d alone", n));
+      if (answered_by_channel[n] - answers_before < 150)
+        fail($sformatf("channel %0d walked only %0d lookups of its burst", n, answered_by_channel[n] - answers_before));
+      for (int other = 0; other < 4; other++)
+        if (other != n)
+          set_stop(other, 1'b0);
+    end
+    set_controllers(8, 32, 15);
+    gap_percent = 10;
+    traffic_on = 1'b1;
+
+    // Events at the shortest spacing the ring allows
+    for (int i = 0; i < 40; i++) begin
+      int channel;
+      channel = int'(random.below(4));
+      case (random.below(4))
+        0: begin
+          set_stop(channel, 1'b1);
+          set_stop(channel, 1'b0);
+        end
+        1: begin
+          control_shadow[channel] = 1'b1;
+          barred_now[channel] = 1'b1;
+          controllers[channel].channel_reset_expected();
+          ring_write(REG_CONTROL, control_shadow | (32'd1 << (4 + channel)));
+          events++;
+          set_stop(channel, 1'b0);
+        end
+        2: begin
+          request_reset(channel);
+          set_stop(channel, 1'b1);
+          set_stop(channel, 1'b0);
+        end
+        default: begin
+          push_write(ref_model.plan_node_update());
+          set_stop(channel, 1'b1);
+          request_reset(channel);
+          set_stop(channel, 1'b0);
+        end
+      endcase
+    end
+    traffic_on = 1'b0;
+    for (int n = 0; n < 4; n++)
+      wait_reset_done(n, 6000);
+    wait_quiet(8000, "shortest spacing");
+    wait_status(32'h000F_FFFF, 32'h0000_F000, 2000, "all channels running and write_buf empty");
+    expect_counters_zero(REG_LOST, "LOST");
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: controller that stops answering
+  // -------------------------------------------------------------------------
+
+  // Two controllers stop answering, their channels are reset by the drain time-out and released
+  task automatic mute_round(int first, int second);
+    int        counts [4];
+    int        lost;
+    bit [31:0] lost_counts [4];
+    bit [31:0] reply;
+    bit [3:0]  muted;
+    muted = 4'((1 << first) | (1 << second));
+    traffic_on = 1'b1;
+    wait_cycles(300);
+
+    // Silent controllers; the others serve on
+    controllers[first].holding = 1'b1;
+    controllers[second].holding = 1'b1;
+    wait_cycles(300);
+    counts = answered_by_channel;
+    wait_cycles(1200);
+    for (int n = 0; n < 4; n++)
+      if (!muted[n] && answered_by_channel[n] == counts[n])
+        fail($sformatf("channel %0d stopped serving while channels %0d and %0d were silent", n, first, second));
+
+    // Reset requests, drain time-out, out of service
+    request_reset(first);
+    request_reset(second);
+    wait_status({20'd0, muted, 4'd0, muted}, {20'd0, muted, 4'd0, muted}, 6000, "silent channels out of service");
+    barred_now |= muted;
+    write_count_exact[first] = 1'b0;
+    write_count_exact[second] = 1'b0;
+
+    // Late read data while out of service
+    for (int n = 0; n < 4; n++) begin
+      if (muted[n]) begin
+        controllers[n].holding = 1'b0;
+        controllers[n].release_held();
+      end
+    end
+    wait_cycles(300);
+    counts = answered_by_channel;
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    for (int n = 0; n < 4; n++)
+      if (!muted[n] && answered_by_channel[n] == counts[n])
+        fail($sformatf("channel %0d served nothing while channels %0d and %0d were out of service", n, first,
+                       second));
+
+    // What is left unanswered was lost in the reset channels
+    while (request_queue.size() > 0 || presenting)
+      @(posedge clk_core);
+    while (core_cycle - last_answer_cycle < 600)
+      @(posedge clk_core);
+    lost = 0;
+    for (int t = 0; t < 256; t++)
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP)
+        lost++;
+    for (int n = 0; n < 4; n++)
+      ring_read(REG_LOST + 8'(n), lost_counts[n]);
+    if (lost_counts[first] + lost_counts[second] != 32'(lost))
+      fail($sformatf("LOST%0d and LOST%0d add to %0d, but %0d lookups are unanswered", first, second,
+                     lost_counts[first] + lost_counts[second], lost));
+    for (int n = 0; n < 4; n++)
+      if (!muted[n] && lost_counts[n] != 0)
+        fail($sformatf("LOST%0d reads %0d", n, lost_counts[n]));
+    if (lost_counts[first] == 0 || lost_counts[second] == 0)
+      fail("a forced reset lost no lookup, so the time-out was not shown");
+    for (int t = 0; t < 256; t++) begin
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP) begin
+        release_tag(8'(t));
+        lost_declared++;
+      end
+    end
+    ring_write(REG_LOST + 8'(first), 32'd0);
+    expect_register(REG_LOST + 8'(first), 32'd0, "LOST after its clear");
+    ring_write(REG_LOST + 8'(second), 32'd0);
+
+    // Writes wait for the channels out of service
+    for (int i = 0; i < 3; i++)
+      push_write(ref_model.plan_node_update(1'b1));
+    wait_cycles(400);
+    ring_read(REG_STATUS, reply);
+    if (reply[19:16] != 4'd3)
+      fail($sformatf("write_buf holds %0d writes with two channels out of service, expected 3", reply[19:16]));
+
+    // Controller resets, RELEASE, and both channels serve again
+    for (int n = 0; n < 4; n++) begin
+      if (muted[n]) begin
+        controllers[n].reset_controller();
+        restarts[n]++;
+      end
+    end
+    barred_now &= ~muted;
+    ring_write(REG_RELEASE, {28'd0, muted});
+    wait_status(32'h0000_0F0F, 32'h0000_0000, 2000, "channels back in service");
+    wait_reset_done(first, 2000);
+    wait_reset_done(second, 2000);
+    wait_status(32'h000F_F000, 32'h0000_F000, 4000, "every channel running, write_buf empty");
+    for (int n = 0; n < 4; n++)
+      answered_by_channel[n] = 0;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    wait_quiet(6000, "after RELEASE");
+    for (int n = 0; n < 4; n++)
+      if (muted[n] && answered_by_channel[n] == 0)
+        fail($sformatf("channel %0d served no lookup after RELEASE", n));
+  endtask
+
+  task automatic run_mute();
+    make_mixed_prefixes(160, 5);
+    set_controllers(8, 24, 0);
+    start_up();
+    gap_percent = 10;
+    response_timeout = 30000;
+    mute_round(1, 2);
+    mute_round(3, 0);
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: write order
+  // -------------------------------------------------------------------------
+
+  task automatic run_write_order();
+    int        writes [9];
+    bit [7:0]  tags [9];
+    int        answers_before;
+    int        older;
+    bit [31:0] reply;
+    make_mixed_prefixes(180, 5);
+    set_controllers(16, 32, 20);
+    start_up();
+    gap_percent = 5;
+    response_timeout = 12000;
+
+    // Nine writes with channel 2 stopped
+    set_stop(2, 1'b1);
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    resend_retries = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      writes[i] = ref_model.plan_node_update(1'b1);
+      push_write(writes[i]);
+    end
+    answers_before = lookup_answers;
+    wait_cycles(800);
+    for (int i = 0; i < 9; i++) begin
+      int state;
+      state = ref_model.writes[writes[i]].state;
+      if (i < 8 && state != WRITE_PENDING)
+        fail($sformatf("write %0d of 9 answered (state %0d) while channel 2 was stopped", i + 1, state));
+      if (i == 8 && state != WRITE_VOID)
+        fail($sformatf("the ninth write was not answered write retry (state %0d)", state));
+    end
+    if (lookup_answers - answers_before < 150)
+      fail($sformatf("only %0d lookups answered while write_buf was full", lookup_answers - answers_before));
+    ring_read(REG_STATUS, reply);
+    if (reply[19:16] != 4'd8)
+      fail($sformatf("STATUS shows %0d writes in write_buf, expected 8", reply[19:16]));
+    set_stop(2, 1'b0);
+    wait_writes_done(writes_done + 8, 8000, "writes replayed to channel 2");
+    for (int i = 0; i < 8; i++)
+      if (ref_model.writes[writes[i]].state != WRITE_DONE)
+        fail($sformatf("write %0d not done after the restart of channel 2", i + 1));
+    resend_retries = 1'b1;
+    push_write(ref_model.repeat_write(writes[8]));
+
+    // A channel restarted while another is still stopped replays only what it lacks
+    traffic_on = 1'b0;
+    wait_quiet(8000, "before the overlapping stops");
+    set_stop(1, 1'b1);
+    push_write(ref_model.plan_node_update(1'b1));
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    set_stop(3, 1'b1);
+    wait_status(32'h0000_000A, 32'h0000_000A, 2000, "channels 1 and 3 stopped");
+    set_stop(3, 1'b0);
+    wait_status(32'h0000_8000, 32'h0000_8000, 2000, "channel 3 running with channel 1 stopped");
+    traffic_on = 1'b0;
+    expect_every_channel_serves_except(4'b0010, 48, "with channel 1 stopped");
+    set_stop(1, 1'b0);
+    traffic_on = 1'b1;
+
+    // Channel reset with responses held for 5,000 cycles
+    wait_cycles(200);
+    hold_responses = 1'b1;
+    wait_cycles(50);
+    request_reset(0);
+    wait_cycles(5000);
+    hold_responses = 1'b0;
+    wait_reset_done(0, 3000);
+    expect_register(REG_LOST, 32'd0, "LOST0 after the held reset");
+
+    // A write behind a burst of slow lookups
+    traffic_on = 1'b0;
+    wait_quiet(8000, "before the burst");
+    set_controllers(32, 32, 40);
+    for (int i = 0; i < 120; i++)
+      push_lookup(keys[random.below(keys.size())]);
+    push_write(ref_model.plan_node_update());
+    for (int i = 0; i < 40; i++)
+      push_lookup(keys[random.below(keys.size())]);
+    while (request_queue.size() > 39)
+      @(posedge clk_core);
+    older = outstanding;
+    if (older < 50)
+      fail($sformatf("only %0d lookups were outstanding behind the write", older));
+    wait_quiet(12000, "burst");
+    set_controllers(8, 32, 20);
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: SEC-DED errors
+  // -------------------------------------------------------------------------
+
+  task automatic run_ecc();
+    make_mixed_prefixes(200, 4);
+    ref_model.build();
+    check_reference();
+
+    // Stored errors, one or two bits, on nodes near the root and elsewhere
+    for (int i = 0; i < 28; i++) begin
+      node_info_t node;
+      bit [71:0]  mask;
+      int         tries;
+      tries = 0;
+      do begin
+        node = ref_model.nodes[random.below(ref_model.nodes.size())];
+        tries++;
+      end while ((node.stride == 0 || (i < 12 && node.stride > 2) || ref_model.poison.exists(node.address))
+                 && tries < 200);
+      if (node.stride == 0 || ref_model.poison.exists(node.address))
+        continue;
+      mask = 72'd1 << random.below(72);
+      if (i % 3 == 2)
+        while ($countones(mask) < 2)
+          mask |= 72'd1 << random.below(72);
+      ref_model.poison[node.address] = mask;
+      for (int n = 0; n < 4; n++)
+        controllers[n].poison[node.address] = mask;
+    end
+    set_controllers(8, 32, 10);
+    start_up(1'b1);
+    gap_percent = 10;
+    rsp_stall_percent = 10;
+    foreach (keys[i])
+      push_lookup(keys[i]);
+    wait_quiet(12000, "ecc lookups");
+
+    // A rewrite removes a stored error
+    for (int i = 0; i < 6; i++)
+      push_write(ref_model.plan_node_update());
+    wait_quiet(4000, "ecc writes");
+    foreach (keys[i])
+      push_lookup(keys[i]);
+    wait_quiet(12000, "ecc lookups after writes");
+    if (status_count[STATUS_ECC_ERROR] == 0)
+      fail("no lookup met a double-bit error");
+
+    // Counters per channel, then their clear
+    if (counters_exact) begin
+      for (int n = 0; n < 4; n++) begin
+        expect_register(REG_CORRECTED + 8'(n), 32'(expected_corrected[n]), $sformatf("CORRECTED%0d", n));
+        expect_register(REG_ECCERR + 8'(n), 32'(expected_ecc[n]), $sformatf("ECCERR%0d", n));
+      end
+    end else begin
+      fail("corrected counts could not be predicted");
+    end
+    for (int n = 0; n < 4; n++) begin
+      ring_write(REG_CORRECTED + 8'(n), 32'hFFFF_FFFF);
+      ring_write(REG_ECCERR + 8'(n), 32'h0);
+    end
+    expect_counters_zero(REG_CORRECTED, "CORRECTED");
+    expect_counters_zero(REG_ECCERR, "ECCERR");
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: back-pressure on every port
+  // -------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    bit [31:0] reply;
+    make_mixed_prefixes(200, 6);
+    set_controllers(8, 32, 35);
+    start_up();
+    gap_percent = 35;
+    rsp_stall_percent = 45;
+    traffic_on = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      wait_cycles(random.range(40, 120));
+      case (random.below(5))
+        0: push_bad();
+        1: ring_read(REG_STATUS, reply);
+        2: begin
+          hold_responses = 1'b1;
+          wait_cycles(random.range(100, 250));
+          if (writes_in_flight() < 10)
+            push_write(plan_any_write());
+          wait_cycles(random.range(50, 150));
+          hold_responses = 1'b0;
+        end
+        default: if (writes_in_flight() < 10) push_write(plan_any_write());
+      endcase
+      if (i == 30)
+        set_controllers(8, 32, 70);
+    end
+    traffic_on = 1'b0;
+    wait_quiet(12000, "backpressure drain");
+    wait_status(32'h000F_FFFF, 32'h0000_F000, 1000, "write_buf empty");
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: ring registers and idle gating
+  // -------------------------------------------------------------------------
+
+  task automatic check_forward(bit [47:0] packet, bit [47:0] expected);
+    bit     seen;
+    longint sent;
+    ring_lock();
+    ring_transmit(packet);
+    sent = ring_sent_cycle;
+    seen = 1'b0;
+    while (!seen && ring_cycle - sent <= RING_FORWARD_EDGES + 1) begin
+      if (ring_seen.size() > 0) begin
+        forward_checked++;
+        if (ring_seen[0] != expected || ring_seen_cycle[0] - sent != RING_FORWARD_EDGES)
+          fail($sformatf("packet %h left as %h after %0d edges, expected %h after %0d", packet, ring_seen[0],
+                         ring_seen_cycle[0] - sent, expected, RING_FORWARD_EDGES));
+        void'(ring_seen.pop_front());
+        void'(ring_seen_cycle.pop_front());
+        void'(ring_seen_resets.pop_front());
+        seen = 1'b1;
+      end else begin
+        @(posedge clk_ring);
+      end
+    end
+    if (!seen)
+      fail($sformatf("packet %h was not forwarded", packet));
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic run_ring_idle();
+    bit [31:0] reply;
+    bit        low_seen;
+    int        high_cycles;
+    make_mixed_prefixes(80, 3);
+    set_controllers(8, 32, 10);
+
+    // The scan clock runs at its own period here, which the functional mode must ignore
+    fork
+      forever #(CLK_SCAN_PERIOD / 2.0) clk_scan = ~clk_scan;
+    join_none
+    start_up();
+
+    // Register values after reset
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL");
+    expect_register(REG_STATUS, 32'h0000_F000, "STATUS");
+    expect_register(REG_RELEASE, 32'd0, "RELEASE");
+    expect_counters_zero(REG_LOST, "LOST");
+    expect_counters_zero(REG_CORRECTED, "CORRECTED");
+    expect_counters_zero(REG_ECCERR, "ECCERR");
+    for (int i = 0; i < 6; i++) begin
+      bit [7:0] address;
+      address = 8'(random.range(16, 255));
+      ring_write(address, 32'(random.next()));
+      expect_register(address, 32'd0, $sformatf("unmapped address %h", address));
+    end
+
+    // Read-only registers ignore writes, CONTROL keeps what is written
+    ring_write(REG_ID, 32'h1234_5678);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    ring_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h0000_F000, "STATUS after a write");
+    ring_write(REG_RELEASE, 32'h0000_000F);
+    expect_register(REG_STATUS, 32'h0000_F000, "STATUS after RELEASE of channels in service");
+    ring_write(REG_CONTROL, 32'hFFFF_FF05);
+    barred_now = 4'b0101;
+    control_shadow = 32'h0000_0105;
+    wait_status(32'h0000_FFFF, 32'h0000_A005, 400, "channels 0 and 2 stopped");
+    expect_register(REG_CONTROL, 32'h0000_0105, "CONTROL after a write");
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_quiet(4000, "with two channels stopped");
+    set_stop(0, 1'b0);
+    set_stop(2, 1'b0);
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    expect_register(REG_STATUS, 32'h0000_F000, "STATUS after the restart");
+
+    // Forwarding
+    for (int i = 0; i < 12; i++) begin
+      bit [47:0] packet;
+      packet = 48'(random.next());
+      if (packet[47:46] inside {RING_READ, RING_WRITE}) begin
+        if (packet[45:40] == 0)
+          packet[45:40] = 6'd1;
+        check_forward(packet, {packet[47:46], packet[45:40] - 6'd1, packet[39:0]});
+      end else begin
+        check_forward(packet, packet);
+      end
+    end
+
+    // Forwarded packets back to back behind a request for this node
+    ring_lock();
+    ring_transmit({RING_READ, 6'd0, REG_ID, 32'd0});
+    for (int i = 0; i < 6; i++)
+      ring_transmit({RING_READ_RSP, 6'(i), 8'h40, 32'(i)});
+    begin
+      longint start;
+      int     forwarded;
+      bit     answered;
+      start = ring_cycle;
+      forwarded = 0;
+      answered = 1'b0;
+      while (ring_cycle - start < 24) begin
+        @(posedge clk_ring);
+        while (ring_seen.size() > 0) begin
+          bit [47:0] packet;
+          packet = ring_seen.pop_front();
+          void'(ring_seen_cycle.pop_front());
+          void'(ring_seen_resets.pop_front());
+          if (packet == {RING_READ_RSP, 6'd0, REG_ID, ID_VALUE} && !answered) begin
+            answered = 1'b1;
+            ring_checked++;
+          end else if (packet == {RING_READ_RSP, 6'(forwarded), 8'h40, 32'(forwarded)}) begin
+            forwarded++;
+            forward_checked++;
+          end else begin
+            fail($sformatf("unexpected ring packet %h in a forwarded stream", packet));
+          end
+        end
+      end
+      if (!answered || forwarded != 6)
+        fail($sformatf("ring stream: answer %0d, %0d of 6 forwarded", answered, forwarded));
+    end
+    ring_busy = 1'b0;
+
+    // Idle gating of the top
+    wait_cycles(200);
+    low_seen = 1'b0;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk_core);
+      low_seen |= !req_ready;
+    end
+    if (!low_seen || req_ready)
+      fail("req_ready stayed high with the top idle and idle gating on");
+    push_lookup(keys[0]);
+    wait_quiet(400, "wake-up lookup");
+    foreach (keys[i])
+      push_lookup(keys[i]);
+    wait_quiet(6000, "lookups after idle");
+
+    // With CONTROL[8] cleared the top never gates
+    ring_write(REG_CONTROL, 32'h0000_0000);
+    control_shadow = 32'h0000_0000;
+    high_cycles = 0;
+    for (int i = 0; i < 300; i++) begin
+      @(posedge clk_core);
+      high_cycles += int'(req_ready);
+    end
+    if (high_cycles != 300)
+      fail($sformatf("req_ready low in %0d idle cycles with idle gating off", 300 - high_cycles));
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    control_shadow = CONTROL_RESET;
+    traffic_on = 1'b1;
+    traffic_left = 300;
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    wait_quiet(6000, "ring_idle drain");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Main
+  // -------------------------------------------------------------------------
+
+  initial begin
+    rst_n = 1'b0;
+    reset_fall_ns = 0.0;
+    req_valid = 1'b0;
+    req_data = '0;
+    rsp_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 30;
+    random = new(64'(seed) * 64'd7919 + 64'd17);
+    ref_model = new(64'(seed));
+    for (int n = 0; n < 4; n++)
+      controllers[n] = new(n, 64'(seed) * 64'd104729 + 64'(n));
+
+    errors = 0;
+    core_cycle = 0;
+    accepted_count = 0;
+    presenting = 1'b0;
+    current_tag = '0;
+    gap_percent = 0;
+    traffic_on = 1'b0;
+    traffic_left = -1;
+    resend_retries = 1'b1;
+    resend_delay = 200;
+    rsp_stall_percent = 0;
+    hold_responses = 1'b0;
+    rsp_waiting = 1'b0;
+    rsp_waiting_data = '0;
+    outstanding = 0;
+    response_timeout = 8000;
+    last_answer_cycle = 0;
+    barred_now = '0;
+    control_shadow = CONTROL_RESET;
+    counters_exact = 1'b1;
+    rldram_writes_done = 0;
+    write_count_exact = 4'hF;
+    lookups_checked = 0;
+    lookup_answers = 0;
+    linear_checks = 0;
+    reference_checks = 0;
+    writes_done = 0;
+    writes_retried = 0;
+    loads_done = 0;
+    bad_checked = 0;
+    ring_checked = 0;
+    forward_checked = 0;
+    completion_checks = 0;
+    events = 0;
+    lost_declared = 0;
+    window_open = 1'b0;
+    window_answers = 0;
+    storm_running = 1'b0;
+    ring_cycle = 0;
+    ring_send = 1'b0;
+    ring_send_data = '0;
+    ring_sent_cycle = 0;
+    ring_busy = 1'b0;
+    chip_resets = 0;
+    for (int t = 0; t < 256; t++) begin
+      pending[t].busy = 1'b0;
+      free_tags.push_back(8'(t));
+    end
+    for (int n = 0; n < 4; n++) begin
+      restarts[n] = 0;
+      reset_request_cycle[n] = -10000;
+      expected_corrected[n] = 0;
+      expected_ecc[n] = 0;
+      answered_by_channel[n] = 0;
+    end
+    foreach (depth_count[i])
+      depth_count[i] = 0;
+    foreach (status_count[i])
+      status_count[i] = 0;
+
+    $timeformat(-9, 3, " ns", 0);
+    $display("INFO run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload":     run_workload();
+      "stop_storm":   run_stop_storm();
+      "resets":       run_resets();
+      "findings":     run_findings();
+      "mute":         run_mute();
+      "write_order":  run_write_order();
+      "ecc":          run_ecc();
+      "backpressure": run_backpressure();
+      "ring_idle":    run_ring_idle();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(2_000_000.0);
+    fail("watchdog: the run did not finish within 2 ms");
+    $display("ERRORS %0d", errors);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

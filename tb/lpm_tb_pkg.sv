@@ -1,0 +1,215 @@
+// ---------------------------------------------------------------------------
+// lpm_tb_pkg.sv
+// RLDRAM controller state for the testbench
+// ---------------------------------------------------------------------------
+
+package lpm_tb_pkg;
+
+  import lpm_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    longint    due;
+    bit [7:0]  tag;
+    bit [71:0] data;
+  } read_return_t;
+
+  typedef struct packed {
+    bit        ready;
+    bit        valid;
+    bit [7:0]  tag;
+    bit [71:0] data;
+  } controller_outputs_t;
+
+  // -------------------------------------------------------------------------
+  // One controller and its RLDRAM
+  // -------------------------------------------------------------------------
+
+  class lpm_controller;
+    int           channel;
+    lpm_random    random;
+
+    // Settings
+    int           latency_min;
+    int           latency_max;
+    int           stall_percent;
+    bit           holding;
+
+    // RLDRAM and faults
+    bit [71:0]    memory [bit [19:0]];
+    bit [71:0]    poison [bit [19:0]];
+
+    // Command and read state
+    read_return_t returns [$];
+    read_return_t held [$];
+    longint       cycle;
+    longint       last_due;
+    bit           last_read_valid;
+    bit [2:0]     last_group;
+    longint       last_read_cycle;
+    bit           offered;
+    bit [95:0]    offered_command;
+    bit           ready_now;
+
+    // Counts
+    int           reads;
+    int           writes;
+    int           spacing_checks;
+    int           stale_returns;
+    int           late_returns;
+    int           errors;
+
+    function new(int number, bit [63:0] seed);
+      channel         = number;
+      random          = new(seed);
+      latency_min     = 32;
+      latency_max     = 32;
+      stall_percent   = 0;
+      holding         = 1'b0;
+      cycle           = 0;
+      last_due        = 0;
+      last_read_valid = 1'b0;
+      last_group      = '0;
+      last_read_cycle = 0;
+      offered         = 1'b0;
+      offered_command = '0;
+      ready_now       = 1'b1;
+      reads           = 0;
+      writes          = 0;
+      spacing_checks  = 0;
+      stale_returns   = 0;
+      late_returns    = 0;
+      errors          = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("ERROR %0t mc%0d cycle %0d %s", $time, channel, cycle, message);
+    endfunction
+
+    // A controller reset drops pending reads and the spacing history
+    function void reset_controller();
+      returns.delete();
+      held.delete();
+      last_read_valid = 1'b0;
+      offered = 1'b0;
+    endfunction
+
+    // A channel reset may drop an offered command and restarts the spacing history
+    function void channel_reset_expected();
+      last_read_valid = 1'b0;
+      offered = 1'b0;
+    endfunction
+
+    // Reads held back by a controller that stopped answering come out one per cycle
+    function void release_held();
+      foreach (held[i]) begin
+        read_return_t entry;
+        entry = held[i];
+        last_due = (last_due > cycle) ? last_due + 1 : cycle + 1;
+        entry.due = last_due;
+        returns.push_back(entry);
+        late_returns++;
+      end
+      held.delete();
+    endfunction
+
+    function void drop_held();
+      held.delete();
+    endfunction
+
+    // Unrequested read data
+    function void inject_stale(int delay);
+      read_return_t entry;
+      entry.due  = cycle + longint'(delay);
+      entry.tag  = 8'(random.next());
+      entry.data = {8'(random.next()), random.next()};
+      if (entry.due <= last_due)
+        entry.due = last_due + 1;
+      last_due = entry.due;
+      returns.push_back(entry);
+      stale_returns++;
+    endfunction
+
+    function int read_latency();
+      return random.range(latency_min, latency_max);
+    endfunction
+
+    // One mclk edge
+    function controller_outputs_t clock(bit in_reset, bit cmd_valid, bit cmd_write, bit [19:0] cmd_addr,
+                                        bit [7:0] cmd_tag, bit [71:0] cmd_wdata);
+      controller_outputs_t outputs;
+      bit [95:0] command;
+      command = {cmd_write, 3'd0, cmd_addr, cmd_tag, 8'd0, cmd_wdata[55:0]};
+      cycle++;
+
+      // Command held stable until taken
+      if (offered && !in_reset) begin
+        if (!cmd_valid)
+          fail("cmd_valid dropped before the command was taken");
+        else if ({cmd_write, cmd_addr, cmd_tag} != {offered_command[95], offered_command[91:72], offered_command[71:64]})
+          fail($sformatf("command changed while waiting: addr %h", cmd_addr));
+      end
+      offered = cmd_valid && !ready_now && !in_reset;
+      offered_command = command;
+
+      // Accepted command
+      if (cmd_valid && ready_now && !in_reset) begin
+        if (cmd_write) begin
+          decoded_t decoded;
+          decoded = secded_decode(cmd_wdata);
+          if (decoded.corrected || decoded.uncorrectable)
+            fail($sformatf("write to %h carries a bad check code %h", cmd_addr, cmd_wdata));
+          memory[cmd_addr] = cmd_wdata;
+          poison.delete(cmd_addr);
+          writes++;
+        end else begin
+          read_return_t entry;
+          longint due;
+          if (cmd_addr[19:17] > 3'd4)
+            fail($sformatf("read of bank group %0d", cmd_addr[19:17]));
+          entry.tag  = cmd_tag;
+          entry.data = memory.exists(cmd_addr) ? memory[cmd_addr] : 72'd0;
+          if (poison.exists(cmd_addr))
+            entry.data ^= poison[cmd_addr];
+          due = cycle + longint'(read_latency()) - 1;
+          if (due <= last_due)
+            due = last_due + 1;
+          entry.due = due;
+          reads++;
+          if (holding) begin
+            held.push_back(entry);
+          end else begin
+            last_due = due;
+            returns.push_back(entry);
+          end
+          last_read_valid = 1'b1;
+          last_group = cmd_addr[19:17];
+          last_read_cycle = cycle;
+        end
+      end
+
+      // Read data and ready for the next cycle
+      outputs.valid = 1'b0;
+      outputs.tag   = '0;
+      outputs.data  = '0;
+      if (returns.size() > 0 && returns[0].due <= cycle) begin
+        read_return_t entry;
+        entry = returns.pop_front();
+        outputs.valid = 1'b1;
+        outputs.tag   = entry.tag;
+        outputs.data  = entry.data;
+      end
+      ready_now = !random.chance(stall_percent);
+      outputs.ready = ready_now;
+      return outputs;
+    endfunction
+  endclass
+
+  lpm_controller controllers [4];
+  int            error_limit = 30;
+
+endpackage
