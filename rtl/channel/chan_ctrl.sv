@@ -168,9 +168,11 @@ module chan_ctrl (
       stop_last   <= stop_synced;
       idle_count  <= idle_count_next;
       gate_enable <= idle_count_next != IDLE_CYCLES;
+      // A write-done still in res_fifo must reach the top before the
+      // acknowledge, or a reset that follows the stop loses it
       if (!stop_synced) begin
         stop_ack <= 1'b0;
-      end else if (work_idle) begin
+      end else if (work_idle & res_idle) begin
         stop_ack <= 1'b1;
       end
     end
