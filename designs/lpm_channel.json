@@ -73,7 +73,8 @@
       "+test=write_order",
       "+test=ecc",
       "+test=backpressure",
-      "+test=ring_idle"
+      "+test=ring_idle",
+      "+test=threads"
     ]
   },
   "spec": "doc/spec.rst",

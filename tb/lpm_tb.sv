@@ -40,6 +40,10 @@ module lpm_tb;
   localparam int RING_FORWARD_EDGES = 2;
   localparam int RING_ANSWER_EDGES  = 18;
 
+  // Threads of each channel, and the rate of one channel with five-level walks
+  localparam int  THREADS          = 128;
+  localparam real CHANNEL_RATE_MIN = 0.15;
+
   localparam real CLK_RING_PERIOD = 40.0;
   localparam real CLK_SCAN_PERIOD = 50.0;
   localparam real RST_MIN_NS      = 100.0;
@@ -228,6 +232,7 @@ module lpm_tb;
     bit [31:0]    key;
     longint       order;
     longint       accepted_cycle;
+    real          accepted_ns;
     int           write_index;
     bit [3:0]     barred;
     bit [3:0][31:0] restart_mark;
@@ -307,6 +312,7 @@ module lpm_tb;
   int        ring_checked;
   int        forward_checked;
   int        completion_checks;
+  int        performed_checks;
   int        events;
   int        lost_declared;
   int        answered_by_channel [4];
@@ -366,6 +372,7 @@ module lpm_tb;
     entry.key            = current.payload[31:0];
     entry.order          = accepted_count;
     entry.accepted_cycle = core_cycle;
+    entry.accepted_ns    = $realtime;
     entry.write_index    = current.write_index;
     entry.barred         = barred_now;
     entry.closed         = 1'b0;
@@ -549,6 +556,30 @@ module lpm_tb;
       fail($sformatf("%s response %h has channel, depth or result set", what, data));
   endfunction
 
+  // An RLDRAM write is performed when the last controller takes its command,
+  // and every lookup accepted before that is answered ahead of its write done
+  function automatic void check_performed(pending_t write_entry);
+    write_t written;
+    real    performed_ns;
+    written = ref_model.writes[write_entry.write_index];
+    performed_ns = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      real taken_ns;
+      taken_ns = controllers[n].write_accepted_at(written.address, written.word, write_entry.accepted_ns);
+      if (taken_ns < 0.0) begin
+        fail($sformatf("write to %h done before controller %0d took its command", written.address, n));
+        return;
+      end
+      if (taken_ns > performed_ns)
+        performed_ns = taken_ns;
+    end
+    performed_checks++;
+    for (int t = 0; t < 256; t++)
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP && pending[t].accepted_ns < performed_ns)
+        fail($sformatf("lookup tag %h key %h accepted at %0.1f ns is unanswered at the write done for %h, performed at %0.1f ns",
+                       t, pending[t].key, pending[t].accepted_ns, written.address, performed_ns));
+  endfunction
+
   function automatic void handle_response(bit [31:0] data);
     bit [7:0] tag;
     pending_t entry;
@@ -596,8 +627,10 @@ module lpm_tb;
           if (entry.kind == KIND_WRITE) begin
             ref_model.write_resolved(entry.write_index, 1'b1);
             writes_done++;
-            if (entry.opcode == OPCODE_WRITE_NODE)
+            if (entry.opcode == OPCODE_WRITE_NODE) begin
               rldram_writes_done++;
+              check_performed(entry);
+            end
           end else begin
             loads_done++;
           end
@@ -1127,22 +1160,25 @@ module lpm_tb;
   task automatic finish_run();
     int controller_errors;
     int spacing_checks;
+    int fairness_checks;
     controller_errors = 0;
     spacing_checks = 0;
+    fairness_checks = 0;
     for (int n = 0; n < 4; n++) begin
       controller_errors += controllers[n].errors;
       spacing_checks += controllers[n].spacing_checks;
+      fairness_checks += controllers[n].fairness_checks;
     end
     errors += controller_errors;
     if (deferred.size() > 0)
       fail($sformatf("%0d lookup answers left unchecked", deferred.size()));
     $display("CHECKED lookups %0d (linear %0d, reference keys %0d), writes done %0d, retries %0d, loads %0d",
              lookups_checked, linear_checks, reference_checks, writes_done, writes_retried, loads_done);
-    $display("CHECKED bad commands %0d, completion orders %0d, ring answers %0d, forwards %0d, events %0d",
-             bad_checked, completion_checks, ring_checked, forward_checked, events);
-    $display("CHECKED bank-group spacing %0d, lost lookups %0d, by channel %0d %0d %0d %0d", spacing_checks,
-             lost_declared, answered_by_channel[0], answered_by_channel[1], answered_by_channel[2],
-             answered_by_channel[3]);
+    $display("CHECKED bad commands %0d, completion orders %0d (performed %0d), ring answers %0d, forwards %0d, events %0d",
+             bad_checked, completion_checks, performed_checks, ring_checked, forward_checked, events);
+    $display("CHECKED bank-group spacing %0d, round-robin order %0d, lost lookups %0d, by channel %0d %0d %0d %0d",
+             spacing_checks, fairness_checks, lost_declared, answered_by_channel[0], answered_by_channel[1],
+             answered_by_channel[2], answered_by_channel[3]);
     $display("CHECKED depths %0d %0d %0d %0d %0d %0d, hit %0d miss %0d ecc %0d", depth_count[0], depth_count[1],
              depth_count[2], depth_count[3], depth_count[4], depth_count[5], status_count[0], status_count[1],
              status_count[2]);
@@ -1170,6 +1206,8 @@ module lpm_tb;
     // Sustained window
     gap_percent = 0;
     rsp_stall_percent = 0;
+    for (int n = 0; n < 4; n++)
+      controllers[n].fairness = 1'b1;
     traffic_on = 1'b1;
     wait_cycles(800);
     start_ns = $realtime;
@@ -1756,6 +1794,45 @@ module lpm_tb;
     if (older < 50)
       fail($sformatf("only %0d lookups were outstanding behind the write", older));
     wait_quiet(12000, "burst");
+
+    // Channel reset while write_buf holds a write that the channel has done and another lacks
+    set_controllers(8, 32, 20);
+    for (int channel = 0; channel < 4; channel++) begin
+      int stopped;
+      int done_before;
+      stopped = (channel + 1) % 4;
+      set_stop(stopped, 1'b1);
+      wait_status(32'd1 << stopped, 32'd1 << stopped, 2000, "channel stopped before the write");
+      done_before = writes_done;
+      push_write(ref_model.plan_node_update(1'b1));
+      wait_cycles(300);
+      request_reset(channel);
+      wait_reset_done(channel, 6000);
+      wait_status(32'd1 << (12 + channel), 32'd1 << (12 + channel), 2000, "reset channel running");
+      expect_every_channel_serves_except(4'(1 << stopped), 48,
+                                         $sformatf("after the reset of channel %0d with a write held for channel %0d",
+                                                   channel, stopped));
+      set_stop(stopped, 1'b0);
+      wait_writes_done(done_before + 1, 4000, "write held for a stopped channel");
+    end
+
+    // Write ahead of a lookup that waits in the request skid buffer. Eleven
+    // answers fill the top's path with responses held, so the count of bad
+    // commands sets what the skid buffer holds.
+    wait_quiet(8000, "before the skid buffer rounds");
+    set_controllers(8, 32, 80);
+    gap_percent = 0;
+    for (int round = 0; round < 8; round++) begin
+      hold_responses = 1'b1;
+      push_write(ref_model.plan_node_update(1'b1));
+      for (int i = 0; i < 10 + round / 2; i++)
+        push_bad();
+      for (int i = 0; i < 4; i++)
+        push_lookup(keys[random.below(keys.size())]);
+      wait_cycles(300);
+      hold_responses = 1'b0;
+      wait_quiet(4000, "write ahead of the skid buffer");
+    end
     set_controllers(8, 32, 20);
     compare_memories();
   endtask
@@ -1835,6 +1912,8 @@ module lpm_tb;
     make_mixed_prefixes(200, 6);
     set_controllers(8, 32, 35);
     start_up();
+    for (int n = 0; n < 4; n++)
+      controllers[n].fairness = 1'b1;
     gap_percent = 35;
     rsp_stall_percent = 45;
     traffic_on = 1'b1;
@@ -1859,6 +1938,72 @@ module lpm_tb;
     traffic_on = 1'b0;
     wait_quiet(12000, "backpressure drain");
     wait_status(32'h000F_FFFF, 32'h0000_F000, 1000, "write_buf empty");
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: every thread of a channel busy
+  // -------------------------------------------------------------------------
+
+  // One channel alone gets more five-level walks than it has threads. A slow
+  // controller first lets every thread fill, then cmd_ready stays high.
+  task automatic saturate_channel(int channel);
+    bit [31:0] stopped_mask;
+    int        answers_before;
+    int        reads_before;
+    longint    start_cycle;
+    longint    start_mclk;
+    real       rate;
+    real       read_rate;
+    stopped_mask = 32'hF & ~(32'd1 << channel);
+    for (int other = 0; other < 4; other++)
+      if (other != channel)
+        set_stop(other, 1'b1);
+    wait_status(32'h0000_000F, stopped_mask, 2000, "three channels stopped");
+    controllers[channel].clear_threads();
+    controllers[channel].stall_percent = 75;
+    for (int i = 0; i < 700; i++)
+      push_lookup(channel_keys[random.below(channel_keys.size())]);
+
+    // Every thread busy
+    start_cycle = core_cycle;
+    while (controllers[channel].threads_used() < THREADS && core_cycle - start_cycle < 4000)
+      @(posedge clk_core);
+    if (controllers[channel].threads_used() != THREADS)
+      fail($sformatf("channel %0d used %0d thread numbers of %0d", channel, controllers[channel].threads_used(),
+                     THREADS));
+    wait_cycles(200);
+
+    // Rate with cmd_ready high
+    controllers[channel].stall_percent = 0;
+    wait_cycles(50);
+    answers_before = answered_by_channel[channel];
+    reads_before = controllers[channel].reads;
+    start_cycle = core_cycle;
+    start_mclk = controllers[channel].cycle;
+    wait_cycles(1000);
+    rate = real'(answered_by_channel[channel] - answers_before) / real'(core_cycle - start_cycle);
+    read_rate = real'(controllers[channel].reads - reads_before) / real'(controllers[channel].cycle - start_mclk);
+    wait_quiet(8000, $sformatf("burst on channel %0d alone", channel));
+    $display("INFO channel %0d alone: %0.3f lookups per clk_core cycle, %0.3f reads per mclk cycle", channel, rate,
+             read_rate);
+    if (rate < CHANNEL_RATE_MIN)
+      fail($sformatf("channel %0d alone walks %0.3f lookups per cycle, below %0.2f", channel, rate, CHANNEL_RATE_MIN));
+    for (int other = 0; other < 4; other++)
+      if (other != channel)
+        set_stop(other, 1'b0);
+  endtask
+
+  task automatic run_threads();
+    make_deep_prefixes(160);
+    set_controllers(32, 32, 0);
+    start_up();
+    gap_percent = 0;
+    rsp_stall_percent = 0;
+    for (int n = 0; n < 4; n++)
+      controllers[n].fairness = 1'b1;
+    for (int n = 0; n < 4; n++)
+      saturate_channel(n);
     compare_memories();
   endtask
 
@@ -2079,6 +2224,7 @@ module lpm_tb;
     ring_checked = 0;
     forward_checked = 0;
     completion_checks = 0;
+    performed_checks = 0;
     events = 0;
     lost_declared = 0;
     window_open = 1'b0;
@@ -2118,6 +2264,7 @@ module lpm_tb;
       "ecc":          run_ecc();
       "backpressure": run_backpressure();
       "ring_idle":    run_ring_idle();
+      "threads":      run_threads();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -16,6 +16,19 @@ package lpm_tb_pkg;
     bit [71:0] data;
   } read_return_t;
 
+  typedef struct {
+    real       time_ns;
+    bit [19:0] address;
+    bit [71:0] data;
+  } write_record_t;
+
+  typedef struct {
+    longint    cycle;
+    bit [7:0]  thread;
+  } pick_t;
+
+  localparam int PICK_HISTORY = 1024;
+
   typedef struct packed {
     bit        ready;
     bit        valid;
@@ -53,6 +66,23 @@ package lpm_tb_pkg;
     bit [95:0]    offered_command;
     bit           ready_now;
 
+    // Accepted write commands, for the completion rule
+    write_record_t write_log [$];
+
+    // Round-robin order of reads within a bank group. The picks are kept in
+    // ring buffers, because Verilator loses entries of an array of queues.
+    bit           fairness;
+    int           fairness_margin;
+    longint       last_return [256];
+    pick_t        picks [5][PICK_HISTORY];
+    int           pick_total [5];
+    int           fairness_checks;
+    int           shortest_loop;
+    longint       last_stall;
+
+    // Thread numbers seen on reads
+    bit           thread_seen [256];
+
     // Counts
     int           reads;
     int           writes;
@@ -82,6 +112,13 @@ package lpm_tb_pkg;
       stale_returns   = 0;
       late_returns    = 0;
       errors          = 0;
+      fairness        = 1'b0;
+      fairness_margin = 2;
+      fairness_checks = 0;
+      shortest_loop   = 1000;
+      last_stall      = 0;
+      clear_history();
+      clear_threads();
     endfunction
 
     function void fail(string message);
@@ -96,12 +133,85 @@ package lpm_tb_pkg;
       held.delete();
       last_read_valid = 1'b0;
       offered = 1'b0;
+      clear_history();
     endfunction
 
     // A channel reset may drop an offered command and restarts the spacing history
     function void channel_reset_expected();
       last_read_valid = 1'b0;
       offered = 1'b0;
+      clear_history();
+    endfunction
+
+    // The pickers restart from thread 0 after any reset
+    function void clear_history();
+      foreach (last_return[t])
+        last_return[t] = -1;
+      foreach (pick_total[g])
+        pick_total[g] = 0;
+    endfunction
+
+    function void clear_threads();
+      foreach (thread_seen[t])
+        thread_seen[t] = 1'b0;
+    endfunction
+
+    function int threads_used();
+      int count;
+      count = 0;
+      foreach (thread_seen[t])
+        count += int'(thread_seen[t]);
+      return count;
+    endfunction
+
+    // Earliest acceptance of a write command at or after a given time, or -1
+    function real write_accepted_at(bit [19:0] address, bit [71:0] data, real after_ns);
+      foreach (write_log[i])
+        if (write_log[i].time_ns >= after_ns && write_log[i].address == address && write_log[i].data == data)
+          return write_log[i].time_ns;
+      return -1.0;
+    endfunction
+
+    // x lies strictly inside the cyclic interval from a to b
+    static function bit passes(bit [7:0] a, bit [7:0] b, bit [7:0] x);
+      if (a < b)
+        return x > a && x < b;
+      return x > a || x < b;
+    endfunction
+
+    // A thread that waits in a group is issued before the picker passes it.
+    // Picks from before its ready bit was set are left out by the margin,
+    // and a window with cmd_ready low is skipped, since queued commands are
+    // then taken later than they were picked.
+    function void check_fair(int group, bit [7:0] thread);
+      longint   start;
+      int       first;
+      bit [7:0] pointer;
+      if (!fairness || last_return[thread] < 0)
+        return;
+      if (int'(cycle - last_return[thread]) < shortest_loop)
+        shortest_loop = int'(cycle - last_return[thread]);
+      start = last_return[thread] + longint'(shortest_loop + fairness_margin);
+      if (last_stall + 6 > start)
+        return;
+      first = pick_total[group];
+      while (first > 0 && first > pick_total[group] - PICK_HISTORY
+             && picks[group][(first - 1) % PICK_HISTORY].cycle >= start)
+        first--;
+      if (first > 0 && first == pick_total[group] - PICK_HISTORY)
+        return;
+      pointer = (first > 0) ? picks[group][(first - 1) % PICK_HISTORY].thread : 8'hFF;
+      fairness_checks++;
+      for (int i = first; i < pick_total[group]; i++) begin
+        bit [7:0] picked;
+        picked = picks[group][i % PICK_HISTORY].thread;
+        if (passes(pointer, picked, thread)) begin
+          fail($sformatf("group %0d: thread %0d waited from cycle %0d while the picker went from thread %0d to %0d",
+                         group, thread, start, pointer, picked));
+          return;
+        end
+        pointer = picked;
+      end
     endfunction
 
     // Reads held back by a controller that stopped answering come out one per cycle
@@ -159,13 +269,18 @@ package lpm_tb_pkg;
       // Accepted command
       if (cmd_valid && ready_now && !in_reset) begin
         if (cmd_write) begin
-          decoded_t decoded;
+          decoded_t      decoded;
+          write_record_t record;
           decoded = secded_decode(cmd_wdata);
           if (decoded.corrected || decoded.uncorrectable)
             fail($sformatf("write to %h carries a bad check code %h", cmd_addr, cmd_wdata));
           memory[cmd_addr] = cmd_wdata;
           poison.delete(cmd_addr);
           writes++;
+          record.time_ns = $realtime;
+          record.address = cmd_addr;
+          record.data    = cmd_wdata;
+          write_log.push_back(record);
         end else begin
           read_return_t entry;
           longint due;
@@ -189,6 +304,15 @@ package lpm_tb_pkg;
           last_read_valid = 1'b1;
           last_group = cmd_addr[19:17];
           last_read_cycle = cycle;
+          thread_seen[cmd_tag] = 1'b1;
+          if (cmd_addr[19:17] inside {[3'd1:3'd4]}) begin
+            pick_t pick;
+            check_fair(int'(cmd_addr[19:17]), cmd_tag);
+            pick.cycle  = cycle;
+            pick.thread = cmd_tag;
+            picks[cmd_addr[19:17]][pick_total[cmd_addr[19:17]] % PICK_HISTORY] = pick;
+            pick_total[cmd_addr[19:17]]++;
+          end
         end
       end
 
@@ -202,8 +326,11 @@ package lpm_tb_pkg;
         outputs.valid = 1'b1;
         outputs.tag   = entry.tag;
         outputs.data  = entry.data;
+        last_return[entry.tag] = cycle;
       end
       ready_now = !random.chance(stall_percent);
+      if (!ready_now)
+        last_stall = cycle + 1;
       outputs.ready = ready_now;
       return outputs;
     endfunction
