@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# flow.mk
+# Physical flow targets for both levels
+# ---------------------------------------------------------------------------
+
+PROJECT_ROOT ?= $(CURDIR)
+FLOW_BUILD   ?= build
+FLOW_THREADS ?= 6
+OPENROAD     ?= openroad
+
+COMMON_RTL  := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(wildcard rtl/common/*.sv))
+CHANNEL_RTL ?= $(COMMON_RTL) $(wildcard rtl/channel/*.sv)
+TOP_RTL     ?= $(COMMON_RTL) $(wildcard rtl/channel/*.sv) $(wildcard rtl/top/*.sv)
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+            PROJECT_ROOT=$(abspath $(PROJECT_ROOT)) NUM_CORES=$(FLOW_THREADS)
+
+RUN_OPENROAD = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
+
+.PHONY: FORCE
+FORCE:
+
+# -- Content stamps ---------------------------------------------------------
+
+# A stamp holds the hashes of a step's inputs and is rewritten only when one
+# of them changes, so a step reruns on content and never on dates.
+# $(call stamp,STAMP,INPUTS)
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# -- Synthesis --------------------------------------------------------------
+
+# $(call synthesis,LEVEL,RTL)
+define synthesis
+$(call stamp,$(FLOW_BUILD)/$(1)/synth.sha,$(2) flow/$(1).mk flow/synth.tcl constraints/$(1).func.sdc)
+
+$(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.sha
+	rm -rf $(FLOW_BUILD)/$(1)/orfs $$@
+	$(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1).mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
+	  FLOW_RTL="$(abspath $(2))" do-yosys-canonicalize do-yosys
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
+	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+
+.PHONY: $(1)-synth
+$(1)-synth: $(FLOW_BUILD)/$(1)/synth.v
+endef
+
+$(eval $(call synthesis,lpm_channel,$(CHANNEL_RTL)))
+$(eval $(call synthesis,intrados_lpm,$(TOP_RTL)))
+
+# -- OpenROAD stages --------------------------------------------------------
+
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
+define stage
+$(call stamp,$(FLOW_BUILD)/$(1)/$(2).sha,$(3) $(4) flow/load.tcl flow/tracks.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc)
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sha
+	rm -f $$@
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) -log $(FLOW_BUILD)/$(1)/$(2).log $(3)
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(FLOW_BUILD)/$(1)/$(2).odb
+endef
+
+CHANNEL = $(FLOW_BUILD)/lpm_channel
+TOP     = $(FLOW_BUILD)/intrados_lpm
+CHANNEL_VIEWS = $(CHANNEL)/lpm_channel.lef $(CHANNEL)/lpm_channel_slow.lib $(CHANNEL)/lpm_channel_typ.lib \
+                $(CHANNEL)/lpm_channel_fast.lib
+
+$(eval $(call stage,lpm_channel,floorplan,flow/lpm_channel/floorplan.tcl,$(CHANNEL)/synth.v))
+$(eval $(call stage,lpm_channel,scan,flow/scan.tcl,$(CHANNEL)/floorplan.odb))
+$(eval $(call stage,lpm_channel,pdn,flow/lpm_channel/pdn.tcl,$(CHANNEL)/scan.odb))
+$(eval $(call stage,lpm_channel,place,flow/place.tcl,$(CHANNEL)/pdn.odb flow/stitch.tcl))
+$(eval $(call stage,lpm_channel,groute,flow/groute.tcl,$(CHANNEL)/place.odb flow/picture.tcl))
+
+$(eval $(call stage,intrados_lpm,floorplan,flow/intrados_lpm/floorplan.tcl,$(TOP)/synth.v $(CHANNEL_VIEWS)))
+$(eval $(call stage,intrados_lpm,scan,flow/scan.tcl,$(TOP)/floorplan.odb))
+$(eval $(call stage,intrados_lpm,pdn,flow/intrados_lpm/pdn.tcl,$(TOP)/scan.odb))
+$(eval $(call stage,intrados_lpm,place,flow/place.tcl,$(TOP)/pdn.odb flow/stitch.tcl))
+
+# -- Channel views for the top ----------------------------------------------
+
+# Each corner's timing view is written in a session of its own. With both
+# corners loaded, the fast view takes the slow clock-to-output and hides
+# hold misses at the top.
+$(eval $(call stamp,$(CHANNEL)/abstract.sha,$(CHANNEL)/groute.odb flow/abstract.tcl flow/load.tcl flow/lpm_channel/settings.tcl constraints/lpm_channel.func.sdc))
+
+$(CHANNEL_VIEWS) &: $(CHANNEL)/abstract.sha
+	rm -f $(CHANNEL_VIEWS)
+	FLOW_LEVEL=lpm_channel FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=slow $(RUN_OPENROAD) -log $(CHANNEL)/abstract_slow.log flow/abstract.tcl
+	FLOW_LEVEL=lpm_channel FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=typ $(RUN_OPENROAD) -log $(CHANNEL)/abstract_typ.log flow/abstract.tcl
+	FLOW_LEVEL=lpm_channel FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=fast $(RUN_OPENROAD) -log $(CHANNEL)/abstract_fast.log flow/abstract.tcl
+
+.PHONY: lpm_channel-abstract
+lpm_channel-abstract: $(CHANNEL_VIEWS)
+
+# -- Floorplan and scan check -----------------------------------------------
+
+# $(call floorplan_check,LEVEL)
+define floorplan_check
+.PHONY: $(1)-check-floorplan
+$(1)-check-floorplan: $(FLOW_BUILD)/$(1)/place.odb
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) CHECK_DB=$$< $(RUN_OPENROAD) -log $(FLOW_BUILD)/$(1)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+endef
+
+$(eval $(call floorplan_check,lpm_channel))
+$(eval $(call floorplan_check,intrados_lpm))
+
+# The check must reject a placed channel whose u_ctx_key stands upright
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(CHANNEL)/place.odb
+	FLOW_LEVEL=lpm_channel FLOW_BUILD=$(FLOW_BUILD) BAD_DB=$(CHANNEL)/bad_orientation.odb $(RUN_OPENROAD) \
+	  -log $(CHANNEL)/bad_orientation.log scripts/turn_macro.tcl
+	if FLOW_LEVEL=lpm_channel FLOW_BUILD=$(FLOW_BUILD) CHECK_DB=$(CHANNEL)/bad_orientation.odb $(RUN_OPENROAD) \
+	  -log $(CHANNEL)/check_bad_orientation.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a wrongly turned macro"; exit 1; fi
+	grep -q "orientation.*u_ctx_key" $(CHANNEL)/check_bad_orientation.log
+
+# -- Level targets ----------------------------------------------------------
+
+.PHONY: flow-channel flow-top
+flow-channel: lpm_channel-groute lpm_channel-check-floorplan
+flow-top: intrados_lpm-place intrados_lpm-check-floorplan

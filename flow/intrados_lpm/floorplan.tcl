@@ -1,0 +1,101 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl
+# Top-level outline, partitions, SRAMs and pins
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+
+read_verilog $build/synth.v
+link_design intrados_lpm
+read_constraints
+
+# -- Outline ----------------------------------------------------------------
+
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
+source flow/tracks.tcl
+
+set core     [[ord::get_db_block] getCoreArea]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set die_top  [lindex $die_area 3]
+set centre   [expr {[lindex $die_area 2] / 2.0}]
+
+# -- Netlist clean-up -------------------------------------------------------
+
+remove_buffers
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# -- Channel partitions -----------------------------------------------------
+
+# u_channel0 to u_channel3 stand in a row, west to east, on the south strip.
+# Their origins sit on the 0.48 um and 0.42 um track grids so that their
+# pins land on the top's tracks.
+for {set channel 0} {$channel < 4} {incr channel} {
+  set x [expr {$channel_x0 + $channel * $channel_pitch}]
+  place_inst -name u_channel$channel -location [list $x $south_strip] -orientation R0 -status FIRM
+}
+
+set channel_width [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_channel0] getMaster] getWidth]]
+set channel_top   [expr {$south_strip + [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_channel0] getMaster] getHeight]]}]
+
+# -- Table SRAMs ------------------------------------------------------------
+
+# Both tables stand against the north edge with their pins facing south into
+# top_walk, u_dir_table west and u_tbm_table east of the host window.
+set dir_table  [find_macro u_top_walk.u_dir_table*]
+set tbm_table  [find_macro u_top_walk.u_tbm_table*]
+set sram_width [ord::dbu_to_microns [[$dir_table getMaster] getWidth]]
+set sram_y     [expr {$core_top - [ord::dbu_to_microns [[$dir_table getMaster] getHeight]]}]
+set dir_x      [expr {0.48 * floor(($centre - $host_window / 2.0 - $sram_width) / 0.48)}]
+set tbm_x      [expr {0.48 * ceil(($centre + $host_window / 2.0) / 0.48)}]
+
+place_inst -name [$dir_table getName] -location [list $dir_x $sram_y] -orientation R0 -status FIRM
+place_inst -name [$tbm_table getName] -location [list $tbm_x $sram_y] -orientation R0 -status FIRM
+
+# -- Rows and keep-outs -----------------------------------------------------
+
+# The SRAMs keep a wider halo than the partitions
+foreach sram [list $dir_table $tbm_table] {
+  cut_rows_around $sram $macro_halo
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+  cut_rows_around [[ord::get_db_block] findInst u_channel$channel] $channel_halo
+}
+
+# The channels between partitions, and the margins beside the outer two,
+# hold no cells. Cells there are stranded between partitions.
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set gaps [list $core_x0 $channel_x0]
+for {set channel 0} {$channel < 3} {incr channel} {
+  lappend gaps [expr {$channel_x0 + $channel * $channel_pitch + $channel_width}]
+  lappend gaps [expr {$channel_x0 + ($channel + 1) * $channel_pitch}]
+}
+lappend gaps [expr {$channel_x0 + 3 * $channel_pitch + $channel_width}] $core_x1
+foreach {west east} $gaps {
+  cut_rows_box $west $south_strip $east $channel_top
+}
+
+# -- Pins -------------------------------------------------------------------
+
+# Host, test and clk_core pins enter through the window between the tables,
+# each controller's pins below its channel and the ring at the west end of
+# the top band. Beside u_channel0 the west edge has only a few microns of
+# rows, too few for the ring node's registers.
+set window_west [expr {$centre - $host_window / 2.0}]
+set window_east [expr {$centre + $host_window / 2.0}]
+set north_pins  [get_ports {clk_core clk_scan rst_n test_mode scan_en scan_in[*] scan_out[*]
+                            req_valid req_ready req_data[*] rsp_valid rsp_ready rsp_data[*]}]
+set_io_pin_constraint -pin_names $north_pins -region top:$window_west-$window_east
+set_io_pin_constraint -pin_names [get_ports {clk_ring ring_*}] -region left:[expr {round($channel_top)}]-[expr {round($die_top)}]
+
+for {set channel 0} {$channel < 4} {incr channel} {
+  set west [expr {$channel_x0 + $channel * $channel_pitch}]
+  set east [expr {$west + $channel_width}]
+  set_io_pin_constraint -pin_names [get_ports "mclk$channel mc${channel}_*"] -region bottom:$west-$east
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
+
+write_db $build/floorplan.odb

@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# settings.tcl
+# Top-level flow settings by stage
+# ---------------------------------------------------------------------------
+
+# -- Views ------------------------------------------------------------------
+
+set sram_macros {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set hard_blocks {lpm_channel}
+
+# -- Floorplan --------------------------------------------------------------
+
+# The first synthesis placed 378,000 um2 of top cells into 506,000 um2 of
+# placeable core (74 %), so the top band grows from 195 um to 235 um. That
+# leaves about 45 % by the specification's measure at placement, before the
+# clock tree and repair add their 15 to 20 %.
+set die_area       {0 0 3440 1605.2}
+set core_area      {4.8 3.78 3435.36 1601.42}
+set row_height     3.78
+set macro_halo     10.0
+set channel_halo   2.0
+set south_strip    25.2
+set channel_x0     15.36
+set channel_pitch  859.68
+set host_window    480.0
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal4
+
+# -- Scan -------------------------------------------------------------------
+
+# Chain index, clock pin that the chain's registers trace back to
+set scan_chains {
+  0 clk_core
+  1 clk_core
+  2 clk_core
+  3 clk_ring
+}
+
+# -- Power grid -------------------------------------------------------------
+
+set rail_width       0.44
+set metal5_width     1.8
+set metal5_pitch     40.32
+set metal5_offset    10.08
+set topmetal1_width  2.2
+set topmetal1_pitch  50.4
+set topmetal1_offset 12.6
+set topmetal2_width  2.2
+set topmetal2_pitch  75.6
+set topmetal2_offset 13.6
+
+# -- Placement and routing --------------------------------------------------
+
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_density     0.60
+
+set layer_adjustment {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}

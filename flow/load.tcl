@@ -1,0 +1,156 @@
+# ---------------------------------------------------------------------------
+# load.tcl
+# Kit views, corners and shared stage steps
+# ---------------------------------------------------------------------------
+
+set level      $::env(FLOW_LEVEL)
+set build      $::env(FLOW_BUILD)/$level
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+source flow/$level/settings.tcl
+
+# -- Timing views -----------------------------------------------------------
+
+# Stages load both corners. A session that writes one corner's timing view
+# names it in VIEW_CORNER and loads that corner alone.
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow}
+  typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C   typ}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast}
+}
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
+
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_files $corner] cells sram_corner block_corner
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  foreach macro $sram_macros {
+    read_liberty -corner $corner $sram_views/lib/${macro}_$sram_corner.lib
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $corner $::env(FLOW_BUILD)/$block/${block}_$block_corner.lib
+  }
+}
+
+# -- Physical views ---------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+
+foreach macro $sram_macros {
+  read_lef $sram_views/lef/$macro.lef
+}
+
+foreach block $hard_blocks {
+  read_lef $::env(FLOW_BUILD)/$block/$block.lef
+}
+
+# -- Shared steps -----------------------------------------------------------
+
+# Reads the functional SDC and stops on any object that it fails to find,
+# which OpenSTA reports only as a warning.
+proc read_constraints {} {
+  global level
+  utl::teeStringBegin
+  read_sdc constraints/$level.func.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {STA-[0-9]+\][^\n]*not found} $messages missing]} {
+    error "constraint matches nothing: $missing"
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Stops on an unconstrained endpoint, an unclocked register or a port
+# without a delay.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    error "check_setup is not clean"
+  }
+}
+
+# Every macro and block instance, found by its master
+proc macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The clock pin that a register's clock comes from, through buffers, gates
+# and the functional leg of a root multiplexer
+proc clock_root {clock_pin} {
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_* - sg13g2_lgcp_* { set net [[$inst findITerm CLK] getNet] }
+      sg13g2_mux2_*                  { set net [[$inst findITerm A0] getNet] }
+      sg13g2_buf_* - sg13g2_clkbuf_* { set net [[$inst findITerm A] getNet] }
+      default                        { break }
+    }
+  }
+  error "no clock pin found for [[$clock_pin getInst] getName]"
+}
+
+# Removes the row sites that overlap a box (microns). cut_rows ignores the
+# vertical halo, and hard blockages upset the placer's fence regions, so
+# keep-outs are cut out of the rows here.
+proc cut_rows_box {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set x0 [ord::microns_to_dbu $x0]
+  set y0 [ord::microns_to_dbu $y0]
+  set x1 [ord::microns_to_dbu $x1]
+  set y1 [ord::microns_to_dbu $y1]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set orient  [$row getOrient]
+    set name    [$row getName]
+    set left    [$box xMin]
+    set right   [$box xMax]
+    set y       [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $left) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $left $y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_start [expr {$left + (($x1 - $left + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($right - $east_start) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
+# Cuts the rows under an instance and its halo
+proc cut_rows_around {inst halo} {
+  set box [$inst getBBox]
+  cut_rows_box \
+    [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]
+}
+
+proc find_macro {pattern} {
+  foreach inst [macro_instances] {
+    if {[string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro matches $pattern"
+}

@@ -1,0 +1,90 @@
+# ---------------------------------------------------------------------------
+# place.tcl
+# Placement, scan stitching and placed timing
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+
+read_db $build/pdn.odb
+read_constraints
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# -- Global placement -------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# -- Scan chains ------------------------------------------------------------
+
+source flow/stitch.tcl
+
+# -- Repair and legalization ------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp
+
+# repair_timing can string dozens of rebuffer cells along one side path and
+# then fail on it. Every rebuffer that only relays another one is removed.
+# The list is never empty here, because remove_buffers with no argument
+# strips every buffer in the design.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set input  [[$inst findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [llength [$input getITerms]] == 2} {
+    lappend chained [$inst getName]
+  }
+}
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_design -slew_margin 20 -cap_margin 20
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -- Macro legality ---------------------------------------------------------
+
+set core [[ord::get_db_block] getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [macro_instances]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {![$macro isFixed]} {
+    error "macro [$macro getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro [$macro getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set next [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+        && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+      error "macros [$macro getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# -- Placed timing ----------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints
+
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner slow -fields {fanout cap slew} > $build/place_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner fast > $build/place_hold.rpt
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+report_design_area
+
+write_db $build/place.odb

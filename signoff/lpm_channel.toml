@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# lpm_channel.toml
+# Sign-off configuration of the channel partition
+# ---------------------------------------------------------------------------
+
+include = "signoff/lpm_channel.limits.toml"
+design  = "designs/lpm_channel.json"
+
+[files]
+synth = "build/lpm_channel/synth.v"
+odb   = "build/lpm_channel/final.odb"
+gds   = "build/lpm_channel/final.gds"
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lpm_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lpm_channel.shift.sdc"]
+
+# Port budgets, from the top's floorplan
+#
+# The top's dispatch and rsp_merge registers sit in the top band above each
+# partition, within about 0.5 mm of wire of its north pins. Clock-to-output
+# (0.45 ns), two buf_4 stages (0.4 ns), the wire (0.2 ns) and 0.3 ns of skew
+# between the two levels' clk_core arrivals give 1.35 ns, taken as 1.5 ns
+# each way. Each controller net passes one buf_4 in the 25 um south strip
+# (0.2 ns at the slow corner) and mclkN one more on its way to the mclk pin,
+# so the partition gets 2.9 + 0.2 = 3.1 ns on inputs and 2.5 + 0.2 + 0.2 =
+# 2.9 ns on outputs, both counted from its mclk pin.
+
+[[timing.port]]
+name      = ["dsp_*", "res_*", "stop_req", "stop_ack"]
+modes     = ["func"]
+input_ns  = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name      = ["mc_cmd_*", "mc_rd_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.1]
+output_ns = [0.0, 2.9]
+against   = "pin"
+
+[[timing.port]]
+name       = ["scan_*"]            # chain ends, not read in functional mode
+modes      = ["func"]
+input_pct  = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name       = ["*"]                 # every port while the chains shift
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# The bench runs at the top, so the top's SRAM needs its entry here too
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
