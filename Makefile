@@ -21,7 +21,7 @@ bench:
 	$(SIGNOFF) run signoff/lpm_channel.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff/bench_channel
 
 mutants:
-	$(SIGNOFF) run signoff/intrados_lpm.toml --only mutants --out $(FLOW_BUILD)/signoff/mutants_top
+	$(SIGNOFF) run signoff/intrados_lpm.toml --only mutants -j 6 --out $(FLOW_BUILD)/signoff/mutants_top
 
 # -- Constraints before routing -------------------------------------------------
 
@@ -32,7 +32,7 @@ early: $(FLOW_BUILD)/lpm_channel/place.odb $(FLOW_BUILD)/intrados_lpm/synth.v
 # -- Continuous integration ---------------------------------------------------------
 
 test: ci
-ci: bench lpm_channel-place lpm_channel-check-floorplan check-floorplan-fails early
+ci: bench mutants lpm_channel-place lpm_channel-check-floorplan check-floorplan-fails early
 
 # -- Sign-off --------------------------------------------------------------------
 
