@@ -15,14 +15,21 @@ Before design work, the plan of Intrados-LPM was reviewed by working concrete
 cases through it. The cases covered ordinary operation, limits, errors and mode
 changes, and the budgets were computed again. Only faults that could be shown
 with a failing case were kept, and the plan was then fixed. A second reading of
-the fixed plan found five more cases (R15 to R19), and writing the specification
-found the rest (R20 onwards). Later work that changes the architecture is
-reviewed the same way.
+the fixed plan found five more cases (R15 to R19), writing the specification
+found R20 to R26, and the Murphi model of the stop protocol found R27 to R31.
+Later work that changes the architecture is reviewed the same way.
 
 A finding is serious when its case gives a wrong, lost or repeated result, a
 hang, or a missed limit. It is moderate when the case breaks a budget or a test
 without a wrong result, and low when a rule for the host or the chip prevents
-it. No run exists yet, so every entry in the last column is planned.
+it.
+
+The last column names the run that covers each row. A bench run is a run of
+the top-level testbench, selected with ``+test=NAME``, in
+``signoff run signoff/intrados_lpm.toml --only design,bench``. ``make model``
+runs the Murphi model at both sizes and its seven mutants, each of which must
+fail. Rows that rest on flow or sign-off runs that have not happened yet are
+marked planned.
 
 
 2 Plan review
@@ -46,8 +53,8 @@ The findings of the first review are listed in the following table.
      - serious
      - The external bitmap of an L4 node marks the /32 prefixes, whose results
        follow the internal ones.
-     - ``+test=findings`` (planned), with /32 routes and a prefix at every
-       stride boundary from /8 to /32, checked against the linear search.
+     - ``+test=findings``, with /32 routes and nested prefixes at every
+       stride boundary from /0 to /32, checked against the linear search.
    * - R2
      - With ``rsp_ready`` low for 300 cycles under load, each channel finishes
        about 30 walks into its 8-entry ``res_fifo`` and drops about 22 results.
@@ -56,8 +63,9 @@ The findings of the first review are listed in the following table.
      - A finishing thread parks its result in ``u_ctx_walk`` and sets a finished
        bit. A drain pushes parked results in cycles without a read return, and
        the thread is freed only after the push.
-     - ``+test=backpressure`` (planned), with ``rsp_ready`` low for several
-       hundred cycles in mid-load and every lookup answered once.
+     - ``+test=findings``, with ``rsp_ready`` low for 450 cycles in mid-load
+       and every lookup answered once. ``+test=backpressure``, with shorter
+       holds and random stalls.
    * - R3
      - After idle only bank group 0 is ready. With ``cmd_ready`` low for two
        cycles, the two-entry skid buffer sends two group-0 reads in successive
@@ -66,7 +74,8 @@ The findings of the first review are listed in the following table.
      - ``mc_if`` keeps the group of the last accepted read and never presents a
        read to that group in the next cycle. A rule against any two reads in a
        row to one group would stall for good when only one group has work.
-     - Testbench assertion on each controller port, in all runs (planned).
+     - The bank-group assertion of the controller models, on every accepted
+       read in every bench run.
    * - R4
      - Controller models that answer after 8 to 32 cycles with random stalls
        average about 20 cycles. The workload then does not show the rate at the
@@ -74,8 +83,9 @@ The findings of the first review are listed in the following table.
      - moderate
      - The workload run answers every read after 32 cycles, keeps ``cmd_ready``
        high and forces five-level walks.
-     - ``+test=workload`` (planned), whose lookup rate is held to at least 0.6
-       by the locked goal.
+     - ``+test=workload``, whose lookup rate is held to at least 0.6 by the
+       locked goal. The measured rate is given in the Intrados-LPM
+       Specification, section 5.
    * - R5
      - A stop sent to a channel that has gated itself is never acknowledged,
        because the gate reopened only when ``dsp_fifo`` filled. Writes then wait
@@ -83,9 +93,9 @@ The findings of the first review are listed in the following table.
      - serious
      - ``chan_ctrl`` runs on the ungated branch, opens the gate on any change of
        the synchronized ``stop_req`` and raises ``stop_ack`` there.
-     - ``+test=ring_idle`` (planned), with stops, resets and restarts of
-       idle-gated channels. Murphi model with idle gating as an action
-       (``make model``, planned).
+     - ``+test=findings``, with stops, resets and restarts of idle-gated
+       channels. ``make model``, with idle gating as an action, and its
+       mutant ``mutant_no_wake``.
    * - R6
      - With channel 3 stopped, the first route update blocks every lookup
        behind it at the request port, although the other three channels should
@@ -94,8 +104,9 @@ The findings of the first review are listed in the following table.
      - ``write_buf`` holds eight writes until every channel has completed them.
        Running channels get a write at once, and a stopped channel gets its
        outstanding writes replayed before any lookup when it restarts.
-     - ``+test=stop_storm`` (planned), with writes in the traffic, lookups
-       flowing throughout and identical RLDRAM contents at the end.
+     - ``+test=stop_storm``, with writes in the traffic, lookups flowing
+       throughout and identical RLDRAM contents at the end.
+       ``+test=findings``, with six writes while channel 3 is stopped.
    * - R7
      - A channel whose controller stops answering cannot be reset, because the
        reset first drains the channel and the drain does not finish.
@@ -103,9 +114,9 @@ The findings of the first review are listed in the following table.
      - After 4,096 ``clk_core`` cycles the reset asserts anyway, and the
        abandoned lookups are counted in LOST and stated as lost. R16 and R19
        refine this fix.
-     - ``+test=findings`` (planned), in which one controller model stops
-       answering, the channel is reset, and all channels serve lookups
-       afterwards.
+     - ``+test=mute``, in which two controller models at a time stop
+       answering, their channels are reset by the time-out and released, and
+       all channels serve lookups afterwards.
    * - R8
      - The register on the ungated branch that samples ``req_valid`` sits about
        2 ns ahead of the mean ``clk_core`` arrival, against 300 ps allowed for
@@ -124,8 +135,10 @@ The findings of the first review are listed in the following table.
      - A strict four-phase handshake. The top holds a channel reset until it
        sees ``stop_ack`` low and then waits for ``stop_ack`` to rise again, and
        a write counts as pending until the controller accepts it.
-     - Murphi model with reset as an action (planned). ``+test=stop_storm`` at
-       the shortest spacing between events (planned).
+     - ``make model``, with reset as an action, and its mutants
+       ``mutant_restart_early`` and ``mutant_reset_release_early``.
+       ``+test=stop_storm``, and ``+test=findings`` at the shortest spacing
+       between ring events.
    * - R10
      - The top's SRAMs bring their supplies out only on vertical Metal4,
        parallel to the TopMetal1 straps, so the top's grid cannot reach them.
@@ -161,8 +174,9 @@ The findings of the first review are listed in the following table.
        synthesis settings alone move the count by half. The planned sizes stand
        in the specification, and the utilization targets and the outline hold
        the real size.
-     - Cell count at the first synthesis, reported against the planned sizes
-       (planned).
+     - Run 1, first synthesis: 17,506 cells in the channel at ``THREADS`` =
+       128 against 17,500, and 11,553 standard cells at the top against
+       13,000, with nothing added or removed to move either count.
    * - R14
      - Reset synchronizers on the short ungated branch miss removal at the fast
        corner by about 0.15 ns.
@@ -194,9 +208,9 @@ The findings of the second reading are listed in the following table.
      - serious
      - A write that finds ``write_buf`` full is accepted, not performed and
        answered write retry. The request port never stalls on writes.
-     - ``+test=findings`` (planned), with channel 2 stopped and nine writes
-       while the others serve lookups. Lookups keep flowing and the ninth write
-       is answered write retry.
+     - ``+test=write_order``, with channel 2 stopped and nine writes while the
+       others serve lookups. Lookups keep flowing, the first eight writes wait
+       and the ninth is answered write retry.
    * - R16
      - A channel reset is requested while the host holds ``rsp_ready`` low. The
        drain cannot finish, the time-out expires, and good lookups whose
@@ -204,8 +218,8 @@ The findings of the second reading are listed in the following table.
      - serious
      - The 4,096-cycle timer runs only while the channel's ``res_fifo`` is empty
        at the ``clk_core`` end, and restarts whenever a result is taken from it.
-     - ``+test=resets`` (planned), with a channel reset while ``rsp_ready`` is
-       held low for 5,000 cycles, and no lookup lost.
+     - ``+test=write_order``, with a channel reset while ``rsp_ready`` is held
+       low for 5,000 cycles, and LOST0 still 0 afterwards.
    * - R17
      - A write completed once every channel had it, while older lookups could
        still be walking the replaced nodes. The host reuses their memory, and a
@@ -214,8 +228,9 @@ The findings of the second reading are listed in the following table.
      - A write completes only after every lookup accepted before it took effect
        in all channels has been answered. The top tracks this with two epoch
        counts.
-     - ``+test=findings`` (planned), checking that each write done follows the
-       responses of all older lookups.
+     - Every bench run with node writes, which checks each write done against
+       the lookups still unanswered when the last controller took the write.
+       ``+test=write_order``, with a write behind a burst of slow lookups.
    * - R18
      - Two prefixes in one node share a next hop. The results of a node are
        consecutive from its result pointer, so they cannot be arbitrary
@@ -223,7 +238,7 @@ The findings of the second reading are listed in the following table.
      - moderate
      - Results are route indices, consecutive within a node, which the host maps
        to next hops. There are at most 65,536 route indices.
-     - ``+test=findings`` (planned), with prefixes that share a next hop.
+     - ``+test=findings``, with four prefixes that share one next hop.
    * - R19
      - After a forced channel reset the controller still returns data for
        reads accepted before it. New threads with the same numbers take that
@@ -231,8 +246,8 @@ The findings of the second reading are listed in the following table.
      - serious
      - After a forced reset the channel stays out of service until the host
        writes RELEASE, having reset its controller or seen it idle.
-     - ``+test=findings`` (planned), with late read data after a forced reset
-       and the channel unused before RELEASE.
+     - ``+test=mute``, with late read data released while the channels are out
+       of service, and the channels unused before RELEASE.
 
 
 4 Found while writing the specification
@@ -262,9 +277,8 @@ following table.
        an entry" level is 0. The top raises ``stop_req`` at least two
        ``clk_core`` cycles after its last transfer, so that the level always
        crosses first.
-     - ``+test=stop_storm`` at the shortest spacing between a transfer and a
-       stop (planned). Murphi model with each crossing as a message in flight
-       (planned).
+     - ``+test=stop_storm``, with stops at random spacing behind transfers.
+       ``make model``, with each crossing in flight until it is delivered.
    * - R21
      - Channel 1 is stopped for a long time while the host updates routes.
        Writes cannot complete without channel 1, so after eight writes every
@@ -273,8 +287,7 @@ following table.
      - None in hardware. Replay needs each write held until every channel has
        it, and a larger ``write_buf`` only moves the limit. The host is told to
        keep stops short during updates.
-     - ``+test=findings`` (planned), whose nine-write case of R15 shows the
-       retry.
+     - ``+test=write_order``, whose nine-write case of R15 shows the retry.
    * - R22
      - A controller keeps running through a 100 ns ``rst_n``. A read accepted
        just before the reset returns up to 229 ns later, after a new lookup has
@@ -283,7 +296,8 @@ following table.
      - The controllers are reset with ``rst_n``, which the integration notes
        require. The channel also drops read data for threads that are not
        waiting.
-     - ``+test=resets`` (planned), whose controller models drop their reads at
+     - ``+test=resets``, whose controller models drop their reads at
+       ``rst_n`` and which sends read data that no thread waits for just after
        ``rst_n``. No run has a controller that ignores ``rst_n``.
    * - R23
      - A lookup right after the chip reset reads an unwritten direct-table
@@ -293,8 +307,9 @@ following table.
      - None in hardware, because the host controls the case and a clearing
        sequence would add logic for it. The host writes the tables after
        power-up before relying on lookups.
-     - ``+test=resets`` (planned), with an access in the first cycle after
-       ``rst_n`` and results checked once the tables are written.
+     - ``+test=resets``, with a lookup presented through each chip reset and
+       taken at the first edge where ``req_ready`` is high, checked against the
+       tables written before the reset.
    * - R24
      - A host that raises ``req_valid`` only after seeing ``req_ready`` cannot
        get a request in once the top's gate has closed, because ``req_ready``
@@ -302,7 +317,7 @@ following table.
      - low
      - None in hardware. The interface requires ``req_valid`` to be raised
        without waiting for ``req_ready``.
-     - ``+test=ring_idle`` (planned), with a request raised while the gate is
+     - ``+test=ring_idle``, with a lookup raised while the top's gate is
        closed.
    * - R25
      - The controller of channel 1 stops its clock. A stop of channel 1 does not
@@ -319,4 +334,96 @@ following table.
      - low
      - None. CONTROL[8] is specified for the top's gate alone, and the channel's
        gate closes only when the channel is idle.
-     - ``+test=ring_idle`` (planned), with CONTROL[8] at 0 and at 1.
+     - ``+test=ring_idle``, with CONTROL[8] at 0 and at 1.
+
+
+5 Found by the model of the stop protocol
+=========================================
+
+The cases found by the Murphi model of the stop protocol are listed in the
+following table. Each was found on the protocol as first written, and the state
+of the RTL is given with each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - A stop is set on a channel and cleared after ``stop_req`` has
+       risen but before ``stop_ack``. The top drops ``stop_req``, sees
+       ``stop_ack`` low and returns the channel to service. The acknowledgement
+       of the first stop arrives late, a second stop takes it as its own, and
+       the top declares the channel stopped with a node write still in
+       ``mc_if``. A reset then discards the write.
+     - serious
+     - Once ``stop_req`` has risen, the top keeps it high until it has seen
+       ``stop_ack`` and the channel is drained. Only then does it restart the
+       channel, lowering ``stop_req`` and waiting for ``stop_ack`` low. The RTL
+       holds this rule.
+     - ``make model`` and ``mutant_withdrawn_stop``. ``+test=findings`` and
+       ``+test=stop_storm``, with stops set and cleared at the shortest ring
+       spacing. Two ring writes lie further apart than the synchronizer
+       latency, so the bench reaches the case only on a channel whose drain
+       outlasts one ring write.
+   * - R28
+     - A node write is in the channel's ``dsp_fifo`` when a stop is set and
+       then cleared before ``stop_req`` rises. The restart replays every write
+       that the channel has not completed, which includes the one still in
+       ``dsp_fifo``, and the channel performs it twice.
+     - serious
+     - ``write_buf`` keeps a send pointer per channel. Only a channel reset
+       moves it back, to the oldest entry, skipping the entries that the
+       channel has completed. A stop alone never moves it back. The RTL holds
+       this rule.
+     - ``make model`` and ``mutant_replay_in_flight``. ``+test=stop_storm``
+       and ``+test=findings``, in which each controller must take exactly one
+       write command for each RLDRAM write done. ``+test=write_order``, with
+       channel resets while ``write_buf`` holds a write that the reset channel
+       has completed and another channel lacks.
+   * - R29
+     - A write done is still crossing ``res_fifo`` when the channel raises
+       ``stop_ack``. The top sees ``stop_ack``, no outstanding lookup and an
+       empty ``res_fifo`` on its side, and declares the channel stopped. A
+       reset then clears ``res_fifo``, the write never completes at the top,
+       and its replay performs it twice.
+     - serious
+     - The channel raises ``stop_ack`` only when ``res_fifo`` is also empty as
+       its ``mclk`` side sees it, and the top holds its drained condition for
+       four cycles before it believes it. Fixed in the RTL.
+     - ``make model`` and ``mutant_done_in_flight``. ``+test=findings``, with
+       a node write followed at once by a stop and a reset request.
+       ``+test=stop_storm`` and ``+test=write_order``, with exact counts of
+       write commands at each controller.
+   * - R30
+     - Two writes to one node are replayed to a channel after a forced reset,
+       and a second reset is requested. The controller accepts both, but the
+       channel reports the later one done first, because it scans its
+       pending completions by slot. The forced reset discards the other
+       completion, the replay after RELEASE sends only the older write, and
+       the channel keeps the older node while the later write is answered
+       write done.
+     - serious
+     - A channel has one node write in flight at a time and reports write done
+       in the order its controller accepted the writes, and ``write_buf``
+       returns completions in request order. A forced reset then discards only
+       the newest completions, and their replay in order restores the node.
+       The RTL holds this rule.
+     - ``make model`` and ``mutant_done_order``. No bench run replays the
+       case, because ``+test=mute`` forces its resets with no node write in
+       flight. The end-of-run comparison of every controller's RLDRAM with the
+       expected tables would show such a lost write in any run.
+   * - R31
+     - A write completes in both channels and is answered write done while
+       ``dispatch`` still holds it and reads its sent state. A new write that
+       takes the freed slot is then taken as already sent.
+     - serious
+     - A slot retires only after every channel has reported its write done,
+       which needs the write to have been sent to every channel. The RTL holds
+       this rule.
+     - ``make model``, without a mutant. The bench covers it only through the
+       write-order checks of ``+test=write_order`` and ``+test=stop_storm``.

@@ -35,7 +35,7 @@ section 7.1. The chip must supply them as follows.
 * ``clk_ring`` comes from the register ring on the west edge.
 * ``clk_scan`` comes from the test pin and is used only in shift mode.
 
-The clocks need no relation to each other. All crossings inside the block is
+The clocks need no relation to each other. All crossings inside the block are
 synchronized, so the chip must not balance one clock against another at the
 block's pins.
 
@@ -45,9 +45,9 @@ switches, so ``test_mode`` must change only while ``rst_n`` is low or every
 clock is stopped.
 
 The insertion from each clock pin to its flops is budgeted in the
-Intrados-LPM Specification, section 12. An ``mclkN`` must keep running while its channel is out of chip reset. A stop or a
-reset of a channel whose ``mclk`` has stopped does not finish until the clock
-returns.
+Intrados-LPM Specification, section 12. An ``mclkN`` must keep running while
+its channel is out of chip reset. A stop or a reset of a channel whose ``mclk``
+has stopped does not finish until the clock returns.
 
 The port budgets of the Intrados-LPM Specification, section 12, apply at the
 block's pins. Host and ring budgets count from the mean clock arrival at the
@@ -104,7 +104,10 @@ kept short when routes are being updated.
 Each controller must return reads in command order, with the command's tag,
 within 32 ``mclk`` cycles, and execute commands to one address in the order it
 accepts them. After a forced channel reset the host must reset that controller,
-or see it idle, before it writes the channel's RELEASE bit.
+or see it idle, before it writes the channel's RELEASE bit. A channel reports
+write done when its controller accepts a write, so a controller reset that
+drops accepted writes is not seen by the block. The host must then write that
+channel's nodes again after RELEASE.
 
 
 6 Register ring

@@ -186,6 +186,11 @@ A write is accepted before any read of a lookup dispatched after it.      block
 Read data whose tag names a thread that is not waiting is dropped.        block
 ========================================================================  ==========
 
+Write done is reported when the controller accepts a write (section 8.3). A
+controller reset that drops write commands already accepted therefore cannot be
+seen by the block, and after such a reset the host must write that channel's
+nodes again once RELEASE has been written.
+
 
 5 Register ring
 ===============
@@ -303,6 +308,8 @@ Lookup and top-table write on one entry        A lookup accepted after the write
 Lookup and RLDRAM write on one node            As above, in each channel.
 Two writes to one address                      Performed in request order in the top and in every
                                                channel, replays included. The later word stays.
+                                               After a forced reset the newest writes may be
+                                               performed again, in the same order.
 Write to bank group 5 to 7                     Performed, and not read by lookups.
 Write with ``write_buf`` full                  Answered write retry and not performed.
 Write while a channel is not running           Performed at once in the running channels, held
@@ -329,15 +336,18 @@ Write                              Channel state                    Outcome
 stop bit 1                         running                          The stop starts at that edge.
 stop bit 1                         any other                        Stored. The channel stays stopped when its
                                                                     current sequence ends.
-stop bit 0                         draining, ``stop_req`` low       The channel returns to running through the
-                                                                    replay.
-stop bit 0                         draining, ``stop_req`` high      The restart starts once ``stop_ack`` is seen.
+stop bit 0                         draining, ``stop_req`` low       The channel returns to running at that edge
+                                                                    and gets the writes it has not been sent.
+stop bit 0                         draining, ``stop_req`` high      The drain runs to its end, and the restart
+                                                                    starts once the channel is stopped.
 stop bit 0                         stopped                          The restart starts at that edge.
 stop bit 0                         in a reset sequence              The channel restarts when the sequence ends,
                                                                     unless it is out of service.
 reset bit 1                        running or draining              Drain with the time-out, then the reset.
 reset bit 1                        stopped or out of service        The reset starts at that edge.
 reset bit 1                        in a reset sequence              No effect.
+reset bit 1                        restarting                       The restart finishes, then the channel is
+                                                                    drained and reset.
 RELEASE 1                          out of service                   Back in service at that edge. The channel
                                                                     restarts after any running sequence if its
                                                                     stop bit is 0.
@@ -431,7 +441,11 @@ Port               Dir  Width  Clock                         Function
 =================  ===  =====  ============================  ==================================================
 
 ``stop_req`` and ``stop_ack`` form a four-phase handshake. ``stop_req`` stays
-high until ``stop_ack`` has been seen high, and low until it has been seen low.
+high until ``stop_ack`` has been seen high and the channel is stopped, and low
+until ``stop_ack`` has been seen low. The channel raises ``stop_ack`` only when
+it holds no work and ``res_fifo`` is empty at its ``mclk`` end, and lowers it
+when ``stop_req`` falls or its reset asserts (Intrados-LPM Specification,
+section 9.2).
 
 8.2 Dispatch word
 -----------------

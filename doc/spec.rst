@@ -25,20 +25,30 @@ A channel can be stopped, reset and restarted over the register ring while the
 other three keep serving lookups. With nothing pending, the root clock gates
 stop the channel and top clocks.
 
-The planned sizes are given in the following table.
+The planned sizes and the counts of the first synthesis are given in the
+following table.
 
-=====================  ==========  ==================  ==========
-Item                   Top         Channel, each       Block
-=====================  ==========  ==================  ==========
-Placed cells           13,000      17,500              83,000
-SRAM macros            2           3                   14
-Threads (``THREADS``)  none        128 (64 to 192)     512
-=====================  ==========  ==================  ==========
+==========================  ==========  ==================  ==========
+Item                        Top         Channel, each       Block
+==========================  ==========  ==================  ==========
+Placed cells, planned       13,000      17,500              83,000
+Cells at first synthesis    11,553      17,506              81,579
+SRAM macros                 2           3                   14
+Threads (``THREADS``)       none        128 (64 to 192)     512
+==========================  ==========  ==================  ==========
 
 ``THREADS`` is a parameter of ``lpm_channel``. Its value is set once, after the
 first synthesis, to bring the partition nearest its planned size, and it is not
 overridden at instantiation. Any value from 64 to 192 holds the rate of
 section 5. Thread numbers are 8 bits wide.
+
+The first synthesis (run record "Run 1: first synthesis and the thread count")
+tried 122, 124, 126 and 128 threads. The channel grows by about 70 cells a
+thread, and 128 came nearest 17,500, so ``THREADS`` stays at 128. Nothing was
+added to or removed from either level to move its count. The channel count
+includes its three SRAM macros, and the top count is standard cells only. The
+block count is four channels, the top's standard cells and its two SRAM macros
+(4 x 17,506 + 11,553 + 2).
 
 
 2 Lookup function
@@ -67,7 +77,7 @@ longest prefix of length 0 to 8 that covers its /8, because the host expands
 shorter prefixes into all the /8s they cover. An entry may name a TBM node, which
 resolves key[23:20] and may point to an L0 node. A /8 prefix can be held either
 in the direct entry or in bit 0 of the TBM node's internal bitmap. Each RLDRAM
-level is one bank group, so successive reads of a walk always change bank group.
+level is one bank group, so each read of a walk goes to a new bank group.
 
 2.2 Direct-table entry
 ----------------------
@@ -232,7 +242,13 @@ current when it is accepted, and the top counts outstanding lookups for each
 epoch, per channel and in its own pipeline. When a write reaches (a), the top
 flips the current epoch as soon as the count of the other epoch is zero. The
 write completes when the count of the epoch it closed reaches zero. Lookups lost
-in a forced channel reset are removed from the counts when the reset asserts.
+in a forced channel reset are removed from the counts when the reset asserts, so
+for rule (b) they count as answered.
+
+Writes complete one at a time, in request order, and only the oldest write in
+``write_buf`` flips the epoch. A later write therefore cannot make current
+again the epoch that an earlier write waits for, and under sustained lookups
+each write still completes once the lookups of one epoch have drained.
 
 A write that a channel has not yet received cannot complete while that channel
 is stopped, in reset or out of service. While that lasts, at most eight writes
@@ -258,7 +274,7 @@ Unit                    Function
 ``dispatch``            least-loaded channel choice, per-channel and per-epoch
                         outstanding counts
 ``write_buf``           eight node writes, SEC-DED encoding, per-channel done
-                        mask, replay, completion
+                        mask and send pointer, replay, completion
 ``rsp_merge``           round-robin merge of channel results, top results and
                         write answers, ring counters
 ``clock_reset_ctrl``    reset synchronizers, test multiplexers, root gate, stop
@@ -329,7 +345,7 @@ issue cleared. ``mc_if`` keeps the group of the last accepted read and never
 presents a read to that group in the next cycle, so that its skid buffer cannot
 undo the spacing. Two reads accepted in successive ``mclk`` cycles therefore
 never address one bank group. The rule is about adjacent cycles, not about
-adjacent reads: a rule that forbade any two reads in a row to one group would
+adjacent reads. A rule that forbade any two reads in a row to one group would
 stall for good whenever only one group has work, for example after a burst of
 new lookups that all wait for L0.
 
@@ -363,6 +379,14 @@ A channel can issue at most one read per cycle. Even the smallest allowed
 ``THREADS`` (64) is nearly twice the busy threads, so the rate is held over the
 whole range. The figures assume that ``mclk`` is no slower than ``clk_core``,
 since the clocks are asynchronous at one nominal frequency.
+
+The workload run of the testbench (``+test=workload`` in the bench run
+``signoff run signoff/intrados_lpm.toml --only design,bench``) measured 0.80
+lookups per ``clk_core`` cycle over its sustained window, against the goal of
+0.6, with every lookup walking five levels. This is the read peak of four
+channels (4 x 1 read per cycle / 5 levels), so each channel issued a read in
+nearly every ``mclk`` cycle of the window. The figure is a cycle count of the
+RTL and does not rest on an SRAM timing model.
 
 With one channel stopped, the other three serve 0.45 lookups per ``clk_core``
 cycle. Each is held to the same 0.75 reads per cycle, which gives 0.15 lookups
@@ -628,24 +652,32 @@ A ring write that sets a channel's stop bit (CONTROL[3:0]) starts a four-phase
 handshake between ``clock_reset_ctrl`` and the channel's ``chan_ctrl``. The
 steps are the following.
 
-1. ``dispatch`` sends the channel no new lookup or write. Writes for it are
-   held in ``write_buf`` and still go to the running channels.
+1. From that edge ``dispatch`` sends the channel no new lookup or write. Writes
+   for it are held in ``write_buf`` and still go to the running channels. The
+   stopped channel gets them later by replay.
 2. The top raises ``stop_req`` once no transfer to the channel is pending, and
    at least two ``clk_core`` cycles after the last one.
-3. The channel finishes all threads, pushes all results into ``res_fifo``,
-   has all write commands accepted by its controller, and waits until
-   ``dsp_fifo`` is empty at both ends. It then raises ``stop_ack`` and closes its
-   root gate.
+3. The channel finishes all threads, pushes all results into ``res_fifo`` and
+   has all write commands accepted by its controller. It waits until
+   ``dsp_fifo`` is empty at both ends and ``res_fifo`` is empty at its ``mclk``
+   end. It then raises ``stop_ack`` and closes its root gate.
 4. The channel is stopped when the top sees ``stop_ack``, its outstanding count
-   for the channel is zero and ``res_fifo`` is empty.
+   for the channel is zero and ``res_fifo`` is empty, and all three have held
+   for four ``clk_core`` cycles.
 
 Step 3 tests the write end of ``dsp_fifo`` through the synchronized
 "``dsp_fifo`` holds an entry" level, which is the only view of it that reaches
 ``mclk``. The level changes one cycle after a transfer, and step 2 keeps
 ``stop_req`` at least a cycle behind it. The two synchronizers then cannot
 reorder them, and the channel cannot acknowledge a stop with an entry still
-crossing. For the same reason each push into ``res_fifo`` happens at least one
-cycle before the ``stop_ack`` that covers it.
+crossing.
+
+``res_fifo`` is empty at its ``mclk`` end once the top has read every entry and
+the read pointer has crossed back. Without this condition a write done could
+still be crossing when the top declared the channel stopped. A reset after the
+stop would then discard it, and the replay would perform the write a second
+time. The four-cycle hold of step 4 covers the separate crossings of
+``stop_ack`` and of the FIFO's write pointer.
 
 ``chan_ctrl`` runs on the ungated branch, opens the gate on any change of the
 synchronized ``stop_req`` and raises ``stop_ack`` there, so a channel that has
@@ -658,15 +690,27 @@ Clearing the stop bit of a stopped channel that is in service restarts it, as
 follows.
 
 5. The top drops ``stop_req``. The channel opens its gate and drops ``stop_ack``.
-   When the top sees ``stop_ack`` low, ``write_buf`` replays to the channel, in
-   order, every write that the channel has not completed. ``dispatch`` then uses
-   the channel again.
+   When the top sees ``stop_ack`` low, ``write_buf`` sends the channel, in
+   request order, every write held back for it. ``dispatch`` then uses the
+   channel again.
 
-The replayed writes enter ``dsp_fifo`` ahead of any lookup, so the first
-lookup after a restart sees all writes accepted before it. A stop bit cleared
-before ``stop_req`` has risen returns the channel to running through the same
-replay. One cleared after ``stop_req`` has risen takes effect once the top has
-seen ``stop_ack`` high, because the handshake always runs to its end.
+``write_buf`` keeps one send pointer per channel, and every entry behind it has
+been sent to that channel. A stop never moves the pointer back. Only a channel
+reset does, to the oldest entry, and the entries that the channel has completed
+are skipped on the way. A write that was already in ``dsp_fifo`` when a stop
+began is therefore never sent twice. ``dispatch`` sends a channel no lookup
+while a write waits for it, so the first lookup after a restart sees every
+write accepted before it. An entry is freed only after its write done, which
+needs every channel to have completed the write and so to have been sent it.
+No send pointer can therefore rest on a freed entry.
+
+A stop bit cleared before ``stop_req`` has risen returns the channel to running
+at that edge, and sending continues from the channel's pointer. Once
+``stop_req`` has risen, the top keeps it high until the channel is stopped as in
+step 4, and only then restarts it by step 5. A withdrawn stop thus completes
+the whole handshake, and a ``stop_ack`` that is still on its way cannot close a
+later stop early. If the drain never finishes, for example because the
+controller has stopped answering, only a channel reset ends the stop.
 
 9.4 Channel reset
 -----------------
@@ -677,11 +721,17 @@ sequence. The bit reads 1 until the sequence has finished.
 1. A running or draining channel is first stopped as in section 9.2. The drain
    time-out of section 9.5 runs meanwhile.
 2. The top asserts the channel reset for 16 ``clk_core`` cycles and until its
-   synchronizer shows ``stop_ack`` low.
+   synchronizer shows ``stop_ack`` low. The channel's send pointer moves back to
+   the oldest entry of ``write_buf``.
 3. The top releases the reset, keeps ``stop_req`` high and waits for
    ``stop_ack`` to rise again. The sequence has then finished.
 4. A channel that is out of service stays stopped. Otherwise it stays stopped if
    its stop bit is set, and restarts as in section 9.3 if it is clear.
+
+The channel reset is asserted only from the stopped state or by the drain
+time-out. A reset requested while a restart waits for ``stop_ack`` low waits
+for the restart to finish. The channel then returns to running, and a new stop
+begins at once.
 
 A drained channel holds no lookup and no unanswered write, so its reset loses
 nothing. The replay after its restart repeats no write that the channel had
@@ -697,16 +747,24 @@ while the drain has not finished. It counts only while that channel's
 result is taken from it. A host that holds ``rsp_ready`` low thus keeps
 ``res_fifo`` full and cannot cause a time-out.
 
-On expiry the reset asserts at once (step 2). The lookups outstanding in the
-channel are added to its LOST counter, removed from the epoch counts, and get no
-response. The host must time them out. The channel is then out of service.
-``dispatch`` does not use it, and replay does not start, until the host writes 1
-to its RELEASE bit. A command that ``mc_if`` is presenting when the reset
-asserts is withdrawn, and a read accepted before it can still return data. The host must
-therefore reset the controller, or see it idle, before it writes RELEASE, to
-keep late read data away from new threads. Writes that the controller had
-accepted but whose completion the reset discarded are replayed after RELEASE.
-The replay keeps their order, so each node ends with its last value.
+On expiry the reset asserts at once (step 2 of section 9.4). ``stop_req`` is
+raised as well if it was still low, so that ``stop_ack`` rises after the reset
+however far the drain had got. The lookups outstanding in the channel are added
+to its LOST counter, removed from the epoch counts, and get no response. The
+host must time them out. The channel is then out of service. ``dispatch`` does
+not use it, and replay does not start, until the host writes 1 to its RELEASE
+bit. A command that ``mc_if`` is presenting when the reset asserts is withdrawn,
+and a read accepted before it can still return data. The host must therefore
+reset the controller, or see it idle, before it writes RELEASE, to keep late
+read data away from new threads.
+
+Writes that the controller had accepted but whose write done the reset
+discarded are replayed after RELEASE, so the channel performs them twice. Each
+channel has one node write in flight at a time and reports write done in the
+order in which its controller accepted the writes. The write dones that a forced
+reset discards are therefore always the newest ones, and their replay in request
+order leaves each node with its last value. A write is never performed again
+once its write done has been returned to the host.
 
 9.6 Idle
 --------
@@ -714,6 +772,149 @@ The replay keeps their order, so each node ends with its last value.
 The gates of section 7.3 close by themselves when nothing is pending, and the
 channel's stop handshake works on its ungated branch, so stops, resets and
 restarts behave the same whether a channel is gated or not.
+
+9.7 Model check
+---------------
+
+The protocol of this section is checked with a Murphi model (``make model``).
+It follows lookups and node writes from the request port to their responses
+through stops, drains, resets and restarts of channel 0, while channel 1 always
+runs. The model holds the following:
+
+* in channel 0, ``dsp_fifo`` and ``res_fifo`` with pointer crossings that lag
+  their writers, one thread, ``mc_if`` with its two-entry skid buffer, a
+  controller that can stop answering, and ``chan_ctrl`` on the ungated branch
+  with idle gating and the synchronizers of ``stop_req``, ``stop_ack`` and the
+  "``dsp_fifo`` holds an entry" level
+* channel 1, which serves each entry in one step, so that a write must complete
+  in two channels and a lookup can go to either
+* in the top, the request pipeline, ``dispatch``, ``write_buf``, the epoch
+  counts, ``rsp_merge`` and the sequencer of channel 0
+* a ring that sets and clears the stop bit, requests resets and writes RELEASE.
+
+Every crossing stays in flight until a separate step delivers it, so every
+order of the two sides is explored. A message that the receiving state does not
+expect fails an assertion. The properties checked are listed in the following
+table.
+
+========================  ============================================================================
+Kind                      Property
+========================  ============================================================================
+invariant and assertion   Each outstanding lookup is held in exactly one place, and no result comes
+                          for a lookup that is not outstanding.
+invariant                 The outstanding counts per channel and epoch equal the lookups held.
+invariant and assertion   A lookup lost in a forced reset is counted in LOST once and never answered.
+assertion                 A write is performed at most once in each channel, apart from the repeat
+                          after a forced reset (section 9.5).
+assertion                 No write is performed after its write done.
+assertion                 A write completes only under rules (a) and (b) of section 3.2.
+assertion                 A lookup accepted after a write reads the node as that write left it.
+invariant                 A completed write stays in every channel.
+invariant                 A stopped channel holds no lookup, thread, command, result or unfinished
+                          write.
+assertion                 The top never returns a channel to service while its ``stop_ack`` is high.
+assertion                 Read data never arrives for a thread that is not waiting, or at a closed
+                          gate.
+liveness                  From every state, a state can be reached in which every request is answered
+                          or lost, every write is complete and channel 0 is in service.
+========================  ============================================================================
+
+The model runs at the two sizes in the following table. Both have one thread
+per channel, one-entry FIFOs, top pipeline and controller read queue, and a
+two-entry skid buffer. A ring event is a stop-bit set, a reset request or a
+controller that stops answering. Clearing the stop bit and writing RELEASE are
+not limited. Two lookups with two writes also pass (11,794,132 states), but take
+about eleven minutes, which is past the five-minute limit of each run.
+
+=================  =======  ======  ===========  ==========  ===========  ========
+Run                Lookups  Writes  Ring events  States      Rules fired  Result
+=================  =======  ======  ===========  ==========  ===========  ========
+lpm_stop_writes    1        2       3            3,274,080   18,816,366   no error
+lpm_stop_lookups   2        1       3            1,788,572   9,581,216    no error
+=================  =======  ======  ===========  ==========  ===========  ========
+
+The deadlock check of rumur is switched off, because the final state has no
+move left once the ring events are spent, and the liveness property takes its
+place. ``make model`` also runs seven mutants. Each undoes one fix with a
+one-line edit and must fail with its own message. The Intrados-LPM Design
+Review lists them against the findings they cover.
+
+The model found the five cases in the following table on the protocol as it
+was first written. Each fix is now a rule of this specification, and the design
+review gives each failing case in full (R27 to R31).
+
+=======  ===========================================  ====================================  =========
+Finding  Case                                         Rule                                  Section
+=======  ===========================================  ====================================  =========
+1        A stop cleared after ``stop_req`` had risen  ``stop_req`` stays high until the     9.3
+         left a ``stop_ack`` on its way, which a      channel is stopped
+         second stop took as its own
+2        A withdrawn stop replayed a write that was   send pointers move back only on a     9.3
+         still in ``dsp_fifo``                        channel reset
+3        The top declared a channel stopped with a    ``stop_ack`` waits for ``res_fifo``   9.2
+         write done still in ``res_fifo``             at its ``mclk`` end, and the top
+                                                      holds its condition for four cycles
+4        Write dones reported out of order lost a     write dones in acceptance order,      9.5, 3.2
+         newer write after a forced reset             completions in request order
+5        A completed write's entry was freed while    an entry is freed only after its      9.3
+         ``dispatch`` still held the write            write done
+=======  ===========================================  ====================================  =========
+
+The model also settled the points in the following table, which the protocol
+had left open.
+
+==============================  =============================================================  =========
+Point                           Decision                                                       Section
+==============================  =============================================================  =========
+Writes during a stop            the channel gets neither lookups nor writes from the edge      9.2
+                                where its stop begins
+Assertion of a channel reset    only from the stopped state or by the drain time-out,          9.4, 9.5
+                                which also raises ``stop_req``
+Reset during a restart          waits for the restart, then a new stop begins                  9.4
+Drain time-out                  the model lets it expire wherever its condition holds,         9.5
+                                which covers every timer length
+Repeat after a forced reset     only the newest writes, replayed in request order              9.5
+Lost lookups and rule (b)       a lost lookup counts as answered                               3.2
+Late read data                  dropped, and the host resets the controller before RELEASE     9.5
+Epoch of a waiting write        the model latches "drained" for each write, and the RTL        3.2
+                                completes writes one at a time
+==============================  =============================================================  =========
+
+The model holds ``write_buf`` as a sent mask and a done mask per channel and
+lets several writes wait on their epochs at once. The RTL keeps a send pointer
+per channel and completes one write at a time. Writes are sent in order, so the
+sent entries are always those behind the pointer, and the RTL's order of
+completion is one of those that the model allows.
+
+The model leaves out the following, which the testbench or the review must
+cover instead:
+
+* a second stopped channel, and the crossings, gate, threads and controller of
+  channel 1
+* the top's root gate
+* the read-pointer return of both FIFOs, which can only delay a ``stop_req`` or
+  a push
+* a separate release of the channel's ``clk_core`` side and gated ``mclk`` side
+* all timing, so the 16-cycle reset and idle windows, the 4,096-cycle timer
+  and the 32-cycle read latency are untimed
+* walks of more than one level, ECC, bank groups, the pickers, the parked-result
+  drain, top-table writes, lookups that end at the top, write retry, the chip
+  reset and the ring's register crossing
+* liveness under fairness, since rumur checks that a state can be reached, not
+  that it will be.
+
+Three limits follow from the model and from reasoning about it.
+
+* A controller reset may drop write commands that the controller had already
+  accepted. The channel reported write done at acceptance, so the block cannot
+  tell. The host must then write that channel's nodes again after RELEASE.
+* A controller that stops its ``mclk`` freezes ``stop_ack``. A stop or reset of
+  that channel then does not finish, and its reset bit in CONTROL reads 1 until
+  the clock returns.
+* The model's traffic is bounded, so it cannot show a write that waits forever
+  under sustained lookups. The serial completion of section 3.2 avoids this,
+  and the testbench bounds it only through the response time-out of its
+  stop-storm run (20,000 ``clk_core`` cycles).
 
 
 10 Floorplan
@@ -879,10 +1080,49 @@ longest-prefix search of the prefix list that built them.
 In the workload run the controller models answer each read after 32 cycles
 with ``cmd_ready`` high, and the prefix list forces five-level walks. It prints
 the lookup rate in ``clk_core`` cycles over its sustained window and marks the
-sustained and idle windows for power. In the other runs the controller models
-answer after 8 to 32 cycles, hold ``cmd_ready`` low at random and inject single-
-and double-bit errors.
+sustained and idle windows for power. In most other runs the controller models
+answer after 8 to 32 cycles and hold ``cmd_ready`` low at random, and the
+``ecc`` run stores single- and double-bit errors in the RLDRAM models.
+
+The bench is run by
+``signoff run signoff/intrados_lpm.toml --only design,bench``, and each of its
+runs is selected with ``+test=NAME``. The runs are listed in the following
+table.
+
+================  ==========================================================================
+Run               Content
+================  ==========================================================================
+``workload``      sustained five-level walks at a 32-cycle read latency, then an idle
+                  window, with the lookup rate and both power windows printed
+``stop_storm``    at least 400 stop, restart and reset events within 40,000 cycles under
+                  lookups, node writes and bad commands, then identical RLDRAM contents
+``resets``        chip resets at the minimum length in mid-traffic, in each cycle of a ring
+                  transfer and during channel resets, channel resets alone and together,
+                  and read data that no thread waits for
+``findings``      prefixes at every stride boundary and /32, shared next hops, responses
+                  held for 450 cycles, stops of idle-gated channels, writes with a channel
+                  stopped, bursts on one channel, ring events at the shortest spacing
+``mute``          two controllers at a time stop answering, forced resets, LOST counts,
+                  late read data while out of service, controller reset and RELEASE
+``write_order``   nine writes with a channel stopped, overlapping stops, a channel reset
+                  with responses held for 5,000 cycles, writes behind slow lookups and
+                  behind the request skid buffer
+``ecc``           stored single- and double-bit errors, their removal by a rewrite, and the
+                  CORRECTED and ECCERR counters
+``backpressure``  random stalls on the request, response and controller ports, and bad
+                  commands
+``ring_idle``     register values and access rules, ring forwarding, the top's idle gate
+                  with CONTROL[8] at 1 and at 0
+``threads``       one channel at a time with more five-level walks than it has threads, all
+                  ``THREADS`` numbers in use, and its rate with ``cmd_ready`` high
+================  ==========================================================================
+
+In every run the controller models check the bank-group rule of section 4.3 on
+each accepted read. Each write done is checked against the time at which the
+last controller took the write command and against the lookups still
+unanswered then.
 
 The stop, drain, reset and restart handshake of section 9 is model-checked in
-Murphi, because losing or repeating no lookup across it is a main requirement.
-Measured figures are kept with the run records, not in this specification.
+Murphi (section 9.7), because losing or repeating no lookup across it is a main
+requirement. The first figures are given in sections 1 and 5 with the runs that
+measured them, and later figures are kept with the run records.
