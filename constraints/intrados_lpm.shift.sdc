@@ -19,6 +19,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The controllers hold mclk low while the chains shift. Inside each
+# partition the root multiplexer then passes clk_scan, which the partition's
+# timing view, written in functional mode, does not show.
+set_case_analysis 0 [get_ports {mclk0 mclk1 mclk2 mclk3}]
+
 # -- Environment ------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -32,7 +37,7 @@ set_timing_derate -late  1.05 -net_delay
 # -- Ports, clk_scan --------------------------------------------------------
 
 set scan_arrival [at_mean_arrival clk_scan]
-set data_inputs  [get_ports {clk_core clk_ring mclk* req_valid req_data[*] rsp_ready
+set data_inputs  [get_ports {clk_core clk_ring req_valid req_data[*] rsp_ready
                              mc*_cmd_ready mc*_rd_* ring_in_* scan_in[*]}]
 
 set_input_delay  {*}$scan_arrival -max 15.0 $data_inputs

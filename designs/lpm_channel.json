@@ -74,7 +74,8 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=ring_idle",
-      "+test=threads"
+      "+test=threads",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -27,8 +27,8 @@ repair_timing -setup -skip_last_gasp
 
 # repair_timing can string dozens of rebuffer cells along one side path and
 # then fail on it. Every rebuffer that only relays another one is removed.
-# The list is never empty here, because remove_buffers with no argument
-# strips every buffer in the design.
+# remove_buffers with no argument strips every buffer in the design, so it
+# runs only on a list that holds something.
 set chained {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue

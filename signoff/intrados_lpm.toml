@@ -33,4 +33,4 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "lpm_channel"
 lef  = "build/lpm_channel/lpm_channel.lef"
 gds  = "build/lpm_channel/final.gds"
-lib  = { slow = "build/lpm_channel/lpm_channel_slow.lib", fast = "build/lpm_channel/lpm_channel_fast.lib" }
+lib  = { slow = "build/lpm_channel/lpm_channel_slow.lib", typical = "build/lpm_channel/lpm_channel_typ.lib", fast = "build/lpm_channel/lpm_channel_fast.lib" }

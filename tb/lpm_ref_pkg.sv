@@ -860,12 +860,6 @@ package lpm_ref_pkg;
     // Route update in one TBM or RLDRAM node
     function int plan_node_update(bit rldram_only = 1'b0);
       node_info_t info;
-      bit [63:0]  old_node;
-      bit [63:0]  node;
-      bit [31:0]  value;
-      int         length;
-      int         write_index;
-      int         start;
       int         space;
       int         tries;
       tries = 0;
@@ -876,6 +870,19 @@ package lpm_ref_pkg;
       end while ((address_busy(space, info.address) || (rldram_only && info.stride == 0)) && tries < 64);
       if (address_busy(space, info.address) || (rldram_only && info.stride == 0))
         return -1;
+      return update_node(info);
+    endfunction
+
+    // Route update in a chosen node, also while an earlier write to it is pending
+    function int update_node(node_info_t info);
+      bit [63:0]  old_node;
+      bit [63:0]  node;
+      bit [31:0]  value;
+      int         length;
+      int         write_index;
+      int         start;
+      int         space;
+      space = (info.stride == 0) ? SPACE_TBM : SPACE_NODE;
       start = stride_start(info.stride);
       if (info.stride == 5 && random.chance(40)) begin
         length = 32;

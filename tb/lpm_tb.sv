@@ -211,6 +211,11 @@ module lpm_tb;
     always @(posedge mclk[n])
       if (!rst_n && $realtime > reset_fall_ns && mc_cmd_valid[n])
         fail($sformatf("mc%0d_cmd_valid high during rst_n", n));
+
+    // A stopped channel holds no command
+    always @(posedge mclk[n])
+      if (rst_n && quiet_expected[n] && mc_cmd_valid[n])
+        fail($sformatf("mc%0d_cmd_valid high while STATUS shows channel %0d stopped", n, n));
   end
 
   // -------------------------------------------------------------------------
@@ -238,6 +243,7 @@ module lpm_tb;
     bit [3:0][31:0] restart_mark;
     bit           closed;
     bit           timed_out;
+    bit           loss_allowed;
   } pending_t;
 
   typedef struct {
@@ -327,6 +333,10 @@ module lpm_tb;
   bit [31:0] shared_keys [$];
   bit [15:0] shared_routes [$];
 
+  // Write done times by address and word, and stopped channels under watch
+  real       done_at [bit [91:0]];
+  bit [3:0]  quiet_expected;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= error_limit)
@@ -377,6 +387,7 @@ module lpm_tb;
     entry.barred         = barred_now;
     entry.closed         = 1'b0;
     entry.timed_out      = 1'b0;
+    entry.loss_allowed   = 1'b0;
     for (int n = 0; n < 4; n++)
       entry.restart_mark[n] = 32'(restarts[n]);
     if (current.kind == KIND_WRITE)
@@ -575,7 +586,8 @@ module lpm_tb;
     end
     performed_checks++;
     for (int t = 0; t < 256; t++)
-      if (pending[t].busy && pending[t].kind == KIND_LOOKUP && pending[t].accepted_ns < performed_ns)
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP && pending[t].accepted_ns < performed_ns
+          && !pending[t].loss_allowed)
         fail($sformatf("lookup tag %h key %h accepted at %0.1f ns is unanswered at the write done for %h, performed at %0.1f ns",
                        t, pending[t].key, pending[t].accepted_ns, written.address, performed_ns));
   endfunction
@@ -628,6 +640,7 @@ module lpm_tb;
             ref_model.write_resolved(entry.write_index, 1'b1);
             writes_done++;
             if (entry.opcode == OPCODE_WRITE_NODE) begin
+              done_at[{ref_model.writes[entry.write_index].address, ref_model.writes[entry.write_index].word}] = $realtime;
               rldram_writes_done++;
               check_performed(entry);
             end
@@ -2169,6 +2182,356 @@ module lpm_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Run: stop-protocol model cases
+  // -------------------------------------------------------------------------
+
+  longint command_drop_cycle;
+  bit     command_valid_seen;
+
+  always @(posedge clk_core) begin
+    if (command_valid_seen && !mc_cmd_valid[0])
+      command_drop_cycle = core_cycle;
+    command_valid_seen = mc_cmd_valid[0];
+  end
+
+  // Each controller took every completed RLDRAM write exactly once
+  function automatic void expect_commands_once(int first_write, string what);
+    for (int w = first_write; w < ref_model.writes.size(); w++) begin
+      write_t written;
+      written = ref_model.writes[w];
+      if (written.state != WRITE_DONE || written.space != SPACE_NODE)
+        continue;
+      for (int n = 0; n < 4; n++) begin
+        int count;
+        count = controllers[n].commands_for(written.address, written.word);
+        if (count != 1)
+          fail($sformatf("%s: controller %0d took the write to %h %0d times", what, n, written.address, count));
+      end
+    end
+  endfunction
+
+  function automatic void expect_nothing_after_done();
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < controllers[n].write_log.size(); i++) begin
+        write_record_t record;
+        record = controllers[n].write_log[i];
+        if (done_at.exists({record.address, record.data}) && record.time_ns > done_at[{record.address, record.data}])
+          fail($sformatf("controller %0d took the write to %h at %0.1f ns, after its write done at %0.1f ns", n,
+                         record.address, record.time_ns, done_at[{record.address, record.data}]));
+      end
+    end
+  endfunction
+
+  task automatic wait_write_state(int write_index, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (write_index >= 0 && ref_model.writes[write_index].state != WRITE_DONE && core_cycle - start < limit)
+      @(posedge clk_core);
+    if (write_index >= 0 && ref_model.writes[write_index].state != WRITE_DONE)
+      fail($sformatf("%s: write to %h not done after %0d cycles", what, ref_model.writes[write_index].address, limit));
+  endtask
+
+  // An L4 node with at least two prefixes and no write pending
+  function automatic node_info_t pick_last_level_node();
+    node_info_t node;
+    for (int tries = 0; tries < 400; tries++) begin
+      int held;
+      node = ref_model.nodes[random.below(ref_model.nodes.size())];
+      if (node.stride != 5 || ref_model.address_busy(SPACE_NODE, node.address))
+        continue;
+      held = 0;
+      foreach (ref_model.prefixes[i])
+        held += int'(ref_model.in_node(i, node));
+      if (held >= 2)
+        return node;
+    end
+    fail("no L4 node with two prefixes is free");
+    return node;
+  endfunction
+
+  // The ring cannot clear a stop within the stop_req synchronizer latency,
+  // because one ring access takes several clk_ring cycles. The busy form
+  // stands in for it: channel 0 cannot drain while cmd_ready is low, so its
+  // stop_ack is still to come when the stop is withdrawn.
+  task automatic withdrawn_stop_round(bit busy, int delay);
+    int     write_index;
+    int     first_write;
+    write_t written;
+    first_write = ref_model.writes.size();
+    write_index = ref_model.plan_node_update(1'b1);
+    if (write_index < 0)
+      return;
+    written = ref_model.writes[write_index];
+
+    if (busy) begin
+      traffic_on = 1'b1;
+      wait_cycles(150);
+      controllers[0].stall_percent = 100;
+      wait_cycles(40);
+      set_stop(0, 1'b1);
+      set_stop(0, 1'b0);
+      push_write(write_index);
+      wait_cycles(30);
+      controllers[0].stall_percent = 10;
+      wait_cycles(delay);
+    end else begin
+      traffic_on = 1'b0;
+      wait_quiet(6000, "before the stop of an idle channel");
+      wait_cycles(60);
+      set_stop(0, 1'b1);
+      fork
+        set_stop(0, 1'b0);
+      join_none
+      @(posedge clk_core);
+      wait_cycles(delay);
+      push_write(write_index);
+      @(posedge clk_core);
+      while (ring_busy)
+        @(posedge clk_core);
+    end
+
+    // Second stop with the write outstanding
+    set_stop(0, 1'b1);
+    wait_status(32'h0000_0001, 32'h0000_0001, 3000, "channel 0 stopped after a withdrawn stop");
+    quiet_expected[0] = 1'b1;
+    wait_cycles(60);
+    if (controllers[0].commands_for(written.address, written.word) > 1)
+      fail($sformatf("withdrawn stop, delay %0d: controller 0 took the write to %h twice before the restart", delay,
+                     written.address));
+    quiet_expected[0] = 1'b0;
+    set_stop(0, 1'b0);
+    wait_write_state(write_index, 6000, "write behind a withdrawn stop");
+    expect_commands_once(first_write, $sformatf("withdrawn stop (%s, delay %0d)", busy ? "busy" : "idle", delay));
+  endtask
+
+  // Writes wait in dsp_fifo behind a write that cmd_ready holds in mc_if,
+  // so the top side of dsp_fifo is not empty and stop_req stays low.
+  task automatic withdrawn_early_round(bit alone);
+    int first_write;
+    first_write = ref_model.writes.size();
+    traffic_on = 1'b0;
+    wait_quiet(8000, "before a stop withdrawn early");
+    if (alone)
+      for (int other = 1; other < 4; other++)
+        set_stop(other, 1'b1);
+    controllers[0].stall_percent = 100;
+    wait_cycles(10);
+    for (int i = 0; i < 5; i++)
+      push_write(ref_model.plan_node_update(1'b1));
+    for (int i = 0; i < 6; i++)
+      push_lookup(channel_keys[random.below(channel_keys.size())]);
+    wait_cycles(60);
+    set_stop(0, 1'b1);
+    set_stop(0, 1'b0);
+    controllers[0].stall_percent = 0;
+    if (alone)
+      for (int other = 1; other < 4; other++)
+        set_stop(other, 1'b0);
+    wait_quiet(8000, "after a stop withdrawn early");
+    expect_commands_once(first_write, $sformatf("stop withdrawn early (%s)", alone ? "channel 0 alone" : "all running"));
+  endtask
+
+  // Reset request swept over the cycles around the dispatch of a write
+  task automatic reset_after_dispatch_round(int offset, bit busy);
+    int write_index;
+    int first_write;
+    first_write = ref_model.writes.size();
+    traffic_on = busy;
+    if (!busy)
+      wait_quiet(6000, "before a reset behind a write");
+    wait_cycles(busy ? 100 : 30);
+    write_index = ref_model.plan_node_update(1'b1);
+    fork
+      request_reset(0);
+    join_none
+    @(posedge clk_core);
+    wait_cycles(offset);
+    push_write(write_index);
+    @(posedge clk_core);
+    while (ring_busy)
+      @(posedge clk_core);
+    wait_reset_done(0, 6000);
+    wait_write_state(write_index, 6000, "write dispatched before a reset");
+    expect_commands_once(first_write, $sformatf("reset behind a write (%s, offset %0d)", busy ? "busy" : "idle", offset));
+  endtask
+
+  // Two writes to one node, taken by a controller that returns no read data,
+  // with cmd_ready released a chosen number of cycles before the drain time-out.
+  // The first round holds cmd_ready low throughout and measures the time-out.
+  task automatic lost_completion_round(int lead, bit replayed, ref int expiry);
+    node_info_t node;
+    int         older;
+    int         newer;
+    int         lost;
+    int         served;
+    longint     requested;
+    bit [31:0]  lost_count;
+    traffic_on = 1'b0;
+    wait_quiet(8000, "before a forced reset with two writes");
+    node = pick_last_level_node();
+    older = ref_model.update_node(node);
+    newer = ref_model.update_node(node);
+
+    // Both writes sent normally, or replayed by a restart
+    if (replayed) begin
+      set_stop(0, 1'b1);
+      wait_status(32'h0000_0001, 32'h0000_0001, 2000, "channel 0 stopped before two writes");
+      push_write(older);
+      push_write(newer);
+      wait_cycles(100);
+      controllers[0].holding = 1'b1;
+      controllers[0].stall_percent = 100;
+      set_stop(0, 1'b0);
+    end else begin
+      controllers[0].holding = 1'b1;
+      controllers[0].stall_percent = 100;
+      wait_cycles(10);
+      push_write(older);
+      push_write(newer);
+    end
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    traffic_on = 1'b0;
+
+    // Reset request and the release of cmd_ready. A forced reset withdraws
+    // the command on offer and loses the lookups in channel 0, which count as
+    // answered for the completion rule. Every lookup still outstanding here
+    // is either in channel 0 or answered long before the time-out.
+    for (int t = 0; t < 256; t++)
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP)
+        pending[t].loss_allowed = 1'b1;
+    controllers[0].withdraw_allowed = 1'b1;
+    request_reset(0);
+    requested = core_cycle;
+    if (expiry > 0) begin
+      while (core_cycle < requested + longint'(expiry - lead))
+        @(posedge clk_core);
+      controllers[0].stall_percent = 0;
+    end
+    wait_status(32'h0000_0100, 32'h0000_0100, 6000, "channel 0 out of service after the drain time-out");
+    if (expiry <= 0) begin
+      expiry = int'(command_drop_cycle - requested);
+      $display("INFO channel 0 withdrew its command %0d clk_core cycles after the reset request was answered", expiry);
+      if (expiry < 3990 || expiry > 4150)
+        fail($sformatf("drain time-out after %0d cycles, expected 4,096", expiry));
+      controllers[0].stall_percent = 0;
+    end
+    barred_now[0] = 1'b1;
+    write_count_exact[0] = 1'b0;
+    controllers[0].withdraw_allowed = 1'b0;
+
+    // Lookups left in channel 0 are lost
+    while (request_queue.size() > 0 || presenting)
+      @(posedge clk_core);
+    while (core_cycle - last_answer_cycle < 600)
+      @(posedge clk_core);
+    lost = 0;
+    for (int t = 0; t < 256; t++)
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP)
+        lost++;
+    ring_read(REG_LOST, lost_count);
+    if (lost_count != 32'(lost))
+      fail($sformatf("LOST0 reads %0d, but %0d lookups are unanswered", lost_count, lost));
+    for (int t = 0; t < 256; t++) begin
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP) begin
+        release_tag(8'(t));
+        lost_declared++;
+      end
+    end
+    ring_write(REG_LOST, 32'd0);
+
+    // Controller reset, RELEASE and replay
+    controllers[0].reset_controller();
+    controllers[0].holding = 1'b0;
+    restarts[0]++;
+    barred_now[0] = 1'b0;
+    ring_write(REG_RELEASE, 32'h0000_0001);
+    wait_status(32'h0000_1000, 32'h0000_1000, 4000, "channel 0 running after RELEASE");
+    wait_write_state(older, 4000, "older write to one node");
+    wait_write_state(newer, 4000, "later write to one node");
+    $display("INFO lead %0d%s: controller 0 took the older write %0d times and the later write %0d times", lead,
+             replayed ? " after a restart" : "", controllers[0].commands_for(node.address, ref_model.writes[older].word),
+             controllers[0].commands_for(node.address, ref_model.writes[newer].word));
+    if (controllers[0].memory[node.address] != ref_model.writes[newer].word)
+      fail($sformatf("lead %0d: channel 0 holds %h at %h, not the later write %h", lead,
+                     controllers[0].memory[node.address], node.address, ref_model.writes[newer].word));
+
+    // The node looked up in channel 0 alone
+    for (int other = 1; other < 4; other++)
+      set_stop(other, 1'b1);
+    served = answered_by_channel[0];
+    for (int nibble = 0; nibble < 16; nibble++)
+      push_lookup({node.bits[27:0], 4'(nibble)});
+    wait_quiet(6000, "lookups of the rewritten node");
+    if (answered_by_channel[0] - served < 16)
+      fail($sformatf("channel 0 walked %0d of 16 lookups of the rewritten node", answered_by_channel[0] - served));
+    for (int other = 1; other < 4; other++)
+      set_stop(other, 1'b0);
+  endtask
+
+  // Writes back to back, so that write_buf frees and refills its slots at once
+  task automatic slot_reuse_burst();
+    int first_write;
+    first_write = ref_model.writes.size();
+    traffic_on = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      push_write((i % 3 == 0) ? ref_model.plan_spare_write() : ref_model.plan_node_update(1'b1));
+      wait_cycles(random.range(0, 6));
+      if (i % 12 == 11) begin
+        set_stop(i / 12, 1'b1);
+        set_stop(i / 12, 1'b0);
+      end
+    end
+    traffic_on = 1'b0;
+    wait_quiet(20000, "write burst");
+    expect_commands_once(first_write, "write burst");
+  endtask
+
+  task automatic run_model_cases();
+    int expiry;
+    make_mixed_prefixes(180, 5);
+    set_controllers(8, 32, 10);
+    start_up();
+    gap_percent = 10;
+    rsp_stall_percent = 5;
+    response_timeout = 12000;
+
+    // Withdrawn stop, then a second stop with a write outstanding
+    for (int delay = 0; delay < 128; delay += 8)
+      withdrawn_stop_round(1'b1, delay);
+    for (int delay = 0; delay < 48; delay += 3)
+      withdrawn_stop_round(1'b0, delay);
+
+    // Stop withdrawn while writes wait in dsp_fifo
+    for (int round = 0; round < 6; round++)
+      withdrawn_early_round(round % 2 == 1);
+
+    // Reset requested as a write reaches channel 0
+    set_controllers(8, 16, 0);
+    for (int offset = 0; offset < 24; offset++)
+      reset_after_dispatch_round(offset, 1'b0);
+    for (int offset = 0; offset < 24; offset += 2)
+      reset_after_dispatch_round(offset, 1'b1);
+    traffic_on = 1'b0;
+
+    // Two writes to one node across a forced reset
+    set_controllers(8, 24, 0);
+    expiry = 0;
+    lost_completion_round(0, 1'b0, expiry);
+    for (int lead = -2; lead <= 18; lead += 2)
+      lost_completion_round(lead, lead % 4 == 0, expiry);
+
+    // Slots reused at once
+    set_controllers(8, 16, 0);
+    slot_reuse_burst();
+
+    wait_quiet(8000, "model cases");
+    wait_status(32'h000F_FFFF, 32'h0000_F000, 2000, "all channels running and write_buf empty");
+    expect_nothing_after_done();
+    compare_memories();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Main
   // -------------------------------------------------------------------------
 
@@ -2236,6 +2599,9 @@ module lpm_tb;
     ring_sent_cycle = 0;
     ring_busy = 1'b0;
     chip_resets = 0;
+    quiet_expected = '0;
+    command_drop_cycle = 0;
+    command_valid_seen = 1'b0;
     for (int t = 0; t < 256; t++) begin
       pending[t].busy = 1'b0;
       free_tags.push_back(8'(t));
@@ -2265,6 +2631,7 @@ module lpm_tb;
       "backpressure": run_backpressure();
       "ring_idle":    run_ring_idle();
       "threads":      run_threads();
+      "model_cases":  run_model_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

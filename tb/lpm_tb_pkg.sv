@@ -49,6 +49,7 @@ package lpm_tb_pkg;
     int           latency_max;
     int           stall_percent;
     bit           holding;
+    bit           withdraw_allowed;
 
     // RLDRAM and faults
     bit [71:0]    memory [bit [19:0]];
@@ -98,6 +99,7 @@ package lpm_tb_pkg;
       latency_max     = 32;
       stall_percent   = 0;
       holding         = 1'b0;
+      withdraw_allowed = 1'b0;
       cycle           = 0;
       last_due        = 0;
       last_read_valid = 1'b0;
@@ -170,6 +172,15 @@ package lpm_tb_pkg;
         if (write_log[i].time_ns >= after_ns && write_log[i].address == address && write_log[i].data == data)
           return write_log[i].time_ns;
       return -1.0;
+    endfunction
+
+    // Write commands taken for one word
+    function int commands_for(bit [19:0] address, bit [71:0] data);
+      int count;
+      count = 0;
+      foreach (write_log[i])
+        count += int'(write_log[i].address == address && write_log[i].data == data);
+      return count;
     endfunction
 
     // x lies strictly inside the cyclic interval from a to b
@@ -257,7 +268,8 @@ package lpm_tb_pkg;
       cycle++;
 
       // Command held stable until taken
-      if (offered && !in_reset) begin
+      // A channel reset may withdraw the command on offer
+      if (offered && !in_reset && !(withdraw_allowed && !cmd_valid)) begin
         if (!cmd_valid)
           fail("cmd_valid dropped before the command was taken");
         else if ({cmd_write, cmd_addr, cmd_tag} != {offered_command[95], offered_command[91:72], offered_command[71:64]})

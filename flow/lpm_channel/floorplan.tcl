@@ -48,10 +48,6 @@ place_inst -name [$ctx_key getName]  -location [list $core_x $turned_y] -orienta
 place_inst -name [$ctx_walk getName] -location [list $walk_x $turned_y] -orientation R270 -status FIRM
 
 foreach sram [macro_instances] {
-  puts "[$sram getName] [$sram getOrient] [ord::dbu_to_microns [[$sram getBBox] xMin]] [ord::dbu_to_microns [[$sram getBBox] yMin]] [ord::dbu_to_microns [[$sram getBBox] xMax]] [ord::dbu_to_microns [[$sram getBBox] yMax]]"
-}
-
-foreach sram [macro_instances] {
   cut_rows_around $sram $macro_halo
 }
 

@@ -46,8 +46,8 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density     0.58
 
-# Vertical capacity binds in the logic area (Metal2 and Metal4 were at 95 %
-# of their capacity with 0.65 on Metal2), so Metal2 keeps less in reserve.
+# Metal2 carries about 73 % of its capacity at 0.30. At the 0.65 that
+# speeds detailed routing elsewhere, its demand would exceed its capacity.
 set layer_adjustment {
   Metal2 0.30
   Metal3 0.30
