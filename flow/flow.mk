@@ -126,3 +126,10 @@ check-floorplan-fails: $(CHANNEL)/place.odb
 .PHONY: flow-channel flow-top
 flow-channel: lpm_channel-groute lpm_channel-check-floorplan
 flow-top: intrados_lpm-place intrados_lpm-check-floorplan
+
+# -- Pictures -----------------------------------------------------------------
+
+.PHONY: intrados_lpm-picture
+intrados_lpm-picture: $(TOP)/place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=intrados_lpm FLOW_BUILD=$(FLOW_BUILD) $(RUN_OPENROAD) \
+	  -log $(TOP)/place_picture.log flow/place_picture.tcl
