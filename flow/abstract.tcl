@@ -21,13 +21,13 @@ set_drive 0 [all_inputs]
 
 # A routed channel is timed on its extracted wires, an unrouted one on
 # estimates
+set corner $::env(VIEW_CORNER)
 if {$abstract_source eq "final"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $build/final_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
-set corner $::env(VIEW_CORNER)
 write_timing_model -library_name lpm_channel_$corner -cell_name lpm_channel $build/lpm_channel_$corner.lib
 
 if {$corner eq "slow"} {

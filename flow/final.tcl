@@ -27,6 +27,10 @@ write_verilog -remove_cells $fill_cells $build/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+write_corner_spefs $build/final.spef $build/final
+foreach corner $corners {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner slow -fields {fanout cap slew} > $build/final_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner fast > $build/final_hold.rpt

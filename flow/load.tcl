@@ -33,6 +33,48 @@ foreach corner $corners {
   }
 }
 
+# -- RC corners -------------------------------------------------------------
+
+# Wire capacitance is taken 12 % high at the slow corner and 12 % low at the
+# fast one, as sign-off's extraction reads it. Without the scale the routed
+# channel read 0.48 ns better at the slow corner than sign-off did.
+set rc_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# The platform's layer and wire RC, scaled for each loaded corner
+proc set_corner_rc {} {
+  set file [open $::platform/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $::corners {
+    set scale [dict get $::rc_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
+      set words [regexp -all -inline {\S+} $line]
+      set at [lsearch -exact $words -capacitance]
+      if {$at >= 0} {
+        lset words [incr at] [expr {[lindex $words $at] * $scale}]
+      }
+      {*}$words -corner $corner
+    }
+  }
+}
+
+# Writes a copy of an extracted SPEF for each RC corner, with its
+# capacitance unit scaled
+proc write_corner_spefs {spef stem} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::rc_scale {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "$spef has no C_UNIT of 1 PF"
+    }
+    set file [open ${stem}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+}
+
 # -- Physical views ---------------------------------------------------------
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -66,7 +108,7 @@ proc read_constraints {} {
   if {[regexp {STA-[0-9]+\][^\n]*not found} $messages missing]} {
     error "constraint matches nothing: $missing"
   }
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_corner_rc
 
   # Partition outputs that a tie cell drives have no arc in the partition's
   # timing view. Sign-off reads the layout flat and sees the tie cell.

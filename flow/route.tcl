@@ -32,4 +32,20 @@ check_placement -verbose
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# -- Antennas on routed wires -------------------------------------------------
+
+# The repair at global route misses nets whose routed wires differ from
+# their guides. Diodes need free sites, so the fill is taken out for each
+# round and put back before the router runs again.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin 30
+  filler_placement $fill_cells
+  check_placement -verbose
+  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 write_db $build/route.odb

@@ -3,6 +3,25 @@
 # Scan chains stitched in placement order
 # ---------------------------------------------------------------------------
 
+# A chain's port is connected after the other ports were buffered, so it
+# gets its own buffer here, placed at the pin. The buffer drives the
+# returned net.
+proc port_buffer {port net} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] [$port getName]_buffer]
+  set driven [odb::dbNet_create $block [$port getName]_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+
+  set pin  [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 4000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $driven
+}
+
 proc flop_at {iterm} {
   set inst [$iterm getInst]
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
@@ -121,7 +140,7 @@ dict for {clock indices} $chains {
       set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $in_net
     }
-    [[lindex $members 0] findITerm SCD] connect $in_net
+    [[lindex $members 0] findITerm SCD] connect [port_buffer $scan_in $in_net]
 
     # Each register's Q to the next one's SCD
     for {set index 1} {$index < [llength $members]} {incr index} {
@@ -139,7 +158,7 @@ dict for {clock indices} $chains {
     set old_net [$scan_out getNet]
     set last_q [[lindex $members end] findITerm Q]
     $scan_out disconnect
-    $scan_out connect [$last_q getNet]
+    $scan_out connect [port_buffer $scan_out [$last_q getNet]]
     if {$old_net ne "NULL"} {
       foreach iterm [$old_net getITerms] {
         set tie [$iterm getInst]

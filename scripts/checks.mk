@@ -7,8 +7,8 @@
 
 # Both checks simulate each level's netlist, written from its database at
 # NETLIST_STAGE, or final.v once NETLIST_STAGE is final. The top takes the
-# channel's netlist for its four partitions. The flow extracts one set of
-# parasitics, so the power of final netlists uses it with typical cells.
+# channel's netlist for its four partitions. The power of final netlists
+# uses the typical corner's SPEF with typical cells.
 NETLIST_STAGE ?= place
 SCAN_WORK     ?= $(FLOW_BUILD)/scan_shift
 POWER_WORK    ?= $(FLOW_BUILD)/idle_power
@@ -17,7 +17,7 @@ IDLE_POWER     = tclsh scripts/idle_power/idle_power.tcl
 
 ifeq ($(NETLIST_STAGE),final)
 level_netlist = $(FLOW_BUILD)/$(1)/final.v
-power_spef    = -spef $(FLOW_BUILD)/$(1)/final.spef
+power_spef    = -spef $(FLOW_BUILD)/$(1)/final_typ.spef
 else
 level_netlist = $(SCAN_WORK)/$(1)/$(NETLIST_STAGE).v
 power_spef    =
@@ -55,6 +55,35 @@ scan-shift-fails: $(FLOW_BUILD)/lpm_channel/$(NETLIST_STAGE).odb
 	grep -q "^1 .* FAIL$$" $(SCAN_WORK)/bad_swap/scan_shift.txt
 	tail -n 1 $(SCAN_WORK)/bad_cut/scan_shift.txt $(SCAN_WORK)/bad_swap/scan_shift.txt
 
+# -- Scan enable --------------------------------------------------------------
+
+# The shift SDCs drop hold from one clock root into the functional D pins of
+# another. That holds only while scan_en reaches every SCE through buffers.
+SCAN_ENABLE = python3 -B scripts/scan_enable/scan_enable.py
+SRAM_LEF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: lpm_channel-scan-enable intrados_lpm-scan-enable scan-enable-fails
+lpm_channel-scan-enable: $(call level_netlist,lpm_channel)
+	$(SCAN_ENABLE) --netlist $< --top lpm_channel --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+intrados_lpm-scan-enable: $(call level_netlist,intrados_lpm) $(CHANNEL)/lpm_channel.lef
+	$(SCAN_ENABLE) --netlist $< --top intrados_lpm --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(CHANNEL)/lpm_channel.lef
+
+# The check must reject a channel with one SCE tied high, and one with it cut
+scan-enable-fails: $(call level_netlist,lpm_channel)
+	for fault in tied cut; do \
+	  mkdir -p $(SCAN_WORK)/enable_$$fault; \
+	  python3 -B scripts/scan_enable/break_enable.py --netlist $< --fault $$fault \
+	    --out $(SCAN_WORK)/enable_$$fault/lpm_channel.v || exit 1; \
+	  if $(SCAN_ENABLE) --netlist $(SCAN_WORK)/enable_$$fault/lpm_channel.v --top lpm_channel \
+	    --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef > $(SCAN_WORK)/enable_$$fault/scan_enable.txt; then \
+	    echo "scan_enable passed a channel with one SCE $$fault"; exit 1; fi; \
+	  grep -q "^SCAN ENABLE FAIL: 1 of " $(SCAN_WORK)/enable_$$fault/scan_enable.txt || exit 1; \
+	  grep -qF -f $(SCAN_WORK)/enable_$$fault/lpm_channel.v.pin $(SCAN_WORK)/enable_$$fault/scan_enable.txt || exit 1; \
+	done
+	tail -n 1 $(SCAN_WORK)/enable_tied/scan_enable.txt $(SCAN_WORK)/enable_cut/scan_enable.txt
+
 .PHONY: lpm_channel-idle-power intrados_lpm-idle-power idle-power-fails
 lpm_channel-idle-power: $(FLOW_BUILD)/lpm_channel/$(NETLIST_STAGE).odb $(call level_netlist,lpm_channel)
 	$(IDLE_POWER) -level lpm_channel -work $(POWER_WORK)/lpm_channel -db $< -netlist $(word 2,$^) \
@@ -83,12 +112,11 @@ idle-power-fails: $(FLOW_BUILD)/lpm_channel/$(NETLIST_STAGE).odb
 # -- Checks across the levels -------------------------------------------------
 
 # Flat timing, clock insertion and skew, and the sum of both levels' static
-# IR drop, on the routed levels. The flow extracts one set of parasitics a
-# level, which serves both corners. Each -fails target feeds its check a bad
-# input and must see it fail for that input.
+# IR drop, on the routed levels. Each session reads the SPEF of its own
+# corner (final_slow.spef, final_fast.spef). Each -fails target feeds its
+# check a bad input and must see it fail for that input.
 CHECKS = $(FLOW_BUILD)/checks
-VIEWS  = --views $(FLOW_BUILD) --spef top=$(FLOW_BUILD)/intrados_lpm/final.spef \
-         --spef channel=$(FLOW_BUILD)/lpm_channel/final.spef
+VIEWS  = --views $(FLOW_BUILD)
 
 .PHONY: level-checks flat-timing clock-insertion ir-sum
 level-checks: flat-timing clock-insertion ir-sum
