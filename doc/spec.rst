@@ -942,22 +942,26 @@ Three limits follow from the model and from reasoning about it.
 10.1 Outline
 ------------
 
-The outline is about 3,440 x 1,565 um (2.2:1), to be corrected from the first
-synthesis. Its regions are listed in the following table, from south to north.
+The outline is 3,440 x 1,665.68 um (2.1:1). Its regions are listed in the
+following table, from south to north.
 
 ===============  ==========================  ============================================
 Region           Size (um)                   Contents
 ===============  ==========================  ============================================
 south strip      3,440 x 25                  the top's buffers for the controller ports
 channels         four of 830 x 1,345         ``u_channel0`` (west) to ``u_channel3``
-top band         3,440 x 195                 the top's logic and its two SRAMs
+top band         3,440 x 296                 the top's logic and its two SRAMs
 ===============  ==========================  ============================================
 
 The width is four channels of 830 um, three gaps of 30 um and 15 um at each end
 (4 x 830 + 3 x 30 + 2 x 15 = 3,440). The gaps between channels hold no cells,
 and 30 um is the most that the requirements allow. The height is the strip, a
-channel and the band (25 + 1,345 + 195 = 1,565). The south strip holds six rows
-of 3.78 um (22.7 um).
+channel and the band (25 + 1,345 + 296 = 1,666). The south strip holds six rows
+of 3.78 um (22.7 um). The band was first sized at 195 um and then 235 um from the
+cells of the first synthesis. At 235 um the global route overflowed, because the
+two SRAMs take half of the band's height right above the pin fields of
+``u_channel1`` and ``u_channel2``, through which every net to the outer channels
+passes. At 296 um it routes with no overflow (run 9).
 
 The pins of each edge are counted in the following table against the routing
 pitch of the layer that carries them.
@@ -967,8 +971,13 @@ Edge     Pins                                       Count  Length at the pitch
 =======  =========================================  =====  ==========================
 north    host ports, test ports, clocks, ``rst_n``  177    85 um at 0.48 um
 south    controller N ports and ``mclkN``, each     185    89 um of 830 um at 0.48 um
-west     ring ports and ``clk_ring``                99     42 um of 195 um at 0.42 um
+west     ring ports and ``clk_ring``                99     42 um of 296 um at 0.42 um
 =======  =========================================  =====  ==========================
+
+Each controller pin stands exactly below the pin of its channel, so that its
+net crosses the south strip straight through its buffer. Spread over the
+channel's width, these nets ran sideways in the strip, spilled over the
+channels and overflowed the global route (run 9).
 
 10.2 Top band
 -------------
@@ -976,7 +985,7 @@ west     ring ports and ``clk_ring``                99     42 um of 195 um at 0.
 Both top SRAMs stand against the north edge, with their pins facing south into
 the logic. ``u_dir_table`` lies west and ``u_tbm_table`` east of a window at the
 centre, where the host ports and ``clk_core`` enter. Each SRAM is 118.78 um
-tall, which leaves 76.2 um, or 20 rows, of logic below it. ``req_in`` and
+tall, which leaves 161 um, or 42 rows, of logic below it. ``req_in`` and
 ``top_walk`` sit below the window, and each channel's part of ``dispatch`` and
 ``rsp_merge`` sits above that channel. The ring node lies at the west end.
 

@@ -98,6 +98,24 @@ for {set channel 0} {$channel < 4} {incr channel} {
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
 
+# Each controller pin stands exactly below its channel's pin. Spread over
+# the channel's width by place_pins, the nets ran up to 300 um east or west
+# in the 25 um strip, spilled over the channels and overflowed the global
+# route by 178,000.
+set block [ord::get_db_block]
+for {set channel 0} {$channel < 4} {incr channel} {
+  set partition [$block findInst u_channel$channel]
+  foreach port [get_ports "mclk$channel mc${channel}_*"] {
+    set name [get_name $port]
+    regsub "^mclk$channel\$" $name mclk inner
+    regsub "^mc${channel}_" $inner mc_ inner
+    set box [[$partition findITerm $inner] getBBox]
+    set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set width [ord::dbu_to_microns [$box dx]]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0.36] -pin_size [list $width 0.72]
+  }
+}
+
 # -- Clock roots --------------------------------------------------------------
 
 place_clock_roots

@@ -19,11 +19,13 @@ set partition_core_clock clk_core
 # -- Floorplan --------------------------------------------------------------
 
 # The first synthesis placed 378,000 um2 of top cells into 506,000 um2 of
-# placeable core (74 %), so the top band grows from 195 um to 235 um. That
-# leaves about 45 % by the specification's measure at placement, before the
-# clock tree and repair add their 15 to 20 %.
-set die_area       {0 0 3440 1605.2}
-set core_area      {4.8 3.78 3435.36 1601.42}
+# placeable core (74 %), so the top band grew from 195 um to 235 um. At
+# 235 um the global route overflowed by 23,000, mostly where the two SRAMs
+# take half of the band's height above the pin fields of u_channel1 and
+# u_channel2, and nets spilled over the channels. At 296 um it routes with
+# no overflow.
+set die_area       {0 0 3440 1665.68}
+set core_area      {4.8 3.78 3435.36 1661.9}
 set row_height     3.78
 set macro_halo     10.0
 set channel_halo   2.0
@@ -81,10 +83,12 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set place_density     0.60
 
+# The band's long east-west nets need the tracks more than pin access
+# does, so the reserves are lighter than the channel's
 set layer_adjustment {
-  Metal2    0.65
-  Metal3    0.50
-  Metal4    0.15
-  Metal5    0.15
-  TopMetal1 0.15
+  Metal2    0.30
+  Metal3    0.30
+  Metal4    0.10
+  Metal5    0.10
+  TopMetal1 0.10
 }
