@@ -45,7 +45,7 @@ early: $(FLOW_BUILD)/lpm_channel/place.odb $(FLOW_BUILD)/intrados_lpm/synth.v
 
 test: ci
 ci: bench mutants coverage four-state lpm_channel-place lpm_channel-check-floorplan check-floorplan-fails \
-    lpm_channel-scan-shift scan-shift-fails early
+    lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early
 
 # -- Sign-off --------------------------------------------------------------------
 
@@ -57,6 +57,7 @@ signoff: flow-channel flow-top
 	$(MAKE) faults four-state || status=1; \
 	$(MAKE) level-checks || status=1; \
 	$(MAKE) NETLIST_STAGE=final lpm_channel-scan-shift intrados_lpm-scan-shift || status=1; \
+	$(MAKE) NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
 	$(MAKE) NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
 	exit $$status
 

@@ -27,6 +27,10 @@ set_case_analysis 0 [get_ports scan_en]
 # The test pin holds clk_scan low outside scan
 set_case_analysis 0 [get_ports clk_scan]
 
+# Each channel ties the top bit of its command tag low, and its timing view
+# has no arc for that output
+set_case_analysis 0 [get_pins {u_channel*/mc_cmd_tag[7]}]
+
 # -- Environment ------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

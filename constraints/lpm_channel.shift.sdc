@@ -49,3 +49,76 @@ set_output_delay {*}$scan_arrival -min 0.0  [all_outputs]
 set_input_delay -clock clk_scan 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# -- Paths between roots ----------------------------------------------------
+
+# Clock pins of the registers that a root reaches through buffers,
+# inverters and clock gates
+proc root_registers {root} {
+  set registers {}
+  set drivers [list $root]
+  while {[llength $drivers]} {
+    set next {}
+    foreach driver $drivers {
+      set loads [$driver connected_pin_iterator]
+      while {[$loads has_next]} {
+        set load [$loads next]
+        if {![$load is_load] || ![$load is_leaf]} {
+          continue
+        }
+        set cell [$load instance]
+        if {[get_property $load is_register_clock]} {
+          lappend registers $load
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+                  || [get_property $cell is_clock_gate]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          error "clock tree from [get_full_name $root] reaches [get_full_name $load]"
+        }
+      }
+      $loads finish
+    }
+    set drivers $next
+  }
+  return $registers
+}
+
+# Functional D pins of the scan flops among those registers
+proc scan_data_pins {registers} {
+  set pins {}
+  foreach clock_pin $registers {
+    set cell [$clock_pin instance]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SCD"]]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  return $pins
+}
+
+# The clk_core pin feeds its side directly, and mclk passes the test
+# multiplexer. In shift both carry clk_scan, up to 2.7 ns apart at the
+# slow corner.
+set roots [list [sta::get_port_pin [get_ports clk_core]] [get_pins u_chan_ctrl.u_mclk_mux.u_mux/X]]
+foreach root $roots {
+  set on_root($root) [root_registers $root]
+}
+
+foreach root $roots {
+  set others {}
+  foreach other $roots {
+    if {$other ne $root} {
+      lappend others {*}$on_root($other)
+    }
+  }
+  set data_pins [scan_data_pins $on_root($root)]
+  if {![llength $others] || ![llength $data_pins]} {
+    continue
+  }
+
+  # Hold is not checked from another root into the functional D pins of
+  # this one. These are the crossings of func mode, now all on clk_scan.
+  # scan_en holds SCE at 1 on every scan flop (scripts/scan_enable checks
+  # the netlist), and sg13g2_sdfrbpq then loads SCD, because its
+  # next_state is "(SCE*SCD)+(SCE'*D)". No chain crosses a root.
+  set_false_path -hold -from $others -to $data_pins
+}

@@ -503,8 +503,15 @@ each was worked through like a plan finding before it was adopted.
        between them, such as ``dsp_write_pending`` into the wake synchronizer.
        Neither level's sign-off sees them, because each times its own root.
      - moderate
-     - Open. In shift mode the scan flops take their scan input, so the
-       functional crossing paths carry nothing that a chain shifts; a shift
-       constraint for them needs that proof first. The figures are from
-       estimated parasitics and must be measured again on routed levels.
-     - Run 8, flat timing of the stand-in. Not yet covered.
+     - Fixed in the constraints. Each shift SDC finds the registers of every
+       clock root and drops hold from one root's registers into the functional
+       D pins of another's scan flops. While ``scan_en`` holds SCE at 1,
+       ``sg13g2_sdfrbpq`` loads SCD (its next state is
+       ``(SCE*SCD)+(SCE'*D)``), so those paths carry nothing that a chain
+       shifts. The scan path itself and every setup check stay timed. The
+       channel's shift hold went from -2.149 ns (108 endpoints) to -0.029 ns
+       (2 endpoints, ``scan_in`` into a picker) at the slow corner.
+     - Run 9: channel sign-off timing in shift mode;
+       ``make lpm_channel-scan-enable`` (every SCE reaches ``scan_en``
+       through buffers only) and ``make scan-enable-fails``. Flat timing of
+       both routed levels is not yet run.

@@ -43,6 +43,59 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 
+# Crossings
+#
+# A channel is seen here through its timing view, so only its pins take
+# part. Its inner crossings are listed in its own configuration.
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "in_reset"]
+to     = ["u_channel*.rst_n"]
+reason = "channel reset, rst_n AND NOT the reset bit, which inside the channel reaches only its reset synchronizers (Intrados-LPM Specification, section 8.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserts at once and is released by the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_channel*.stop_ack"]
+reason = "acknowledge level from the channel's ungated mclk branch"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_toggle", "u_ring_node.acknowledge"]
+reason = "toggle handshake between the ring node and the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_pending"]
+reason = "level that opens the clk_core gate while a ring access waits"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_data"]
+gated_by = ["u_ring_node.u_request_sync.q"]
+reason   = "ring access held stable until its toggle has crossed"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring_node.read_data"]
+gated_by = ["u_ring_node.u_ack_sync.q"]
+reason   = "read word held stable until the acknowledge has crossed back"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_channel*.res_data"]
+reason = "result FIFO word, selected inside the channel by a read pointer that moves only after the write pointer has crossed (Intrados-LPM Specification, section 4.2)"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_channel*.mc_cmd_tag[7]"]
+reason = "tied 0, because the channel has 128 threads (Intrados-LPM Specification, section 1)"
+
 # Faults
 #
 # Four findings of the stop-protocol model (R27, R28, R30 and R31) are planted

@@ -83,3 +83,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserts at once and is released by the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dsp_fifo.g_rd_pointer_sync[*].u_sync.d", "u_dsp_fifo.g_wr_pointer_sync[*].u_sync.d",
+          "u_res_fifo.g_rd_pointer_sync[*].u_sync.d", "u_res_fifo.g_wr_pointer_sync[*].u_sync.d"]
+reason = "Gray pointer bits, one of which changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["dsp_write_pending"]
+reason = "level that opens the mclk gate while dsp_fifo holds an entry"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chan_ctrl.stop_seen"]
+reason = "stop_req level, passed on once dsp_fifo is empty"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chan_ctrl.mclk_up"]
+reason = "level that rises once the mclk side has left reset"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_dsp_fifo.storage"]
+gated_by = ["u_dsp_fifo.g_wr_pointer_sync[*].u_sync.q"]
+reason   = "FIFO words, read only after the write pointer has crossed"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_res_fifo.storage"]
+gated_by = ["u_res_fifo.g_wr_pointer_sync[*].u_sync.q"]
+reason   = "FIFO words, read only after the write pointer has crossed"
+
+[[crossing]]
+scheme = "other"
+from   = ["stop_ack"]
+reason = "level from the ungated mclk branch, synchronized in the top (Intrados-LPM Specification, section 8.2)"
