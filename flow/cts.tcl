@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/repair.tcl
 
 read_db $build/place.odb
 read_constraints
@@ -150,6 +151,8 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 # adds about 1 ns at the fast corner ahead of logic that is setup-critical.
 # A second setup pass sizes the logic behind those delays.
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+remove_rebuffer_chains
+repair_recovery {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 join_regions
 detailed_placement

@@ -56,7 +56,7 @@ $(eval $(call synthesis,intrados_lpm,$(TOP_RTL)))
 
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define stage
-$(call stamp,$(FLOW_BUILD)/$(1)/$(2).sha,$(3) $(4) flow/load.tcl flow/tracks.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc)
+$(call stamp,$(FLOW_BUILD)/$(1)/$(2).sha,$(3) $(4) flow/load.tcl flow/tracks.tcl flow/repair.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sha
 	rm -f $$@

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/repair.tcl
 
 read_db $build/pdn.odb
 read_constraints
@@ -25,24 +26,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
 
-# repair_timing can string dozens of rebuffer cells along one side path and
-# then fail on it. Every rebuffer that only relays another one is removed.
-# remove_buffers with no argument strips every buffer in the design, so it
-# runs only on a list that holds something.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set input  [[$inst findITerm A] getNet]
-  set driver [$input getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [llength [$input getITerms]] == 2} {
-    lappend chained [$inst getName]
-  }
-}
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  repair_design -slew_margin 20 -cap_margin 20
-}
+remove_rebuffer_chains
 
 join_regions
 detailed_placement

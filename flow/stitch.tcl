@@ -7,9 +7,11 @@
 # gets its own buffer here, placed at the pin. The buffer drives the
 # returned net.
 proc port_buffer {port net} {
+  # Bracketed names do not come back from a SPEF
+  set name   [string map {[ _ ] {}} [$port getName]]
   set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] [$port getName]_buffer]
-  set driven [odb::dbNet_create $block [$port getName]_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+  set driven [odb::dbNet_create $block ${name}_buffered]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $driven
 
