@@ -5,7 +5,7 @@
 
 source flow/load.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints
 

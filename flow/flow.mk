@@ -78,7 +78,8 @@ $(eval $(call stage,lpm_channel,place,flow/place.tcl,$(CHANNEL)/pdn.odb flow/sti
 $(eval $(call stage,lpm_channel,cts,flow/cts.tcl,$(CHANNEL)/place.odb))
 $(eval $(call stage,lpm_channel,groute,flow/groute.tcl,$(CHANNEL)/cts.odb flow/picture.tcl))
 $(eval $(call stage,lpm_channel,route,flow/route.tcl,$(CHANNEL)/groute.odb))
-$(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/route.odb))
+$(eval $(call stage,lpm_channel,eco,flow/eco.tcl,$(CHANNEL)/route.odb))
+$(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/eco.odb))
 
 $(eval $(call stage,intrados_lpm,floorplan,flow/intrados_lpm/floorplan.tcl,$(TOP)/synth.v $(CHANNEL_VIEWS)))
 $(eval $(call stage,intrados_lpm,scan,flow/scan.tcl,$(TOP)/floorplan.odb))
@@ -87,7 +88,8 @@ $(eval $(call stage,intrados_lpm,place,flow/place.tcl,$(TOP)/pdn.odb flow/stitch
 $(eval $(call stage,intrados_lpm,cts,flow/cts.tcl,$(TOP)/place.odb))
 $(eval $(call stage,intrados_lpm,groute,flow/groute.tcl,$(TOP)/cts.odb flow/picture.tcl))
 $(eval $(call stage,intrados_lpm,route,flow/route.tcl,$(TOP)/groute.odb))
-$(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/route.odb))
+$(eval $(call stage,intrados_lpm,eco,flow/eco.tcl,$(TOP)/route.odb))
+$(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb))
 
 # -- GDS ----------------------------------------------------------------------
 

@@ -85,6 +85,11 @@ set_case_analysis 0 [get_ports scan_en]
 join_regions
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose
+
+# The incremental update routed a few of the changed nets around the die,
+# one of them 268 mm long at the top (run 9), so every net is routed again
+global_route -allow_congestion -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/groute_congestion.rpt
 set messages [utl::teeStringEnd]
 
 # The router's final table ends with the total overflow, which the detailed

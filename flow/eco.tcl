@@ -1,0 +1,298 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Timing and limit repair on the routed database
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/repair.tcl
+
+# -- Extraction session -----------------------------------------------------
+
+# extract_parasitics rewrites the wires that it reads and drops the router's
+# patches (36,898 on the routed channel). A database is therefore extracted
+# in a session of its own, which this script becomes when ECO_EXTRACT_DB is
+# set.
+if {[info exists ::env(ECO_EXTRACT_DB)]} {
+  read_db $::env(ECO_EXTRACT_DB)
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(ECO_EXTRACT_SPEF)
+  exit
+}
+
+# -- Shared steps -----------------------------------------------------------
+
+# Extraction and corner parasitics
+proc load_extraction {odb stem} {
+  if {[catch {
+    exec env ECO_EXTRACT_DB=$odb ECO_EXTRACT_SPEF=$stem.spef [info nameofexecutable] -no_init -exit \
+      -threads [ord::thread_count] -log ${stem}_extract.log flow/eco.tcl >/dev/null 2>@1
+  } message]} {
+    error "extraction of $odb failed ($message), see ${stem}_extract.log"
+  }
+  write_corner_spefs $stem.spef $stem
+  foreach corner $::corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# Worst slacks and limit violators
+proc report_figures {stage} {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+  set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
+  puts [format "%s: setup %.3f ns at slow, hold %.3f ns at fast" $stage $setup $hold]
+  puts [format "%s: %d slew and %d capacitance violators" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Violations left by the router
+proc check_router_report {report} {
+  if {![file exists $report]} {
+    error "the detailed router wrote no $report"
+  }
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations > 0} {
+    error "detailed route ends with $violations violations, listed in $report"
+  }
+}
+
+# Detailed route and its check
+proc route_detailed {} {
+  set report $::build/eco_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  check_router_report $report
+}
+
+# Master, place and orientation of a cell
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Pins of every signal net
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Next drive strength up
+proc larger_master {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set found ""
+  set found_size 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${family}_(\\d+)\$" $name -> candidate_size] || $name in $::dont_use_cells} continue
+      if {$candidate_size > $size && ($found eq "" || $candidate_size < $found_size)} {
+        set found      $candidate
+        set found_size $candidate_size
+      }
+    }
+  }
+  return $found
+}
+
+# Driver sizing for limit violators
+proc size_up_violators {} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name terminal
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        error "no instance for the violating pin $pin"
+      }
+      set driver [[[$inst findITerm $terminal] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] getName] ni $drivers} {
+        lappend drivers [[$driver getInst] getName]
+      }
+    }
+
+    set resized 0
+    foreach name $drivers {
+      set inst   [$block findInst $name]
+      set master [larger_master [$inst getMaster]]
+      if {$master eq ""} continue
+      if {![$inst swapMaster $master]} {
+        error "$name cannot take [$master getName]"
+      }
+      incr resized
+    }
+    puts "size-up pass $pass: [llength $drivers] drivers over a limit, $resized resized"
+    if {$resized == 0} break
+  }
+}
+
+# -- Routed database --------------------------------------------------------
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics of the routed database
+load_extraction $build/route.odb $build/eco_route
+report_figures "routed"
+
+# -- Repair -----------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Cells and pins before repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [net_pins]
+
+# Repair runs on the extracted parasitics alone, and the resizer warns of
+# that (EST-0027). Placement estimates of the nets that it touched ignore
+# the detour around u_ctx_next and read 0.7 ns better than the routed
+# result, and the global router keeps no routes for nets that already have
+# wires (RSZ-0074). Setup repair is therefore held to sizing, which leaves
+# every extracted net valid.
+# The test pins are held by case analysis in functional mode, which would
+# leave their long nets to the partitions unbuffered
+set test_ports [get_ports {scan_en test_mode clk_scan}]
+unset_case_analysis $test_ports
+
+# The resizer's buffering misses the same detour and leaves the SRAM inputs
+# over their slew limit, so their drivers are sized up first.
+size_up_violators
+repair_recovery {}
+
+# Diodes count as loads in the resizer's fanout check, though sign-off
+# leaves them out, so their nets are kept from repair_design.
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
+repair_design
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
+
+# Setup and hold
+repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+set_case_analysis 0 $test_ports
+
+# -- Legalization of moved cells --------------------------------------------
+
+# Cells left as they were
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [cell_state $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "cells locked for legalization: [llength $locked] of [llength [$block getInsts]]"
+
+# New and resized cells get a site of room on each side. Cells of the routed
+# layout stand closer than that, so the check runs without the padding.
+set_placement_padding -global -left 1 -right 1
+join_regions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# -- Incremental route ------------------------------------------------------
+
+# The global router's incremental update has already taken the wires off
+# most nets that repair touched. Any that it left are removed here.
+set pins_after [net_pins]
+set changed 0
+set removed 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] eq $pins} continue
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "nets changed by repair: $changed, wires removed here: $removed"
+
+global_route -end_incremental -verbose
+
+# Fill and detailed route
+filler_placement $fill_cells
+check_placement -verbose
+route_detailed
+
+# -- Antennas ---------------------------------------------------------------
+
+# Diodes need free sites, so each round takes the fill out and places it
+# again before routing.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 30
+  filler_placement $fill_cells
+  check_placement -verbose
+  route_detailed
+}
+
+# Routed checks
+check_antennas -report_file $build/eco_antenna.rpt
+if {![design_is_routed -verbose]} {
+  error "nets are left without a route"
+}
+global_connect
+
+write_db $build/eco.odb
+
+# -- Extracted timing -------------------------------------------------------
+
+load_extraction $build/eco.odb $build/eco
+report_figures "after repair"
+
+# Reports
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner slow -fields {fanout cap slew} > $build/eco_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner fast > $build/eco_hold.rpt
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
+report_design_area
