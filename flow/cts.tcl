@@ -12,44 +12,407 @@ read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# -- Clock trees ------------------------------------------------------------
+set block [ord::get_db_block]
+
+# -- Clock cells --------------------------------------------------------------
+
+# Places a clock cell on a net and returns the net that the cell drives
+proc clock_cell {master name input x y} {
+  set block  [ord::get_db_block]
+  set cell   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    $iterm connect [expr {[$iterm getIoType] eq "INPUT" ? $input : $output}]
+  }
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  lappend ::clock_cell_nets $output
+  return $output
+}
+
+proc move_loads {loads net} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+# Puts the loads of a net, all but those kept, behind strong buffers in
+# groups of eight at their centre
+proc limit_fanout {net keep} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && $load ni $keep} {
+      lappend loads $load
+    }
+  }
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name [[[$net getFirstOutput] getInst] getName]_fanout[expr {$first / 8}]
+    move_loads $group [clock_cell sg13g2_buf_16 $name $net \
+                         [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+}
+
+# A root gate is a size-1 cell, and the tree builder puts its first buffers
+# at the centre of the sinks. A strong buffer next to the gate takes over
+# that long wire.
+proc buffer_root_gates {} {
+  set block   [ord::get_db_block]
+  set buffers {}
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || ![$gate isFixed]} continue
+    set output [$gate findITerm GCLK]
+    set tree   [$output getNet]
+    set name   [$gate getName]_root
+    set driven [odb::dbNet_create $block ${name}_net]
+    $driven setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
+    $output disconnect
+    $output connect $driven
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $tree
+    lassign [$gate getLocation] x y
+    $buffer setOrient [$gate getOrient]
+    $buffer setLocation [expr {$x + [[$gate getMaster] getWidth] + 960}] $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    puts "root gate [$gate getName] drives [$buffer getName]"
+  }
+  return $buffers
+}
+
+# -- Column trees -------------------------------------------------------------
+
+# The clock named in the settings gets its tree from this script. The tree
+# builder reaches each clock gate through one tree and its registers through
+# another, so a gate's registers across the top band sit behind two
+# crossings, and its latency balancing pads the ungated branch with a chain
+# of delay buffers. Here every clock gate stands at the root, each gate's
+# branch is a tree of inverters over the columns that its registers fill,
+# and the tree builder builds only the leaves.
+set leaves {}
+set clock_cell_nets {}
+if {[info exists cts_column_clock]} {
+  repair_clock_inverters
+
+  set tree_root ""
+  foreach buffer [buffer_root_gates] {
+    set gate [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {[clock_root [[$gate getInst] findITerm CLK]] eq $cts_column_clock} {
+      set tree_root $buffer
+      set root_gate  [$gate getInst]
+    }
+  }
+  if {$tree_root eq ""} {
+    error "no root gate found for $cts_column_clock"
+  }
+  lassign [$tree_root getLocation] root_x root_y
+  set root_net  [[$tree_root findITerm X] getNet]
+  set row_pitch [ord::microns_to_dbu $row_height]
+  set spacing   [ord::microns_to_dbu $cts_column_spacing]
+
+  # Columns of the core
+  set core         [$block getCoreArea]
+  set column_width [expr {([$core xMax] - [$core xMin]) / $cts_columns}]
+
+  proc column_of {x} {
+    set column [expr {int(($x - [$::core xMin]) / $::column_width)}]
+    return [expr {min(max($column, 0), $::cts_columns - 1)}]
+  }
+
+  proc column_centre {column} {
+    return [expr {[$::core xMin] + ($column + 0.5) * $::column_width}]
+  }
+
+  # The trees run along the median height of the root's registers
+  set heights {}
+  foreach load [$root_net getITerms] {
+    if {[$load isInputSignal] && ![string match sg13g2_*lgcp_* [[[$load getInst] getMaster] getName]]} {
+      lappend heights [lindex [[$load getInst] getLocation] 1]
+    }
+  }
+  set tree_y [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
+
+  # A leaf that follows an odd number of inverters inverts once more
+  proc leaf_cell {inversions} {
+    return [expr {$inversions % 2 ? $::cts_column_cell : "sg13g2_buf_16"}]
+  }
+
+  # Inverters from one point to another, no further apart than the spacing;
+  # returns the last net and the number of inverters
+  proc clock_run {name input from_x from_y to_x to_y} {
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set hops     [expr {max(1, int(ceil(double($distance) / $::spacing)))}]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set x [expr {$from_x + ($to_x - $from_x) * $hop / double($hops)}]
+      set y [expr {$from_y + ($to_y - $from_y) * $hop / double($hops)}]
+      set input [clock_cell $::cts_column_cell ${name}_$hop $input $x $y]
+    }
+    return [list $input $hops]
+  }
+
+  # The tree of a branch over its columns, given as a dictionary from column
+  # to sinks: a node at the middle of the columns' span, then the same for
+  # each half, down to a leaf at the centre of each column's registers. Every
+  # column is so about as far from the source as every other. An SRAM gets a
+  # leaf of its own.
+  proc build_tree {name input inversions x y columns} {
+    set first [lindex [dict keys $columns] 0]
+    set last  [lindex [dict keys $columns] end]
+    if {$first != $last} {
+      set middle [expr {([column_centre $first] + [column_centre $last]) / 2}]
+      lassign [clock_run ${name}_node${first}_$last $input $x $y $middle $::tree_y] input hops
+      set halves [dict create]
+      dict for {column sinks} $columns {
+        dict set halves [expr {[column_centre $column] > $middle}] $column $sinks
+      }
+      dict for {half part} $halves {
+        build_tree $name $input [expr {$inversions + $hops}] $middle $::tree_y $part
+      }
+      return
+    }
+
+    set centre [column_centre $first]
+    if {abs($centre - $x) + abs($::tree_y - $y) > $::spacing} {
+      lassign [clock_run ${name}_run$first $input $x $y $centre $::tree_y] input hops
+      incr inversions $hops
+    }
+    set registers {}
+    foreach sink [dict get $columns $first] {
+      if {![[[$sink getInst] getMaster] isBlock]} {
+        lappend registers $sink
+        continue
+      }
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set leaf [clock_cell [leaf_cell $inversions] [[$sink getInst] getName]_clock $input $sink_x $sink_y]
+      move_loads [list $sink] $leaf
+      lappend ::leaves [list $leaf [list $sink] $::cts_column_clock]
+    }
+    # The tree builder drives up to 16 clusters from a leaf net's root
+    # buffer, which breaks the fanout limit, so a leaf takes eight clusters
+    # of eight registers at most
+    set groups [expr {int(ceil([llength $registers] / 64.0))}]
+    set registers [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $registers]
+    set size [expr {int(ceil(double([llength $registers]) / max($groups, 1)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set part  [lrange $registers [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $part {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+      }
+      set leaf [clock_cell [leaf_cell $inversions] ${name}_leaf${first}_$group $input \
+                  [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+      move_loads $part $leaf
+      lappend ::leaves [list $leaf $part $::cts_column_clock]
+    }
+  }
+
+  proc build_branch {name source sinks} {
+    set columns [dict create]
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found x y
+      dict lappend columns [column_of $x] $sink
+    }
+    lassign [[[$source getFirstOutput] getInst] getLocation] x y
+    build_tree $name $source 0 $x $y [lsort -integer -stride 2 -index 0 $columns]
+  }
+
+  # Loads of the root: clock gates, registers and SRAMs, partitions
+  set gates      {}
+  set direct     {}
+  set partitions {}
+  foreach load [$root_net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[string match sg13g2_*lgcp_* [$master getName]]} {
+      lappend gates [$load getInst]
+    } elseif {[$master getName] in $hard_blocks} {
+      lappend partitions $load
+    } else {
+      lappend direct $load
+    }
+  }
+
+  # Clock gates in the rows below the root, four to a row, each with a
+  # strong buffer beside it that starts its branch
+  set index 0
+  foreach gate $gates {
+    set x [expr {$root_x + (($index % 4) - 2) * 30000}]
+    set y [expr {$root_y - (1 + $index / 4) * $row_pitch}]
+    $gate setLocation $x $y
+    set output [$gate findITerm GCLK]
+    set sinks  [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    set net    [clock_cell sg13g2_buf_16 [$gate getName]_gated [$output getNet] \
+                  [expr {$x + [[$gate getMaster] getWidth] + 960}] $y]
+    build_branch [$gate getName] $net $sinks
+    incr index
+  }
+
+  set net [clock_cell sg13g2_buf_16 ${cts_column_clock}_direct $root_net $root_x [expr {$root_y - $row_pitch}]]
+  build_branch ${cts_column_clock}_direct $net $direct
+
+  # The branch taken ahead of the root gate
+  set mux_net [[$root_gate findITerm CLK] getNet]
+  set ungated {}
+  foreach load [$mux_net getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ne $root_gate} {
+      lappend ungated $load
+    }
+  }
+  lassign [$root_gate getLocation] x y
+  set net [clock_cell sg13g2_buf_16 ${cts_column_clock}_ungated $mux_net $x [expr {$y - $row_pitch}]]
+  build_branch ${cts_column_clock}_ungated $net $ungated
+
+  # Partitions: a run of inverters on each side of the root, along the
+  # partitions' edge. A clock pin hangs on the last inverter before it,
+  # through a leaf of its own where the clock arrives inverted or must wait
+  # for the others. An even count brings the clock upright at the furthest
+  # pin.
+  foreach side {-1 1} {
+    set pins {}
+    foreach pin $partitions {
+      lassign [$pin getAvgXY] found x y
+      if {($x - $root_x) * $side >= 0} {
+        lappend pins [list [expr {abs($x - $root_x)}] $pin $x $y]
+      }
+    }
+    if {![llength $pins]} continue
+    set pins     [lsort -real -index 0 $pins]
+    set trunk_y  [expr {[lindex $pins 0 3] + 2 * $row_pitch}]
+    set drop     [expr {$root_y - $trunk_y}]
+    set length   [expr {$drop + [lindex $pins end 0]}]
+    set input    $root_net
+    set nodes    {}
+    set distance [expr {int(ceil(double($length) / $spacing)) % 2 ? 0 : $spacing}]
+    while {1} {
+      if {$distance <= $drop} {
+        set x $root_x
+        set y [expr {$root_y - $distance}]
+      } else {
+        set x [expr {$root_x + $side * ($distance - $drop)}]
+        set y $trunk_y
+      }
+      set name  ${cts_column_clock}_trunk[expr {$side < 0 ? "_west" : "_east"}][llength $nodes]
+      set input [clock_cell $cts_column_cell $name $input $x $y]
+      lappend nodes [list [expr {$distance - $drop}] $input]
+      if {$distance == $length} break
+      set distance [expr {min($distance + $spacing, $length)}]
+    }
+    foreach entry $pins {
+      lassign $entry offset pin x y
+      set inversions 0
+      foreach node $nodes {
+        if {[lindex $node 0] <= $offset} {
+          set feed [lindex $node 1]
+          incr inversions
+        }
+      }
+      if {$feed eq [lindex $nodes end 1] && $inversions % 2 == 0} {
+        set leaf $feed
+      } else {
+        set leaf [clock_cell [leaf_cell $inversions] [[$pin getInst] getName]_clock $feed $x $trunk_y]
+      }
+      move_loads [list $pin] $leaf
+      lappend leaves [list $leaf [list $pin] $cts_column_clock]
+    }
+  }
+
+  # The fanout limit of 8 holds on the hand-built nets too. The trunks stay
+  # on the root buffer itself.
+  set trunks {}
+  foreach load [$root_net getITerms] {
+    if {[string match *_trunk_* [[$load getInst] getName]]} {
+      lappend trunks $load
+    }
+  }
+  limit_fanout $root_net $trunks
+  set leaf_nets [lmap leaf $leaves {lindex $leaf 0}]
+  foreach net $clock_cell_nets {
+    if {[llength [$net getITerms]] > 9 && $net ni $leaf_nets} {
+      limit_fanout $net {}
+    }
+  }
+
+  set_placement_padding -global -left 1 -right 1
+  join_regions
+  detailed_placement
+}
+
+# -- Clock trees --------------------------------------------------------------
+
+# Nets from a clock net down through multiplexers, gates and buffers that
+# reach two registers or more
+proc clock_nets_below {net} {
+  set found {}
+  set sinks 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst   [$load getInst]
+    set output [$inst getFirstOutput]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]] || $output eq "NULL"} {
+      incr sinks
+    } elseif {[$output getNet] ne "NULL"} {
+      lappend found {*}[clock_nets_below [$output getNet]]
+    }
+  }
+  if {$sinks > 1} {
+    lappend found [$net getName]
+  }
+  return $found
+}
+
+# With column trees, the tree builder gets their leaf nets and the other
+# clocks' nets, and leaves the rest alone.
+set tree_nets {}
+if {[llength $leaves]} {
+  foreach leaf $leaves {
+    if {[llength [lindex $leaf 1]] > 1} {
+      lappend tree_nets [[lindex $leaf 0] getName]
+    }
+  }
+  foreach clock [all_clocks] {
+    if {[get_property $clock name] eq $cts_column_clock} continue
+    foreach port [get_property $clock sources] {
+      lappend tree_nets {*}[clock_nets_below [[$block findBTerm [get_full_name $port]] getNet]]
+    }
+  }
+  set tree_nets [list -clk_nets $tree_nets]
+}
+
+if {![llength $leaves]} {
+  repair_clock_inverters
+}
 
 # The kit's fanout limit of 8 binds the clock nets too, so leaves are
 # clustered by eight at most.
-repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers \
+  {*}$tree_nets \
   -repair_clock_nets
 
-# -- Root gates and SRAM read clocks ----------------------------------------
-
-set block [ord::get_db_block]
-set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-
-# A root gate is a size-1 cell, and the tree builder puts its first buffers
-# at the centre of the sinks. A strong buffer next to the gate takes over
-# that long wire.
-foreach gate [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || ![$gate isFixed]} continue
-  set output [$gate findITerm GCLK]
-  set tree   [$output getNet]
-  set name   [$gate getName]_root
-  set driven [odb::dbNet_create $block ${name}_net]
-  $driven setSigType CLOCK
-  set buffer [odb::dbInst_create $block $strong_buffer ${name}_buffer]
-  $output disconnect
-  $output connect $driven
-  [$buffer findITerm A] connect $driven
-  [$buffer findITerm X] connect $tree
-  lassign [$gate getLocation] x y
-  $buffer setOrient [$gate getOrient]
-  $buffer setLocation [expr {$x + [[$gate getMaster] getWidth] + 960}] $y
-  $buffer setPlacementStatus PLACED
-  puts "root gate [$gate getName] drives [$buffer getName]"
+if {![llength $leaves]} {
+  buffer_root_gates
 }
+
+# -- SRAM read clocks -------------------------------------------------------
 
 # The tree builder balances the SRAMs against the sinks behind the inferred
 # clock gates with chains of delay buffers. A read clock that skips them
@@ -93,6 +456,151 @@ while {$removed} {
 set_placement_padding -global -left 1 -right 1
 join_regions
 detailed_placement
+
+# -- Balance ------------------------------------------------------------------
+
+# The latency that a partition's slow-corner view gives its clock pin
+proc partition_latency {master pin} {
+  set file [open $::env(FLOW_BUILD)/$master/${master}_slow.lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set start [string first max_clock_tree_path $text $start]
+  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> latency]} {
+    error "$master view has no clock tree latency on $pin"
+  }
+  return $latency
+}
+
+# Mean late arrival at a leaf's sinks, a partition's own latency included
+proc leaf_arrival {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    set inst    [$sink getInst]
+    set master  [[$inst getMaster] getName]
+    set pin     [[$sink getMTerm] getName]
+    set arrival [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+    if {$master in $::hard_blocks} {
+      set arrival [expr {$arrival + [partition_latency $master $pin]}]
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+# Register and macro clock pins below a net, and whether a root gate lies
+# on the way
+proc sinks_below {net} {
+  set sinks {}
+  set gated 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst   [$load getInst]
+    set output [$inst getFirstOutput]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend sinks $load
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lassign [sinks_below [$output getNet]] below below_gated
+      lappend sinks {*}$below
+      set gated [expr {$gated || $below_gated || [$inst isFixed]}]
+    }
+  }
+  return [list $sinks $gated]
+}
+
+# Branches below a clock net for balancing: each root gate's buffer, each
+# cell whose branch passes no root gate, and the branches below any other
+proc clock_branches {net clock} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master] || [$inst getFirstOutput] eq "NULL"} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL"} continue
+    if {[$inst isFixed]} {
+      set buffer [[lindex [lsearch -all -inline -not -exact [$output getITerms] [$inst getFirstOutput]] 0] getInst]
+      set output [[$buffer findITerm X] getNet]
+    }
+    lassign [sinks_below $output] sinks gated
+    if {$gated} {
+      clock_branches $output $clock
+    } elseif {[llength $sinks]} {
+      lappend ::leaves [list $output $sinks $clock]
+    }
+  }
+}
+
+# The tree builder balances the other clocks only within each net that it
+# was given, so their branches join the leaves.
+if {[llength $leaves]} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock name] eq $cts_column_clock} continue
+    foreach port [get_property $clock sources] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      while {[llength [$net getITerms]] == 1} {
+        set mux [[lindex [$net getITerms] 0] getInst]
+        if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} break
+        set net [[$mux findITerm X] getNet]
+      }
+      clock_branches $net [get_property $clock name]
+    }
+  }
+}
+
+# Every leaf is brought to within the window below the latest leaf of its
+# clock by delay cells ahead of it. Coarse cells go in first at their
+# nominal delay, then fine ones on arrivals measured again after
+# legalizing, since the cells that crowd round the root move furthest.
+if {[llength $leaves]} {
+  lassign $cts_balance_cells coarse coarse_delay fine fine_delay
+  set pads 0
+  foreach pass {coarse fine fine check} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals [lmap leaf $leaves {leaf_arrival [lindex $leaf 1]}]
+    if {$pass eq "coarse"} {
+      set latest [dict create]
+      foreach leaf $leaves arrival $arrivals {
+        set clock [lindex $leaf 2]
+        if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+          dict set latest $clock $arrival
+        }
+      }
+    }
+    dict for {clock time} $latest {
+      set spread [lmap leaf $leaves arrival $arrivals {
+        if {[lindex $leaf 2] ne $clock} continue
+        set arrival
+      }]
+      puts [format "%s leaves before the %s pass: %.3f to %.3f ns, target %.3f ns" $clock $pass \
+              [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [expr {$time - $cts_balance_window}]]
+    }
+    if {$pass eq "check"} break
+
+    foreach leaf $leaves arrival $arrivals {
+      set deficit [expr {[dict get $latest [lindex $leaf 2]] - $cts_balance_window - $arrival}]
+      if {$deficit <= 0} continue
+      if {$pass eq "coarse"} {
+        set cells [lrepeat [expr {int($deficit / $coarse_delay)}] $coarse]
+      } else {
+        set cells [lrepeat [expr {int(ceil($deficit / $fine_delay))}] $fine]
+      }
+      set driver [[[lindex $leaf 0] getFirstOutput] getInst]
+      set input  [$driver findITerm A]
+      set feed   [$input getNet]
+      lassign [$driver getLocation] x y
+      foreach master $cells {
+        set feed [clock_cell $master [$driver getName]_pad[incr pads] $feed $x $y]
+      }
+      $input disconnect
+      $input connect $feed
+    }
+    join_regions
+    detailed_placement
+  }
+  puts "leaves: [llength $leaves], delay cells: $pads"
+}
 
 # -- Port budgets after the tree --------------------------------------------
 

@@ -77,6 +77,16 @@ set port_hold_step        0.35
 # SRAM read clocks taken ahead of the tree's balancing delay
 set early_clock_pins     {}
 
+# clk_core gets column trees of inverters at most 430 um apart over eight
+# columns, and every leaf is brought to within 0.25 ns of the latest by
+# delay cells, taken at their nominal slow-corner delays
+set cts_column_clock     clk_core
+set cts_columns          8
+set cts_column_cell      sg13g2_inv_16
+set cts_column_spacing   430
+set cts_balance_window   0.25
+set cts_balance_cells    {sg13g2_dlygate4sd3_1 0.65 sg13g2_buf_2 0.15}
+
 # -- Placement and routing --------------------------------------------------
 
 set min_routing_layer Metal2
@@ -84,11 +94,13 @@ set max_routing_layer TopMetal1
 set place_density     0.60
 
 # The band's long east-west nets need the tracks more than pin access
-# does, so the reserves are lighter than the channel's
+# does. At 0.30 on Metal2 and Metal3 the band below the SRAMs filled after
+# repair and the router sent nets down the gaps between channels; at 0.10
+# no net ran more than three times its pins' box after repair (run 9).
 set layer_adjustment {
-  Metal2    0.30
-  Metal3    0.30
-  Metal4    0.10
-  Metal5    0.10
-  TopMetal1 0.10
+  Metal2    0.10
+  Metal3    0.10
+  Metal4    0.05
+  Metal5    0.05
+  TopMetal1 0.05
 }
