@@ -37,9 +37,9 @@ def main():
     # The channel's drop is raised until the sum is 0.1 percentage point over
     # the limit, so that the limit itself is what fails.
     over = copy.deepcopy(reports)
-    top_drop = over["intrados_lpm"]["checks"]["ir"]["figures"]["ir_drop_pct"]
+    top_drop = over["intrados_lpm"]["figures"]["ir_drop_pct"]
     raised = round(SUM_LIMIT_PCT - top_drop + 0.1, 6)
-    over["lpm_channel"]["checks"]["ir"]["figures"]["ir_drop_pct"] = raised
+    over["lpm_channel"]["checks"]["ir"]["figures"]["ir_drop_pct"]["value"] = raised
     over["lpm_channel"].setdefault("figures", {})["ir_drop_pct"] = raised
 
     # The top's figure is dropped from the check and from the summary

@@ -32,6 +32,9 @@ def level_drop(level, path):
     # The check's own figure, which the report's summary repeats
     figure = check.get("figures", {}).get("ir_drop_pct")
     summary = report.get("figures", {}).get("ir_drop_pct")
+    # A check lists each figure with its value and how it is recorded
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if figure is None:
         figure = summary
     if figure is None:
