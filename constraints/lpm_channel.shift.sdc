@@ -53,7 +53,9 @@ set_false_path -hold -from [get_ports rst_n]
 # -- Paths between roots ----------------------------------------------------
 
 # Clock pins of the registers that a root reaches through buffers,
-# inverters and clock gates
+# inverters and clock gates. Any other load ends the search there, such as
+# a partition read without its timing view, so that its registers keep
+# their hold checks.
 proc root_registers {root} {
   set registers {}
   set drivers [list $root]
@@ -72,8 +74,6 @@ proc root_registers {root} {
         } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]
                   || [get_property $cell is_clock_gate]} {
           lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
-        } else {
-          error "clock tree from [get_full_name $root] reaches [get_full_name $load]"
         }
       }
       $loads finish
