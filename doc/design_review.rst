@@ -124,8 +124,11 @@ The findings of the first review are listed in the following table.
      - moderate
      - Registers on the ungated branch that meet a port are balanced to the
        gated tree's insertion.
-     - ``signoff run`` timing, clocks check, at the top (planned). Insertion and
-       skew script (planned).
+     - Run 9, not yet met: on the routed top the ungated register ``gate_open``
+       is clocked 1.0 ns after the mean (sign-off's port skew). The column
+       trees now in the clock-tree stage bring the ungated branch to 2.34 to
+       2.36 ns against 2.33 to 2.63 ns for the gated registers, not yet
+       routed.
    * - R9
      - The top returned a channel to service while its synchronizer still held
        the old ``stop_req``. A quick second stop took the stale acknowledgement
@@ -144,8 +147,8 @@ The findings of the first review are listed in the following table.
        parallel to the TopMetal1 straps, so the top's grid cannot reach them.
      - serious
      - Metal5 straps run across the top's SRAMs.
-     - Top floorplan and grid stage in CI, which fails on an unconnected supply
-       (planned). ``signoff run`` grid and macro checks (planned).
+     - Run 9: ``signoff run`` grid and macro checks pass on the routed top, and
+       its static IR drop is 0.42%.
    * - R11
      - With 4.6 ns of ``mclk`` insertion the command outputs miss setup by about
        1.2 ns, and the read inputs miss hold at the fast corner by up to 2.3 ns.
@@ -155,17 +158,20 @@ The findings of the first review are listed in the following table.
      - Controller budgets count from the ``mclkN`` pin at both levels (locked as
        ``against = "pin"``). The channel's ``mclk`` insertion is planned at
        about 3.0 ns, and read-input hold is repaired inside the channel.
-     - ``signoff run`` timing at both levels and the flat timing script, with
-       the insertion script reporting the channel's ``mclk`` insertion
-       (planned).
+     - Run 9: the channel's ``mclk`` insertion is 3.54 ns across the levels
+       (``make clock-insertion``), and the command outputs' setup and the read
+       inputs' hold pass in the channel's sign-off at every corner. Flat timing
+       of the ``mclkN`` groups fails only inside the channel (-0.093 ns setup,
+       -0.017 ns hold at ``u_ctx_next``).
    * - R12
      - Three SRAMs in R0 leave a gap of about 110 um, or about 300 usable
        tracks, for about 320 north-south nets.
      - serious
      - ``u_ctx_key`` and ``u_ctx_walk`` are turned 90 degrees and stand side by
        side. Only ``u_ctx_next`` stays as a row, with about 210 nets across it.
-     - Channel global route in the first trial, with the congestion map kept
-       (planned).
+     - Runs 6 (trial 17) and 9: the channel's global route has no overflow;
+       ``runs/images/lpm_channel_groute_congestion.png`` is its congestion
+       map.
    * - R13
      - The locked cell ceilings lie far above the planned sizes, so a design
        much larger than planned still passes the cell check.
@@ -183,8 +189,10 @@ The findings of the first review are listed in the following table.
      - moderate
      - Every reset synchronizer is clocked from a leaf of the tree it releases,
        and only the stop, wake and gate-enable logic uses the ungated branch.
-     - ``signoff run`` timing, recovery and removal, at both levels and in flat
-       timing (planned).
+     - Run 9: recovery and removal pass in both levels' sign-off. Flat timing
+       finds, in shift mode only, removal -0.567 ns at the fast corner from the
+       top's ``in_reset`` register into a channel's branch reset synchronizer,
+       a path that only flat timing sees; not yet mended.
 
 
 3 Second review

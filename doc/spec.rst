@@ -483,6 +483,19 @@ read clocks of the three context SRAMs skip those chains, which gives the read
 data about 0.7 ns more, at the cost of setup on the read address, which has
 more than 2.5 ns to spare.
 
+The top's ``clk_core`` tree is built by the flow's own step. Every clock gate that
+synthesis infers stands at the root beside the root gate, each with a size-16
+buffer. The registers of each gate, those of the root gate and the ungated branch
+each get a binary tree of ``sg13g2_inv_16`` over the eight core columns that they
+fill, with nodes at most 430 um apart and no leaf of more than 64 registers. The
+channels' ``clk_core`` pins hang on two trunks along their north edges. The tree
+builder then builds only the leaves, and delay cells bring every leaf to within
+0.25 ns of the latest, counting each channel's own latency from its timing view
+(1.06 to 1.13 ns at the slow corner). At the clock-tree stage this gives 2.52 ns of
+insertion and 0.21 ns of skew (run 9). The tree builder alone gave 4.13 ns and
+1.26 ns, because it reached every gate through one tree across the band and its
+registers through another.
+
 7.3 Gate enables
 ----------------
 

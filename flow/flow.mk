@@ -168,6 +168,6 @@ lpm_channel-picture: $(CHANNEL)/final.odb
 	  -log $(CHANNEL)/final_picture.log flow/place_picture.tcl
 
 .PHONY: intrados_lpm-picture
-intrados_lpm-picture: $(TOP)/place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=intrados_lpm FLOW_BUILD=$(FLOW_BUILD) $(RUN_OPENROAD) \
-	  -log $(TOP)/place_picture.log flow/place_picture.tcl
+intrados_lpm-picture: $(TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=intrados_lpm FLOW_BUILD=$(FLOW_BUILD) PICTURE_STAGE=final $(RUN_OPENROAD) \
+	  -log $(TOP)/final_picture.log flow/place_picture.tcl

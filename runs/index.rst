@@ -5,8 +5,10 @@ Each run that decided something has a record beside this table. Timing is at the
 with the func constraints, 5% derates and 0.2 ns setup uncertainty; hold is at the fast corner,
 with ideal clocks before the clock tree and propagated clocks after it.
 Areas are the flow's synthesis totals with the SRAM macros for runs 1 to 3, and the design
-area that OpenROAD reports at the stage for run 6. Run 6 lists trials 15 and 17 (6.17);
-the record gives the others. DRC counts stay empty until a level
+area that OpenROAD reports at the stage for runs 6 and 9 (the top's with its partitions). Run 6 lists trials 15 and 17 (6.17);
+the record gives the others. Run 9 lists the channel's run 19 (9.19) and the top
+on its views. From run 9 the flow's timing uses sign-off's RC corners, so earlier rows
+read optimistic by up to 0.5 ns once routed. DRC counts stay empty until a level
 has a GDS.
 
 ====  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
@@ -27,4 +29,20 @@ Run   Record                        Level        Stage         WNS (ns)  TNS (ns
 6.17  run06_channel_loop_floorplan  lpm_channel  routed        +0.315    0           -0.824      0         0 (router)    684,000
 7     run07_bench_mutants_faults    both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
 8     run08_scan_power_top_trial    both         checks        n/a       n/a         n/a         n/a       n/a           n/a
+9.19  run09_rc_corners_routed_top  lpm_channel  placement     +0.015    0           -0.165      n/a       not run       630,000
+9.19  run09_rc_corners_routed_top  lpm_channel  clock tree    +0.007    0           +0.030      n/a       not run       681,000
+9.19  run09_rc_corners_routed_top  lpm_channel  global route  -0.442    -39.2       -0.232      0         not run       n/a
+9.19  run09_rc_corners_routed_top  lpm_channel  routed        -0.093    -0.155      -0.017      0         0 (sign-off)  685,000
+9     run09_rc_corners_routed_top  intrados     placement     -1.159    -7.36       -0.854      n/a       not run       4,991,000
+9     run09_rc_corners_routed_top  intrados     clock tree    -0.426    -1.30       +0.030      n/a       not run       5,050,000
+9     run09_rc_corners_routed_top  intrados     routed        -2.059    -45.7       -1.164      0         0 (sign-off)  5,061,000
 ====  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``58d87d2``, the last change to ``rtl/``, from run 9 on. The
+runs of this commit's RTL found no failing test, and the bench, coverage (at least 99% of
+lines and branches at both levels, in CI) and mutants pass in both levels' sign-off of
+run 9. A later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit and in the run that follows it.

@@ -10,44 +10,44 @@ levels of the trie in RLDRAM with SEC-DED on every node, keeps 128 thread contex
 other three keep serving lookups. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![Top level after placement, four channel abstracts on the south edge](runs/images/intrados_lpm_place.png)
+![Routed top level, four channel abstracts on the south edge, the top band with its two SRAMs above them (run 9)](runs/images/intrados_lpm_final.png)
 
-The design is **not signed off**. The channel is routed and streamed to GDS, and its DRC and
-LVS are clean; its setup, hold and 50 antenna nets are open. The top is placed on the
-routed channel's views (see below).
+The design is **not signed off**. Both levels are routed and streamed to GDS, and DRC and
+LVS of both are clean; timing at the top and a few items of the channel are open (see
+below). The RTL is frozen at commit `58d87d2`: later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and measured results
 
-Every figure names the run record in `runs/` and the commit it was measured on. Figures at the
-top rest on the channel's timing views from its clock-tree database, so they are estimates.
+Every figure names the run record in `runs/` and the commit or flow run it was measured
+on. Run 9 is the flow of commit `22e8ae4` on the RTL of `58d87d2` (the channel's run 19 still
+named its scan port buffers after their ports, which that commit changes).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | run 7, `e3fe758` |
+| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | run 7, `e3fe758`; sign-off bench, run 9 |
 | Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events, zero errors | bench stop_storm, run 7, `e3fe758` |
-| Channel cells | plan 17,500, ceiling 35,000 | 17,635 (THREADS 128) | run 6, `58d87d2` |
-| Top cells | plan 13,000, ceiling 26,000 | 11,553 standard cells | run 1 and 3, `b28715b` |
+| Channel cells | plan 17,500, ceiling 35,000 | 17,632 synthesis cells (THREADS 128) | run 9 |
+| Top cells | plan 13,000, ceiling 26,000 | 11,553 synthesis cells | run 9 |
 | Mutants caught, all modules / control, top | 85% / 70% | 29 of 30 / 17 of 20 | run 7, `e3fe758` |
 | Mutants caught, all modules / control, channel | 85% / 70% | 26 of 30 / 17 of 20 | run 7, `e3fe758` |
 | Coverage, lines / branches | 90% / 90% | top 99.8% / 99.0%, channel 100% / 100% | run 7, `e3fe758` |
-| Utilization, channel | 52% | 44.1% | run 6, trial 17 |
-| Utilization, top | 54% | 44.7% | run 3, `73c0ddb` |
+| Utilization at placement, channel / top (the plan's measure) | 52% / 54% | 44.3% / 34.9% (band of 296 um) | run 9 |
 | Channels between partitions | at most 30 um | 29.68 um | run 3, `73c0ddb` |
-| Setup at placement, channel (slow, OCV, 0.2 ns) | worst slack -0.36 ns or better | +0.157 ns | run 6, trial 17 |
-| Setup after the clock tree, channel | worst slack 0 | +0.095 ns, TNS 0 | run 6, trial 17 |
-| Hold after the clock tree, channel (fast) | worst slack 0 | +0.031 ns | run 6, trial 17 |
-| Setup at placement, top | worst slack -0.36 ns or better | -0.499 ns, on `mcN_cmd_ready` into the routed channel's views; the top's own paths -0.06 ns | run 8 |
-| Setup after the clock tree, top | worst slack 0 | -0.859 ns on trial 15's views, estimated | run 8 |
-| Channel global route overflow | 0 | 0 (setup -0.046 ns, hold -0.219 ns on routed-wire estimates) | run 6, trial 17 |
-| Channel routed, flow's own extraction | setup and hold slack 0 | setup +0.315 ns, hold -0.824 ns; 0 router violations; 50 antenna nets | run 6, trial 17 |
-| Channel routed, `signoff` timing | setup and hold slack 0 | setup -0.984 ns, hold -0.045 ns (func), -2.15 ns (shift) | run 6, trial 17 |
-| Channel DRC, LVS, static IR drop (partition share) | clean, clean, at most 2.0% | clean, clean, 0.23% | run 6, trial 17 |
-| Channel power on the workload | (for the idle ratio) | 24.6 mW | run 6, trial 17 |
+| Setup at placement, channel (slow, OCV, 0.2 ns) | worst slack -0.36 ns or better | +0.015 ns | run 9 |
+| Setup at placement, top | worst slack -0.36 ns or better | -1.16 ns (band of 296 um, controller pins aligned) | run 9 |
+| Channel global route overflow | 0 | 0 | run 9 |
+| Top global route overflow | 0 | 0 (178,139 before the pin and band changes) | run 9 |
+| Channel routed, `signoff` timing | setup and hold slack 0 | setup -0.093 ns (2 endpoints), hold -0.017 ns (2); shift output hold -1.52 ns | run 9 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup -3.79 ns, hold -1.16 ns | run 9 |
+| DRC, LVS | clean | clean at both levels (density not checked) | run 9 |
+| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.35% + 0.42% = 0.77% (`make ir-sum`) | run 9 |
+| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 4.34 ns / 3.54 ns (`make clock-insertion`) | run 9 |
+| Skew within a domain | 0.6 ns | clk_core 1.75 ns, mclkN 0.55 ns | run 9 |
+| Flat timing across the levels | slack 0, both modes, slow and fast | fails in all four sessions (worst -3.59 ns) | run 9 |
+| Power on the workload | (for the idle ratio) | channel 24.5 mW; top 126.6 mW with four channel views | run 9 |
 | Idle over full-load power, channel (cells) | at most 15% | 5.2% after the clock tree, estimated parasitics | run 8 |
-| Scan shift simulation, channel | every chain | 4 of 4 chains pass, placed and clock-tree netlists | run 8 |
-| Clock insertion and skew across the levels, top DRC, LVS, IR | requirement 8 | not measured | the top is not routed |
-
-Trial 17 of run 6 is the flow of the commit that adds it, on the RTL of commit `58d87d2`.
+| Scan shift simulation | every chain | channel 4 of 4 on its final netlist; top 8 of 20 (see below) | run 9 |
 
 ## Tools
 
@@ -60,28 +60,36 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the channel through placement, the floorplan check, the scan shift simulation and the failing case of each, `signoff --early` at both levels) |
+| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels) |
 | `make bench`, `make mutants`, `make coverage`, `make faults` | `signoff run --only` those checks |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make lpm_channel-scan-shift`, `make scan-shift-fails` | the scan shift simulation of the placed channel, and its failing cases |
+| `make lpm_channel-scan-enable`, `make scan-enable-fails` | every scan flop's enable reaches `scan_en` through buffers only (the proof behind the shift SDCs' exception between clock roots), and its failing cases |
+| `make flat-timing`, `make clock-insertion`, `make ir-sum`, `make level-checks-fail` | flat timing of both routed netlists, clock insertion and skew across the levels, the IR drop sum, and their failing cases |
 | `make lpm_channel-idle-power`, `make idle-power-fails` | the idle over full-load power of the channel's cells, and its failing case (about 9 minutes each) |
 | `make model` | the Murphi model of the stop protocol, outside CI |
-| `make lpm_channel-STAGE`, `make intrados_lpm-STAGE` | one stage (synth, floorplan, scan, pdn, place, cts, groute, route, final, gds) |
+| `make lpm_channel-STAGE`, `make intrados_lpm-STAGE` | one stage (synth, floorplan, scan, pdn, place, cts, groute, route, eco, final, gds) |
 | `make flow-channel`, `make flow-top` | a level to GDS; the route stage stops while the global route overflows |
-| `make signoff` | every level to GDS, then every check; fails until the channel routes |
+| `make signoff` | every level to GDS, then `signoff run` at both levels and the project's own checks; fails while any of them fails |
 
 Stages save a database each under `build/LEVEL/` and rerun when the content of their inputs
 changes. `build/` is not committed.
 
 ## What is open
 
-- The channel is routed since new cells in the port strip join its group (run 6, trial 17);
-  before, every hold cell of the read data inputs was placed across `u_ctx_next` and the
-  global route overflowed. Its hold (-0.824 ns, about -0.35 ns into `u_ctx_key`'s write port)
-  and 50 antenna nets need a scripted ECO on the routed database.
-- The top is placed and has a clock tree only on the channel's estimated views; its `clk_core`
-  insertion is about 4.4 ns against 2.7 ns, because the tree builder balances the ungated
-  branch and the channels' pins across the 3.4 mm die (run 8).
-- Not built yet: routing, GDS, hand-off views, the flat timing and insertion scripts' runs on
-  routed netlists, idle power and scan shift at the top, IR drop, RTL freeze.
-- `signoff/pending` lists every check that a full sign-off run would fail today, with its cause.
+- Top timing. The incremental global route after repair sent some nets of the top around
+  the die, one clock leaf among them (run 9). The global-route stage now routes every net
+  again, the band's routing reserves are lighter and `clk_core` gets column trees from its
+  root (2.52 ns of insertion and 0.21 ns of skew at the clock-tree stage); these have not
+  yet been taken through routing and sign-off.
+- Channel: setup -0.093 ns, hold -0.017 ns, four SRAM input pins over their slew limit and
+  one antenna net at sign-off (run 9). The ECO stage, which took the routed channel of run 6
+  from -0.984 ns to -0.061 ns, is now in the flow and has not yet run on it.
+- Shift mode: the channel's clk_core-side outputs (`scan_out[3]`, `res_data`) miss output
+  hold by up to 1.52 ns against the mean `clk_scan` arrival, which the mclk side sets, and
+  the shift port skew is 1.66 ns against 1.5 ns.
+- The scan shift simulation of the top's final netlist passes its own four chains and the
+  second chain of each channel, and fails the other twelve channel chains, which pass in
+  the channel's own simulation of the same netlist. The cause is not yet found.
+- Not yet measured: idle power at the top and on final netlists.
+- `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
