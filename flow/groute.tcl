@@ -78,7 +78,12 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -repair_tns 100
-remove_rebuffer_chains
+# At the top, remove_buffers inside the incremental global route stopped
+# with a segmentation fault (dbNet::mergeNet), so chains stay there until
+# the ECO stage's sizing
+if {![llength $hard_blocks]} {
+  remove_rebuffer_chains
+}
 repair_recovery {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
