@@ -522,4 +522,21 @@ each was worked through like a plan finding before it was adopted.
      - Run 9: channel sign-off timing in shift mode;
        ``make lpm_channel-scan-enable`` (every SCE reaches ``scan_en``
        through buffers only) and ``make scan-enable-fails``. Flat timing of
-       both routed levels is not yet run.
+       both routed levels (run 9) finds in shift mode a hold miss only on a
+       scan path inside the top, and the removal miss of row R14.
+
+   * - R37
+     - The clock gates that synthesis infers (``sg13g2_slgcp_1``) have their
+       test enable tied low, so in shift mode their registers take a clock
+       only while the gate's functional enable is high. The scan shift
+       simulation of the top's final netlist fails 12 of its 20 chains, all
+       of them channel chains, which pass in the channel's own simulation of
+       the same netlist, where the channel's inputs are held still. At the
+       top those inputs come from registers that shift. The failing channel
+       chain on ``clk_core`` holds 768 registers behind 8 such gates.
+     - serious
+     - Open. Each inferred gate's test enable is to be tied to ``test_mode``
+       in the scan stage, which needs both levels laid out again. The link
+       between the failing chains and the gates is reasoned from the
+       netlists, not yet shown by a simulation.
+     - Run 9, ``make NETLIST_STAGE=final intrados_lpm-scan-shift``.

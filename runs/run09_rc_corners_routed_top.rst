@@ -122,5 +122,17 @@ Across the levels. ``make flat-timing`` read both routed netlists with each chan
 skew, the top's registers at 2.59 to 4.34 ns and each channel's clk_core side at 2.7 to
 2.85 ns; ``mclkN`` 3.54 ns (limit 4.6 ns) with 0.55 ns of skew; ``clk_ring`` 1.27 ns.
 
-Not run on these databases: the ECO stage (added after them), idle power and the scan
-shift simulation on the final netlists, and the IR sum.
+Scan on the final netlists. ``make NETLIST_STAGE=final lpm_channel-scan-shift`` passes
+all four chains of the channel (3,052 registers). At the top the simulation passes the
+top's four chains and the second chain of each channel, and fails the other twelve
+channel chains, from about 130 to 480 mismatches each, near the end of the check. The same
+channel netlist passes alone, where its inputs are held still. The clock gates that
+synthesis infers have their test enable tied low, so their registers shift only while
+the functional enable is high, and at the top the channel's inputs come from registers
+that shift; the channel's failing ``clk_core`` chain holds 768 registers behind 8 such
+gates. This is review row R37; it is reasoned from the netlists and not yet shown by a
+simulation. The scan enable check passes on both final netlists (3,052 and 3,261 enable
+pins). ``make ir-sum`` reads 0.348% + 0.423% = 0.771% of 3%.
+
+Not run on these databases: the ECO stage (added after them) and idle power on the final
+netlists.

@@ -90,6 +90,7 @@ changes. `build/` is not committed.
   the shift port skew is 1.66 ns against 1.5 ns.
 - The scan shift simulation of the top's final netlist passes its own four chains and the
   second chain of each channel, and fails the other twelve channel chains, which pass in
-  the channel's own simulation of the same netlist. The cause is not yet found.
+  the channel's own simulation of the same netlist. The likely cause is review row R37:
+  the clock gates that synthesis infers have their test enable tied low.
 - Not yet measured: idle power at the top and on final netlists.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
