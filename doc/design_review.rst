@@ -124,11 +124,10 @@ The findings of the first review are listed in the following table.
      - moderate
      - Registers on the ungated branch that meet a port are balanced to the
        gated tree's insertion.
-     - Run 9, not yet met: on the routed top the ungated register ``gate_open``
-       is clocked 1.0 ns after the mean (sign-off's port skew). The column
-       trees now in the clock-tree stage bring the ungated branch to 2.34 to
-       2.36 ns against 2.33 to 2.63 ns for the gated registers, not yet
-       routed.
+     - Run 10: met. With the column trees the ungated branch is clocked with
+       the gated registers, and sign-off's clocks check, port skew included,
+       passes on the routed top. In run 9 the stock tree had put
+       ``gate_open`` 1.0 ns after the mean.
    * - R9
      - The top returned a channel to service while its synchronizer still held
        the old ``stop_req``. A quick second stop took the stale acknowledgement
@@ -147,8 +146,8 @@ The findings of the first review are listed in the following table.
        parallel to the TopMetal1 straps, so the top's grid cannot reach them.
      - serious
      - Metal5 straps run across the top's SRAMs.
-     - Run 9: ``signoff run`` grid and macro checks pass on the routed top, and
-       its static IR drop is 0.42%.
+     - Runs 9 and 10: ``signoff run`` grid and macro checks pass on the routed
+       top, and its static IR drop is 0.64% (run 10).
    * - R11
      - With 4.6 ns of ``mclk`` insertion the command outputs miss setup by about
        1.2 ns, and the read inputs miss hold at the fast corner by up to 2.3 ns.
@@ -158,11 +157,10 @@ The findings of the first review are listed in the following table.
      - Controller budgets count from the ``mclkN`` pin at both levels (locked as
        ``against = "pin"``). The channel's ``mclk`` insertion is planned at
        about 3.0 ns, and read-input hold is repaired inside the channel.
-     - Run 9: the channel's ``mclk`` insertion is 3.54 ns across the levels
+     - Run 10: the channel's ``mclk`` insertion is 3.50 ns across the levels
        (``make clock-insertion``), and the command outputs' setup and the read
-       inputs' hold pass in the channel's sign-off at every corner. Flat timing
-       of the ``mclkN`` groups fails only inside the channel (-0.093 ns setup,
-       -0.017 ns hold at ``u_ctx_next``).
+       inputs' hold pass in the channel's sign-off at every corner, and flat
+       timing of the ``mclkN`` groups passes.
    * - R12
      - Three SRAMs in R0 leave a gap of about 110 um, or about 300 usable
        tracks, for about 320 north-south nets.
@@ -190,7 +188,7 @@ The findings of the first review are listed in the following table.
      - Every reset synchronizer is clocked from a leaf of the tree it releases,
        and only the stop, wake and gate-enable logic uses the ungated branch.
      - Run 9: recovery and removal pass in both levels' sign-off. Flat timing
-       finds, in shift mode only, removal -0.567 ns at the fast corner from the
+       finds, in shift mode only, removal -0.594 ns at the slow corner (run 10) from the
        top's ``in_reset`` register into a channel's branch reset synchronizer,
        a path that only flat timing sees; not yet mended.
 

@@ -6,37 +6,46 @@ with the func constraints, 5% derates and 0.2 ns setup uncertainty; hold is at t
 with ideal clocks before the clock tree and propagated clocks after it.
 Areas are the flow's synthesis totals with the SRAM macros for runs 1 to 3, and the design
 area that OpenROAD reports at the stage for runs 6 and 9 (the top's with its partitions). Run 6 lists trials 15 and 17 (6.17);
-the record gives the others. Run 9 lists the channel's run 19 (9.19) and the top
-on its views. From run 9 the flow's timing uses sign-off's RC corners, so earlier rows
+the record gives the others. Runs 9 and 10 list the channel's runs 19 and 20 (9.19, 10.20) and the top
+on their views. From run 9 the flow's timing uses sign-off's RC corners, so earlier rows
 read optimistic by up to 0.5 ns once routed. DRC counts stay empty until a level
 has a GDS.
 
-====  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
-Run   Record                        Level        Stage         WNS (ns)  TNS (ns)    Hold (ns)   Overflow  DRC           Area (um2)
-====  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
-1     run01_first_synthesis         both         synthesis     n/a       n/a         n/a         n/a       not run       552,000 / 422,000
-2     run02_channel_place_groute    lpm_channel  placement     -0.876    -47.2       -0.249      n/a       not run       553,000
-2     run02_channel_place_groute    lpm_channel  global route  -4.100    -1,185      -0.209      15,599    not run       553,000
-3     run03_top_place               intrados     placement     -0.898    -3.35       -0.655      n/a       not run       422,000
-4     run04_bench_mutants           both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
-5     run05_stop_model              model        model check   n/a       n/a         n/a         n/a       n/a           n/a
-6     run06_channel_loop_floorplan  lpm_channel  placement     -0.714    -14.1       -0.164      n/a       not run       629,000
-6     run06_channel_loop_floorplan  lpm_channel  clock tree    -0.424    -5.07       +0.033      n/a       not run       681,000
-6     run06_channel_loop_floorplan  lpm_channel  global route  -4.189    -1,381      -0.254      5,817     not run       681,000
-6.17  run06_channel_loop_floorplan  lpm_channel  placement     +0.157    0           -0.164      n/a       not run       n/a
-6.17  run06_channel_loop_floorplan  lpm_channel  clock tree    +0.095    0           +0.031      n/a       not run       680,000
-6.17  run06_channel_loop_floorplan  lpm_channel  global route  -0.046    -0.194      -0.219      0         not run       n/a
-6.17  run06_channel_loop_floorplan  lpm_channel  routed        +0.315    0           -0.824      0         0 (router)    684,000
-7     run07_bench_mutants_faults    both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
-8     run08_scan_power_top_trial    both         checks        n/a       n/a         n/a         n/a       n/a           n/a
-9.19  run09_rc_corners_routed_top  lpm_channel  placement     +0.015    0           -0.165      n/a       not run       630,000
-9.19  run09_rc_corners_routed_top  lpm_channel  clock tree    +0.007    0           +0.030      n/a       not run       681,000
-9.19  run09_rc_corners_routed_top  lpm_channel  global route  -0.442    -39.2       -0.232      0         not run       n/a
-9.19  run09_rc_corners_routed_top  lpm_channel  routed        -0.093    -0.155      -0.017      0         0 (sign-off)  685,000
-9     run09_rc_corners_routed_top  intrados     placement     -1.159    -7.36       -0.854      n/a       not run       4,991,000
-9     run09_rc_corners_routed_top  intrados     clock tree    -0.426    -1.30       +0.030      n/a       not run       5,050,000
-9     run09_rc_corners_routed_top  intrados     routed        -2.059    -45.7       -1.164      0         0 (sign-off)  5,061,000
-====  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+Run     Record                        Level        Stage         WNS (ns)  TNS (ns)    Hold (ns)   Overflow  DRC           Area (um2)
+======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+1       run01_first_synthesis         both         synthesis     n/a       n/a         n/a         n/a       not run       552,000 / 422,000
+2       run02_channel_place_groute    lpm_channel  placement     -0.876    -47.2       -0.249      n/a       not run       553,000
+2       run02_channel_place_groute    lpm_channel  global route  -4.100    -1,185      -0.209      15,599    not run       553,000
+3       run03_top_place               intrados     placement     -0.898    -3.35       -0.655      n/a       not run       422,000
+4       run04_bench_mutants           both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
+5       run05_stop_model              model        model check   n/a       n/a         n/a         n/a       n/a           n/a
+6       run06_channel_loop_floorplan  lpm_channel  placement     -0.714    -14.1       -0.164      n/a       not run       629,000
+6       run06_channel_loop_floorplan  lpm_channel  clock tree    -0.424    -5.07       +0.033      n/a       not run       681,000
+6       run06_channel_loop_floorplan  lpm_channel  global route  -4.189    -1,381      -0.254      5,817     not run       681,000
+6.17    run06_channel_loop_floorplan  lpm_channel  placement     +0.157    0           -0.164      n/a       not run       n/a
+6.17    run06_channel_loop_floorplan  lpm_channel  clock tree    +0.095    0           +0.031      n/a       not run       680,000
+6.17    run06_channel_loop_floorplan  lpm_channel  global route  -0.046    -0.194      -0.219      0         not run       n/a
+6.17    run06_channel_loop_floorplan  lpm_channel  routed        +0.315    0           -0.824      0         0 (router)    684,000
+7       run07_bench_mutants_faults    both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
+8       run08_scan_power_top_trial    both         checks        n/a       n/a         n/a         n/a       n/a           n/a
+9.19    run09_rc_corners_routed_top   lpm_channel  placement     +0.015    0           -0.165      n/a       not run       630,000
+9.19    run09_rc_corners_routed_top   lpm_channel  clock tree    +0.007    0           +0.030      n/a       not run       681,000
+9.19    run09_rc_corners_routed_top   lpm_channel  global route  -0.442    -39.2       -0.232      0         not run       n/a
+9.19    run09_rc_corners_routed_top   lpm_channel  routed        -0.093    -0.155      -0.017      0         0 (sign-off)  685,000
+9       run09_rc_corners_routed_top   intrados     placement     -1.159    -7.36       -0.854      n/a       not run       4,991,000
+9       run09_rc_corners_routed_top   intrados     clock tree    -0.426    -1.30       +0.030      n/a       not run       5,050,000
+9       run09_rc_corners_routed_top   intrados     routed        -2.059    -45.7       -1.164      0         0 (sign-off)  5,061,000
+10.20   run10_channel_eco_top_trees   lpm_channel  global route  -0.368    -6.09       -0.139      0         not run       n/a
+10.20   run10_channel_eco_top_trees   lpm_channel  after ECO     +0.002    0           +0.032      0         0 (sign-off)  685,000
+10      run10_channel_eco_top_trees   intrados     placement     -1.214    -6.67       -0.661      n/a       not run       4,992,000
+10      run10_channel_eco_top_trees   intrados     clock tree    -0.935    -11.7       +0.030      n/a       not run       5,060,000
+10      run10_channel_eco_top_trees   intrados     global route  -0.954    -49.0       -0.018      0         not run       n/a
+10      run10_channel_eco_top_trees   intrados     after ECO     -0.594    -7.75       +0.032      0         0 (sign-off)  5,073,000
+======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+
+``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
+``record`` check asks for; its rows are the figures of runs 10.20 (channel) and 10 (top).
 
 RTL freeze
 ----------

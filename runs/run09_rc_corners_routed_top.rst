@@ -1,5 +1,5 @@
-Run 9: sign-off's RC corners in the flow, the channel closed by ECO, the top routed
-==================================================================================
+Run 9: sign-off's RC corners in the flow, an ECO stage, and the first routed top
+================================================================================
 
 RC corners. The routed channel of run 6 read +0.315 ns in the flow's final stage and
 -0.984 ns in sign-off. The flow's session had extracted the wires once and timed the
@@ -90,8 +90,7 @@ them are a leaf of the ``clk_core`` tree, whose 2.05 ns of slew puts ``u_write_b
 registers 4.34 ns after the pin, and ``request_data[19]`` (0.86 pF). A full global route
 after the incremental one, now in the global-route stage, left 15 such nets and 52 mm in
 a trial; the band below the SRAMs stays near full after repair
-(``images/intrados_lpm_groute_congestion.png``, drawn by the global-route stage). The
-routed top is ``images/intrados_lpm_final.png`` (``make intrados_lpm-picture``).
+(``images/intrados_lpm_groute_congestion.png``, drawn by the global-route stage). 
 
 ``signoff run signoff/intrados_lpm.toml`` on this top (about 35 minutes, 6 jobs): DRC and
 LVS of the whole GDS clean, antenna, routing, grid, macros, placement, equivalence,

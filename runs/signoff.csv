@@ -1,0 +1,37 @@
+name,figure,value
+intrados_lpm,bench_idle_end_ns,47196.8
+intrados_lpm,bench_idle_start_ns,36480.8
+intrados_lpm,bench_lookups_per_cycle,0.8
+intrados_lpm,bench_sustained_end_ns,33073.1
+intrados_lpm,bench_sustained_start_ns,11641.1
+intrados_lpm,cell_area_um2,421175
+intrados_lpm,core_area_um2,5.67977e+06
+intrados_lpm,die_area_um2,5.72994e+06
+intrados_lpm,excepted_endpoints,1638
+intrados_lpm,exceptions,21
+intrados_lpm,hold_slack_ns,-0.090181
+intrados_lpm,max_delays_ns,5
+intrados_lpm,period_ns,7.143
+intrados_lpm,power_mw,125.207
+intrados_lpm,setup_slack_ns,-3.41011
+intrados_lpm,synth_cells,11553
+intrados_lpm,timed_endpoints,15904
+intrados_lpm,wire_length_um,1.80299e+06
+lpm_channel,bench_idle_end_ns,47196.8
+lpm_channel,bench_idle_start_ns,36480.8
+lpm_channel,bench_lookups_per_cycle,0.8
+lpm_channel,bench_sustained_end_ns,33073.1
+lpm_channel,bench_sustained_start_ns,11641.1
+lpm_channel,cell_area_um2,396586
+lpm_channel,core_area_um2,1.09459e+06
+lpm_channel,die_area_um2,1.11635e+06
+lpm_channel,excepted_endpoints,451
+lpm_channel,exceptions,14
+lpm_channel,hold_slack_ns,-1.05655
+lpm_channel,max_delays_ns,5
+lpm_channel,period_ns,7.143
+lpm_channel,power_mw,24.5017
+lpm_channel,setup_slack_ns,0.002086
+lpm_channel,synth_cells,17632
+lpm_channel,timed_endpoints,14406
+lpm_channel,wire_length_um,1.88683e+06

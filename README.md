@@ -10,10 +10,11 @@ levels of the trie in RLDRAM with SEC-DED on every node, keeps 128 thread contex
 other three keep serving lookups. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![Routed top level, four channel abstracts on the south edge, the top band with its two SRAMs above them (run 9)](runs/images/intrados_lpm_final.png)
+![Routed top level, four channel abstracts on the south edge, the top band with its two SRAMs above them (run 10)](runs/images/intrados_lpm_final.png)
 
 The design is **not signed off**. Both levels are routed and streamed to GDS, and DRC and
-LVS of both are clean; timing at the top and a few items of the channel are open (see
+LVS of both are clean. The channel meets every func-mode timing check; the top, shift-mode
+ports, test-pin buffering and the scan shift of channel chains at the top are open (see
 below). The RTL is frozen at commit `58d87d2`: later RTL changes need a reason from a
 report, a review or a failing test.
 
@@ -21,7 +22,8 @@ report, a review or a failing test.
 
 Every figure names the run record in `runs/` and the commit or flow run it was measured
 on. Run 9 is the flow of commit `22e8ae4` on the RTL of `58d87d2` (the channel's run 19 still
-named its scan port buffers after their ports, which that commit changes).
+named its scan port buffers after their ports, which that commit changes); run 10 is the
+flow of commit `f28b852`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -35,19 +37,19 @@ named its scan port buffers after their ports, which that commit changes).
 | Utilization at placement, channel / top (the plan's measure) | 52% / 54% | 44.3% / 34.9% (band of 296 um) | run 9 |
 | Channels between partitions | at most 30 um | 29.68 um | run 3, `73c0ddb` |
 | Setup at placement, channel (slow, OCV, 0.2 ns) | worst slack -0.36 ns or better | +0.015 ns | run 9 |
-| Setup at placement, top | worst slack -0.36 ns or better | -1.16 ns (band of 296 um, controller pins aligned) | run 9 |
+| Setup at placement, top | worst slack -0.36 ns or better | -1.214 ns (band of 296 um, controller pins aligned) | run 10 |
 | Channel global route overflow | 0 | 0 | run 9 |
-| Top global route overflow | 0 | 0 (178,139 before the pin and band changes) | run 9 |
-| Channel routed, `signoff` timing | setup and hold slack 0 | setup -0.093 ns (2 endpoints), hold -0.017 ns (2); shift output hold -1.52 ns | run 9 |
-| Top routed, `signoff` timing | setup and hold slack 0 | setup -3.79 ns, hold -1.16 ns | run 9 |
-| DRC, LVS | clean | clean at both levels (density not checked) | run 9 |
-| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.35% + 0.42% = 0.77% (`make ir-sum`) | run 9 |
-| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 4.34 ns / 3.54 ns (`make clock-insertion`) | run 9 |
-| Skew within a domain | 0.6 ns | clk_core 1.75 ns, mclkN 0.55 ns | run 9 |
-| Flat timing across the levels | slack 0, both modes, slow and fast | fails in all four sessions (worst -3.59 ns) | run 9 |
-| Power on the workload | (for the idle ratio) | channel 24.5 mW; top 126.6 mW with four channel views | run 9 |
-| Idle over full-load power, channel (cells) | at most 15% | 5.2% after the clock tree, estimated parasitics | run 8 |
-| Scan shift simulation | every chain | channel 4 of 4 on its final netlist; top 8 of 20 (see below) | run 9 |
+| Top global route overflow | 0 | 0 (178,139 before the pin and band changes) | runs 9 and 10 |
+| Channel routed, `signoff` timing | setup and hold slack 0 | func: pass at every corner (after the ECO stage); shift: output hold -1.06 ns, hold -0.002 ns | run 10 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup -3.41 ns through the channel views' res_data arcs (-0.798 ns flat), func hold passes; shift port hold -0.090 ns | run 10 |
+| DRC, LVS | clean | clean at both levels (density not checked) | runs 9 and 10 |
+| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.351% + 0.635% = 0.986% (`make ir-sum`) | run 10 |
+| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.628 ns / 3.50 ns (`make clock-insertion`) | run 10 |
+| Skew within a domain | 0.6 ns | clk_core 0.416 ns; mclkN 1.049 ns (ungated reset synchronizer) | run 10 |
+| Flat timing across the levels | slack 0, both modes, slow and fast | func fast passes; func slow -0.798 ns, shift hold -0.309 ns, shift removal -0.594 ns | run 10 |
+| Power on the workload | (for the idle ratio) | channel 24.5 mW; top 125.2 mW with four channel views | run 10 |
+| Idle over full-load power (cells) | at most 15% | top 1.25%, channel 5.21%, block 4.43%, final netlists | run 10 |
+| Scan shift simulation | every chain | channel 4 of 4 on its final netlist; top 8 of 20 (review row R37) | runs 9 and 10 |
 
 ## Tools
 
@@ -77,20 +79,19 @@ changes. `build/` is not committed.
 
 ## What is open
 
-- Top timing. The incremental global route after repair sent some nets of the top around
-  the die, one clock leaf among them (run 9). The global-route stage now routes every net
-  again, the band's routing reserves are lighter and `clk_core` gets column trees from its
-  root (2.52 ns of insertion and 0.21 ns of skew at the clock-tree stage); these have not
-  yet been taken through routing and sign-off.
-- Channel: setup -0.093 ns, hold -0.017 ns, four SRAM input pins over their slew limit and
-  one antenna net at sign-off (run 9). The ECO stage, which took the routed channel of run 6
-  from -0.984 ns to -0.061 ns, is now in the flow and has not yet run on it.
-- Shift mode: the channel's clk_core-side outputs (`scan_out[3]`, `res_data`) miss output
-  hold by up to 1.52 ns against the mean `clk_scan` arrival, which the mclk side sets, and
-  the shift port skew is 1.66 ns against 1.5 ns.
+- Top timing (run 10). The top's sign-off reads -3.41 ns on the crossing from each
+  channel's `res_data` into the dispatch counters, because the channel's view carries its
+  own `mclk` latency in that arc; flat timing reads -0.798 ns on the same paths and
+  -0.419 ns into a clock gate's enable. `test_mode` and `clk_scan` reach the channels
+  without buffers, and four leaves of the `clk_core` column trees drive 16 pins against the
+  fanout limit of 8.
+- Channel: after the ECO stage every func-mode timing check passes at every corner (run
+  10). Open are clock slew at the typical corner (166 ps against 150 ps on nine pins), one
+  SRAM output over its capacitance limit, and in shift mode the output hold of five
+  clk_core-side outputs (up to 1.06 ns against the mean `clk_scan` arrival, which the mclk
+  side sets).
 - The scan shift simulation of the top's final netlist passes its own four chains and the
   second chain of each channel, and fails the other twelve channel chains, which pass in
   the channel's own simulation of the same netlist. The likely cause is review row R37:
   the clock gates that synthesis infers have their test enable tied low.
-- Not yet measured: idle power at the top and on final netlists.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
