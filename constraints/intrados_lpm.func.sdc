@@ -17,6 +17,14 @@ foreach channel {0 1 2 3} {
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# mclk0 to mclk3 have no tree at this level: each passes its port buffer to
+# its partition's mclk pin and nothing else, so its latency is known from
+# placement on. Propagated, each carries its partition's own latency from
+# the partition's timing view, which the controller budgets, counted from the
+# mclk pin, take into account. Held ideal, the placed top read every
+# controller input 1.74 ns short, the partition's mclk latency (run 10).
+set_propagated_clock [get_clocks {mclk0 mclk1 mclk2 mclk3}]
+
 # -- Mode -------------------------------------------------------------------
 
 # The root multiplexers pass the functional clocks and every scan flop takes

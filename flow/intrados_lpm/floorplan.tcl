@@ -120,4 +120,59 @@ for {set channel 0} {$channel < 4} {incr channel} {
 
 place_clock_roots
 
+# -- Test nets ----------------------------------------------------------------
+
+# test_mode and clk_scan are held by case analysis in func mode, so
+# buffer_ports passes them by. Each ran unbuffered from its north pin to all
+# four partitions: 4.0 ns of slew at the ring multiplexer's select, and
+# 1,665 fF on clk_scan in shift (run 10). Each now gets a strong buffer
+# below its pin, and a buffer of its own for each partition's pin.
+# insert_buffer appends a number to the names given.
+proc buffer_test_net {port} {
+  set block [ord::get_db_block]
+  set box   [[$block findBTerm $port] getBBox]
+  set x     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y     [expr {[ord::dbu_to_microns [$box yMin]] - 20.0}]
+  set root  [insert_buffer -buffer_cell $::test_root_cell -net $port -buffer_name ${port}_root \
+               -location [list $x $y]]
+  set root_net [[[sta::sta_to_db_inst $root] findITerm X] getNet]
+  for {set channel 0} {$channel < 4} {incr channel} {
+    lassign [[[$block findInst u_channel$channel] findITerm $port] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $::test_channel_cell -net [$root_net getName] \
+      -load_pins [get_pins u_channel$channel/$port] -buffer_name ${port}_channel$channel \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  }
+  puts "$port: [llength [$root_net getITerms]] pins on its root buffer's net"
+}
+
+foreach port $test_nets {
+  buffer_test_net $port
+}
+
+# -- Ring port delays ---------------------------------------------------------
+
+# In shift, the ring registers take clk_scan ahead of the mean arrival that
+# the port budgets count from: ring_in_valid to ring_out_data[45] missed
+# hold by 0.090 ns at the fast corner, and ring_out_valid output hold by
+# 0.008 ns at the slow one (run 10), 0.309 ns in flat timing. One delay cell
+# stands behind each ring input's port buffer and ahead of each ring
+# output's. The ring budgets leave 16 ns of the 40 ns period.
+set delay_cells 0
+foreach port [get_ports $ring_delay_ports] {
+  set name   [get_name $port]
+  set buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
+  if {[get_property $port direction] eq "input"} {
+    insert_buffer -buffer_cell $ring_delay_cell -net [[[$buffer findITerm X] getNet] getName] \
+      -buffer_name ${name}_delay
+  } else {
+    insert_buffer -buffer_cell $ring_delay_cell -net [[[$buffer findITerm A] getNet] getName] \
+      -load_pins [get_pins [$buffer getName]/A] -buffer_name ${name}_delay
+  }
+  incr delay_cells
+}
+puts "ring ports with a delay cell: $delay_cells"
+if {$delay_cells != 98} {
+  error "expected 98 ring ports, found $delay_cells"
+}
+
 write_db $build/floorplan.odb

@@ -37,6 +37,15 @@ set host_window    480.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal4
 
+# Nets that case analysis holds in func mode, buffered by hand
+set test_nets         {test_mode clk_scan}
+set test_root_cell    sg13g2_buf_16
+set test_channel_cell sg13g2_buf_8
+
+# Ports with a hold delay for shift mode
+set ring_delay_ports {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+set ring_delay_cell  sg13g2_dlygate4sd3_1
+
 # -- Scan -------------------------------------------------------------------
 
 # Chain index, clock pin that the chain's registers trace back to

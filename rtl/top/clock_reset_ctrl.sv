@@ -316,7 +316,9 @@ module clock_reset_ctrl
     assign reset_done[c] = (state[c] == RESET_WAIT) & ack[c];
     assign stopped[c]    = state[c] == STOPPED;
     assign in_reset[c]   = reset_bit[c];
-    assign chan_rst_n[c] = rst_n & !reset_bit[c];
+    // Scan shift holds the channel reset inactive: reset_bit shifts with its
+    // chain, and the channel's reset synchronizer stages are in chains too
+    assign chan_rst_n[c] = rst_n & (!reset_bit[c] | test_mode);
 
   end
 

@@ -175,7 +175,24 @@ module dispatch
   // Outstanding lookups per channel and epoch
   // -------------------------------------------------------------------------
 
-  logic [8:0] count [CHANNELS][2];
+  logic [8:0]          count [CHANNELS][2];
+  logic [CHANNELS-1:0] pop_lookup_q;
+  logic [CHANNELS-1:0] pop_epoch_q;
+
+  // A pop is counted in the cycle after the result leaves its channel. The
+  // result word comes from the channel's mclk side, and a register here
+  // keeps it out of the counters' adders. The sequencer holds results back
+  // for two cycles before a forced reset, so no pop is still waiting here
+  // when flush takes the count as lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_lookup_q <= '0;
+      pop_epoch_q  <= '0;
+    end else begin
+      pop_lookup_q <= pop_lookup;
+      pop_epoch_q  <= pop_epoch;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,9 +212,9 @@ module dispatch
           count[i][1]    <= 9'd0;
           total[i]       <= 9'd0;
         end else begin
-          count[i][0] <= count[i][0] + 9'(chosen[i] && !head_epoch) - 9'(pop_lookup[i] && !pop_epoch[i]);
-          count[i][1] <= count[i][1] + 9'(chosen[i] && head_epoch) - 9'(pop_lookup[i] && pop_epoch[i]);
-          total[i]    <= total[i] + 9'(chosen[i]) - 9'(pop_lookup[i]);
+          count[i][0] <= count[i][0] + 9'(chosen[i] && !head_epoch) - 9'(pop_lookup_q[i] && !pop_epoch_q[i]);
+          count[i][1] <= count[i][1] + 9'(chosen[i] && head_epoch) - 9'(pop_lookup_q[i] && pop_epoch_q[i]);
+          total[i]    <= total[i] + 9'(chosen[i]) - 9'(pop_lookup_q[i]);
         end
       end
     end
