@@ -190,7 +190,8 @@ The findings of the first review are listed in the following table.
      - Run 9: recovery and removal pass in both levels' sign-off. Flat timing
        finds, in shift mode only, removal -0.594 ns at the slow corner (run 10) from the
        top's ``in_reset`` register into a channel's branch reset synchronizer,
-       a path that only flat timing sees; not yet mended.
+       a path that only flat timing sees. Run 11 removes that path in shift
+       mode: ``test_mode`` now holds the channel reset at ``rst_n`` (row R37).
 
 
 3 Second review
@@ -524,17 +525,38 @@ each was worked through like a plan finding before it was adopted.
        scan path inside the top, and the removal miss of row R14.
 
    * - R37
-     - The clock gates that synthesis infers (``sg13g2_slgcp_1``) have their
-       test enable tied low, so in shift mode their registers take a clock
-       only while the gate's functional enable is high. The scan shift
-       simulation of the top's final netlist fails 12 of its 20 chains, all
-       of them channel chains, which pass in the channel's own simulation of
-       the same netlist, where the channel's inputs are held still. At the
-       top those inputs come from registers that shift. The failing channel
-       chain on ``clk_core`` holds 768 registers behind 8 such gates.
+     - The scan shift simulation of the top's final netlist fails 12 of its
+       20 chains, all of them channel chains, which pass in the channel's own
+       simulation of the same netlist. The cause first given here, inferred
+       clock gates with their test enable tied low, was wrong: the scan stage
+       already moves every inferred gate's test enable to ``scan_en`` (40 at
+       the top, 28 in the channel), and the channel's final netlist has no
+       gate with a tied test enable. The cause is the channel reset. At the
+       top it was ``rst_n & !reset_bit``, and the sequencer's ``reset_bit``
+       registers shift with the top's chains, so each channel's reset input
+       toggled while its reset synchronizer stages, which sit on three of
+       its four chains, were shifting. The one channel chain that passes
+       holds no synchronizer stage.
      - serious
-     - Open. Each inferred gate's test enable is to be tied to ``test_mode``
-       in the scan stage, which needs both levels laid out again. The link
-       between the failing chains and the gates is reasoned from the
-       netlists, not yet shown by a simulation.
-     - Run 9, ``make NETLIST_STAGE=final intrados_lpm-scan-shift``.
+     - Fixed in the RTL: ``test_mode`` holds each channel's reset input at
+       ``rst_n`` (``clock_reset_ctrl``), as it already holds every
+       synchronizer's output.
+     - Run 9, ``make NETLIST_STAGE=final intrados_lpm-scan-shift``: 8 of 20
+       chains. Run 11: see the run record.
+
+   * - R38
+     - Flat timing of run 10 reads -0.798 ns at the slow corner on the
+       crossing from a channel's result FIFO words (``mclk``) into the top's
+       outstanding counters: 1.97 ns inside the channel and 3.45 ns in the
+       counters' adders, against the crossing's 5 ns bound. The top's placed
+       timing read -1.214 ns, all of it on controller inputs timed with
+       ``mclkN`` ideal, which leaves out the partition's own 1.74 ns of mclk
+       latency that the controller budgets, counted from the mclk pin, take
+       in; after the tree the same paths pass by 0.61 ns.
+     - moderate
+     - ``dispatch`` registers ``pop_lookup`` and ``pop_epoch`` before the
+       counters, so a result leaves the counts one cycle later (never early).
+       The top's func SDC propagates ``mclk0`` to ``mclk3``, which have no tree
+       at the top. The top's sign-off still reads the crossing through the
+       channel views, whose arcs carry the channel's mclk latency.
+     - Bench (run 11), flat timing and placed timing of run 11.

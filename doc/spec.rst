@@ -288,7 +288,9 @@ table in ``top_walk``. A lookup with no TBM node, or with no child for key[23:20
 ends at the top and goes to ``rsp_merge``. The others go to ``dispatch`` with
 their key[19:0], tag, epoch, L0 node index and best result so far.
 ``dispatch`` sends each to the running channel with the fewest outstanding lookups
-among those whose ``dsp_ready`` is high. ``rsp_merge`` holds its answers while
+among those whose ``dsp_ready`` is high. A result leaves the counts one cycle
+after ``rsp_merge`` takes it from its channel, from a register, so that a count
+is one high for that cycle and never low. ``rsp_merge`` holds its answers while
 ``rsp_ready`` is low, so back-pressure reaches the channels through ``res_fifo``.
 
 4.2 Channel
@@ -541,7 +543,9 @@ In shift mode the root gates are held open by their test enable. The channel's
 shift SDC names the clock on its ``clk_core`` pin ``clk_scan``. ``test_mode``
 holds the outputs of the reset synchronizers inactive, but their own stages are
 reset by ``rst_n`` and sit on the chains, so ``rst_n`` must be held high while
-the chains shift.
+the chains shift. For the same reason ``test_mode`` holds each channel's reset
+input high at the top: the channel reset is ``rst_n`` and not the sequencer's
+reset register, which shifts with its chain.
 
 The block has 20 scan chains, allotted as the following table shows. No chain
 crosses a root.

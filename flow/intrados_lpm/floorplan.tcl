@@ -126,21 +126,23 @@ place_clock_roots
 # buffer_ports passes them by. Each ran unbuffered from its north pin to all
 # four partitions: 4.0 ns of slew at the ring multiplexer's select, and
 # 1,665 fF on clk_scan in shift (run 10). Each now gets a strong buffer
-# below its pin, and a buffer of its own for each partition's pin.
-# insert_buffer appends a number to the names given.
+# behind its pin, and a buffer of its own for each partition's pin, which
+# global placement places. insert_buffer appends a number to the names
+# given.
 proc buffer_test_net {port} {
   set block [ord::get_db_block]
-  set box   [[$block findBTerm $port] getBBox]
-  set x     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y     [expr {[ord::dbu_to_microns [$box yMin]] - 20.0}]
-  set root  [insert_buffer -buffer_cell $::test_root_cell -net $port -buffer_name ${port}_root \
-               -location [list $x $y]]
-  set root_net [[[sta::sta_to_db_inst $root] findITerm X] getNet]
+  set root  [sta::sta_to_db_inst [insert_buffer -buffer_cell $::test_root_cell -net $port \
+                                     -buffer_name ${port}_root]]
+  set root_net [[$root findITerm X] getNet]
+  set buffers  [list $root]
   for {set channel 0} {$channel < 4} {incr channel} {
-    lassign [[[$block findInst u_channel$channel] findITerm $port] getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell $::test_channel_cell -net [$root_net getName] \
-      -load_pins [get_pins u_channel$channel/$port] -buffer_name ${port}_channel$channel \
-      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+    lappend buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell $::test_channel_cell \
+      -net [$root_net getName] -load_pins [get_pins u_channel$channel/$port] \
+      -buffer_name ${port}_channel$channel]]
+  }
+  # insert_buffer puts each buffer next to its pins, off the rows
+  foreach buffer $buffers {
+    $buffer setPlacementStatus UNPLACED
   }
   puts "$port: [llength [$root_net getITerms]] pins on its root buffer's net"
 }
@@ -169,6 +171,11 @@ foreach port [get_ports $ring_delay_ports] {
       -load_pins [get_pins [$buffer getName]/A] -buffer_name ${name}_delay
   }
   incr delay_cells
+}
+foreach inst [$block getInsts] {
+  if {[string match ring_*_delay* [$inst getName]]} {
+    $inst setPlacementStatus UNPLACED
+  }
 }
 puts "ring ports with a delay cell: $delay_cells"
 if {$delay_cells != 98} {
