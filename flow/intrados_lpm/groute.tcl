@@ -1,0 +1,147 @@
+# ---------------------------------------------------------------------------
+# groute.tcl
+# Top-level global route, antenna repair, congestion map and picture
+#
+# The partition's stage (flow/groute.tcl) with one change: the repair
+# between the first route and the final one works on placement estimates,
+# outside the incremental router (see below).
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/repair.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints
+
+# -- Diodes at the partitions' edges ---------------------------------------
+
+# A partition's abstract has no antenna values, so a top net into one of its
+# inputs, or from one of its outputs, can break the rule in the GDS while
+# the router's check passes. Each such pin and each gate that a partition
+# drives gets a diode beside it. Clock pins are left alone.
+if {[llength $hard_blocks]} {
+  set block  [ord::get_db_block]
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[string match *clk* [[$iterm getMTerm] getName]]} continue
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        if {!$found} continue
+        set cell [odb::dbInst_create $block $diode partition_diode_[incr diodes]]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "partition diodes: $diodes"
+  global_connect
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+}
+
+# -- Global route -----------------------------------------------------------
+
+# Reserving more of Metal2 and Metal3 for pin access roughly halves the
+# detailed route on this kit. These are set here and not in placement,
+# where they would inflate the cells.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/groute_congestion.rpt
+
+# -- Repair after the first route ---------------------------------------------
+
+# On this netlist (run 11) both ways of repairing on the global route's
+# parasitics stopped: repair_timing inside the incremental router with
+# GRT-0228 (an edge usage of 65535, an underflow in the router's
+# bookkeeping), and repair_design outside it with a segmentation fault. The
+# repair here therefore works on placement estimates, as after the tree, and
+# the ECO stage repairs again on extracted wires. remove_buffers ran in the
+# clock-tree stage at this level, so the rebuffer chains go here too: the
+# first version of this stage left 22 in a row on a ring crossing (3.3 ns).
+estimate_parasitics -placement
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -repair_tns 100
+remove_rebuffer_chains
+repair_recovery {estimate_parasitics -placement}
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+join_regions
+detailed_placement
+
+# Every net is routed again on the repaired placement
+global_route -allow_congestion -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/groute_congestion.rpt
+set messages [utl::teeStringEnd]
+
+# The router's final table ends with the total overflow, which the detailed
+# route stage reads before it starts
+set overflow ""
+foreach line [split $messages "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} {
+  error "no total overflow in the global router's report"
+}
+set summary [open $build/groute_overflow.txt w]
+puts $summary $overflow
+close $summary
+puts "global route overflow $overflow"
+
+# -- Antennas ---------------------------------------------------------------
+
+# Repair needs a route without overflow, which is also what the detailed
+# route stage asks for
+if {$overflow == 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas -report_file $build/groute_antenna.rpt
+} else {
+  puts "antenna repair not run: global route overflow $overflow"
+}
+
+# -- Routed timing ----------------------------------------------------------
+
+estimate_parasitics -global_routing
+check_constraints
+
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner slow -fields {fanout cap slew} > $build/groute_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -corner fast > $build/groute_hold.rpt
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# -- Pictures ---------------------------------------------------------------
+
+# The congestion map exists only in this session, so the pictures are drawn
+# here. The GUI runs offscreen (QT_QPA_PLATFORM=offscreen).
+gui::show "source flow/picture.tcl" false
+
+write_db $build/groute.odb
+write_guides $build/groute.guide
