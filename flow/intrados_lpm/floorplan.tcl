@@ -26,6 +26,33 @@ repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# The top's own chain outputs are tied low until the chains are stitched,
+# which gives them a buffer of their own. The buffer that buffer_ports put
+# on such a port was left driving a net named after the port, which the
+# written netlist then drove twice: the scan shift simulation of run 11
+# failed the top's four chains on it, and flat timing found the net partly
+# annotated. The buffer goes, and the port takes the tie net back.
+set untied 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  set driver   [$port_net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer   [$driver getInst]
+  set tie_net  [[$buffer findITerm A] getNet]
+  set tie      [$tie_net getFirstOutput]
+  if {$tie eq "NULL" || ![string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} continue
+  odb::dbInst_destroy $buffer
+  $bterm disconnect
+  odb::dbNet_destroy $port_net
+  $bterm connect $tie_net
+  incr untied
+}
+puts "tied scan outputs without a port buffer: $untied"
+if {$untied != 4} {
+  error "expected the top's 4 tied scan outputs, found $untied"
+}
+
 # -- Channel partitions -----------------------------------------------------
 
 # u_channel0 to u_channel3 stand in a row, west to east, on the south strip.
@@ -172,9 +199,12 @@ foreach port [get_ports $ring_delay_ports] {
   }
   incr delay_cells
 }
+# Held from the repairs, which took them out as needless buffers in the
+# first layout of run 11
 foreach inst [$block getInsts] {
   if {[string match ring_*_delay* [$inst getName]]} {
     $inst setPlacementStatus UNPLACED
+    $inst setDoNotTouch 1
   }
 }
 puts "ring ports with a delay cell: $delay_cells"
