@@ -189,13 +189,16 @@ foreach port $test_nets {
 set delay_cells 0
 foreach port [get_ports $ring_delay_ports] {
   set name   [get_name $port]
+  # Bracketed names do not come back from sign-off's SPEF: with them, the
+  # 192 nets of these cells read as partly annotated (run 11)
+  set cell_name [string map {[ _ ] {}} $name]_delay
   set buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
   if {[get_property $port direction] eq "input"} {
     insert_buffer -buffer_cell $ring_delay_cell -net [[[$buffer findITerm X] getNet] getName] \
-      -buffer_name ${name}_delay
+      -buffer_name $cell_name
   } else {
     insert_buffer -buffer_cell $ring_delay_cell -net [[[$buffer findITerm A] getNet] getName] \
-      -load_pins [get_pins [$buffer getName]/A] -buffer_name ${name}_delay
+      -load_pins [get_pins [$buffer getName]/A] -buffer_name $cell_name
   }
   incr delay_cells
 }

@@ -90,6 +90,19 @@ remove_rebuffer_chains
 repair_recovery {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+
+# The floorplan holds the ring ports' delay cells from the repairs with
+# dont_touch. The router and global_connect pass such cells by, which left
+# their 196 supply pins and nets open in run 11, so the hold ends here.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr held
+  }
+}
+puts "cells released from dont_touch: $held"
+global_connect
 join_regions
 detailed_placement
 
