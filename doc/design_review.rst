@@ -542,7 +542,7 @@ each was worked through like a plan finding before it was adopted.
        ``rst_n`` (``clock_reset_ctrl``), as it already holds every
        synchronizer's output.
      - Run 9, ``make NETLIST_STAGE=final intrados_lpm-scan-shift``: 8 of 20
-       chains. Run 11: see the run record.
+       chains. Run 11: 20 of 20 chains pass on the final netlists.
 
    * - R38
      - Flat timing of run 10 reads -0.798 ns at the slow corner on the
@@ -559,4 +559,7 @@ each was worked through like a plan finding before it was adopted.
        The top's func SDC propagates ``mclk0`` to ``mclk3``, which have no tree
        at the top. The top's sign-off still reads the crossing through the
        channel views, whose arcs carry the channel's mclk latency.
-     - Bench (run 11), flat timing and placed timing of run 11.
+     - Run 11: the bench passes at 0.80 lookups per cycle; the top places at
+       -0.013 ns; flat timing no longer fails on the ``res_data`` crossing
+       (func slow -0.108 ns, on ring crossings). The top's sign-off reads
+       -1.820 ns on the crossing through the views (-3.41 ns in run 10): open.

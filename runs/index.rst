@@ -42,16 +42,23 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 10      run10_channel_eco_top_trees   intrados     clock tree    -0.935    -11.7       +0.030      n/a       not run       5,060,000
 10      run10_channel_eco_top_trees   intrados     global route  -0.954    -49.0       -0.018      0         not run       n/a
 10      run10_channel_eco_top_trees   intrados     after ECO     -0.594    -7.75       +0.032      0         0 (sign-off)  5,073,000
+11      run11_top_scan_reset_pops     intrados     placement     -0.013    -0.013      -1.676      n/a       not run       4,993,000
+11      run11_top_scan_reset_pops     intrados     clock tree    -0.633    -7.35       +0.031      n/a       not run       5,058,000
+11      run11_top_scan_reset_pops     intrados     global route  -0.654    -58.2       -0.134      0         not run       n/a
+11      run11_top_scan_reset_pops     intrados     after ECO     -0.134    -1.74       +0.011      0         0 (sign-off)  5,069,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its rows are the figures of runs 10.20 (channel) and 10 (top).
+``record`` check asks for; its rows are the figures of runs 10.20 (channel) and 11 (top).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``58d87d2``, the last change to ``rtl/``, from run 9 on. The
-runs of this commit's RTL found no failing test, and the bench, coverage (at least 99% of
-lines and branches at both levels, in CI) and mutants pass in both levels' sign-off of
-run 9. A later RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit and in the run that follows it.
+The RTL was frozen at commit ``58d87d2``, the last change to ``rtl/``, from run 9 on. The
+runs of that RTL found no failing test, and the bench, coverage (at least 99% of lines and
+branches at both levels, in CI) and mutants passed in both levels' sign-off of run 9. A
+later RTL change needs a reason from a report, a review finding or a failing test, named
+in its commit and in the run that follows it. Commit ``16ba40e`` is such a change: two top
+modules, for review rows R37 (the scan shift simulation failed 12 chains) and R38 (flat
+timing -0.798 ns), with the bench and mutants passing again in run 11. The freeze now
+stands at ``16ba40e``.
