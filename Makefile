@@ -16,6 +16,7 @@ include scripts/checks.mk
 include flow/views/views.mk
 include scripts/storm/storm.mk
 include scripts/block_power/block_power.mk
+include tests/formal/formal.mk
 
 # -- Function -----------------------------------------------------------------
 
@@ -47,8 +48,8 @@ early: $(FLOW_BUILD)/lpm_channel/place.odb $(FLOW_BUILD)/intrados_lpm/synth.v
 # -- Continuous integration ---------------------------------------------------------
 
 test: ci
-ci: bench mutants coverage four-state lpm_channel-place lpm_channel-check-floorplan check-floorplan-fails \
-    lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early
+ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_channel-check-floorplan \
+    check-floorplan-fails lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early
 
 # -- Sign-off --------------------------------------------------------------------
 
@@ -57,7 +58,7 @@ signoff: flow-channel flow-top
 	status=0; \
 	$(SIGNOFF) run signoff/lpm_channel.toml || status=1; \
 	$(SIGNOFF) run signoff/intrados_lpm.toml || status=1; \
-	$(MAKE) faults four-state || status=1; \
+	$(MAKE) faults four-state formal formal-fails || status=1; \
 	$(MAKE) level-checks || status=1; \
 	$(MAKE) lpm_channel-check-routed-floorplan intrados_lpm-check-routed-floorplan || status=1; \
 	$(MAKE) storm block-power || status=1; \

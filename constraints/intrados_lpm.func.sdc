@@ -127,13 +127,22 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# stop_req, stop_ack and the channel resets cross between clk_core and each
-# channel's mclk through two-stage synchronizers
+# stop_req and the channel resets cross from clk_core to each channel's
+# mclk through two-stage synchronizers inside the channel
 foreach channel {0 1 2 3} {
   set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks mclk$channel]
-  set_max_delay 5.0 -ignore_clock_latency -from [get_clocks mclk$channel] -to [get_clocks clk_core]
 
   # Hold has no meaning between asynchronous clocks
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks mclk$channel]
-  set_false_path -hold -from [get_clocks mclk$channel] -to [get_clocks clk_core]
+
+  # Every channel output that the top samples leaves from a clk_core
+  # register, so with the channels read by their timing views no path runs
+  # from mclkN to clk_core. Flat timing reads the channels' netlists and
+  # sets flat_channels: the channels' own crossings from mclk to clk_core
+  # (the FIFO pointers, the read word and the stop acknowledge) then take
+  # the same bound, with no hold check.
+  if {[info exists ::flat_channels]} {
+    set_max_delay 5.0 -ignore_clock_latency -from [get_clocks mclk$channel] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks mclk$channel] -to [get_clocks clk_core]
+  }
 }

@@ -111,12 +111,11 @@ on it. ``mclkN`` has no cell at the top. Its pin is wired across the 25.2 um
 south strip straight to the ``mclk`` pin of its channel.
 
 The top's ``clk_core`` multiplexer and gate and its ``clk_ring`` multiplexer
-stand on the rows next to their pins. In the channel of run 12.21 the
-multiplexer stands next to the ``mclk`` pin and the gate's ``sg13g2_buf_16`` in
-the port strip beside it, but the gate itself stands about 250 um north of them.
-The gate's output comes 1.06 ns after the pin's edge at the slow corner, with
-0.48 ns of slew on the wire back to its buffer, and the gated tree starts at
-1.36 ns (sign-off setup report of run 12.21).
+stand on the rows next to their pins. In the channel the multiplexer and the
+gate stand next to the ``mclk`` pin, with the gate's ``sg13g2_buf_16`` beside
+them. ``clk_scan`` reaches the multiplexer from its pin among the pins to the
+top, about 1,700 um away, through six ``sg13g2_buf_16`` about 250 um apart.
+Antenna repair no longer moves the gate (review row R54).
 
 The inferred gates of both levels take ``scan_en`` on their test enable (the
 scan stage moves them there), so they are open in shift mode.
@@ -134,21 +133,23 @@ latency from its timing view. The ungated branch is balanced to the gated
 tree in the same way, because its registers meet ports (``req_valid``).
 
 The ``clk_ring`` tree and the channel's ``mclk`` and ``clk_core`` trees are
-built by the tree builder. A tree-builder net that drives more than eight clock
-pins gets a level of buffers in groups of eight, for the kit's fanout limit
-(five nets at the top in run 12, none in the channel in run 12.21).
+built by the tree builder, with its insertion delay off in the channel. A
+tree-builder net that drives more than eight clock pins gets a level of buffers
+in groups of eight, for the kit's fanout limit.
 
-In the channel the tree builder's own insertion delay is turned off, because it
-padded the ungated ``mclk`` branch with chains of size-16 buffers that
-overflowed the port strip. The branch's registers stand in the port strip next
-to the root, and 18 delay cells bring its leaves to within 0.25 ns of the gated
-tree (run 12.21). Three of its registers (``gate_enable``, ``idle_count[1]`` and
-``stop_done``) share one net with the root gate's clock pin, which the delay
-cells do not reach. They see ``mclk`` 0.54 ns after the pin at the slow corner,
-against 2.16 to 3.18 ns for every other ``mclk`` register, and they set the
-``mclk`` skew of section 8. The read clocks of the three context SRAMs are
-taken ahead of the tree's balancing delay buffers, but with the insertion delay
-off the tree builder added none, so this rule moves nothing in run 12.21.
+In the channel the registers that hang straight on a root's net, ahead of the
+``mclk`` root gate (``chan_ctrl``'s stop, wake and gate-enable logic and
+``stop_done``) and on the ``clk_core`` pin (``res_fifo``'s read side, the
+acknowledge synchronizer and the other registers without an inferred gate),
+are taken off that net while the tree builder runs. Each group then gets a
+tree of ``sg13g2_buf_16`` of its own, and delay cells bring it to within
+0.25 ns of the rest of its clock. Registers behind the channel's inferred gates
+arrive up to about 0.8 ns after the others, because the tree builder puts each
+gate level with the registers. The controller command registers
+(``mc_cmd_wdata``, ``mc_cmd_addr``, ``mc_cmd_tag``) take no inferred gate, so
+that they sit near the mean arrival like the other port registers. The read
+clocks of the three context SRAMs are taken ahead of any balancing delay
+buffers of the tree builder.
 
 2.4 Gate enables
 ----------------

@@ -611,18 +611,24 @@ each was worked through like a plan finding before it was adopted.
        same word whenever ``res_valid`` is 1, and the bench passes all its
        runs, so a fault there goes unseen.
      - moderate
-     - Open. A check that ``res_data`` holds its value while ``res_valid``
-       is low, outside the edge at which a channel reset asserts, sees the
-       fault, but the bench tests the channel only at the top's ports, and
-       sign-off's design check rejects a bench that reaches inside the
-       design. The property belongs in a formal check of
-       ``lpm_async_fifo``, which does not exist yet.
-     - Reading of the changed plan: the check, added to a copy of the bench
-       with references into the design, passed the design on 21 of 21 runs
-       (about 1.09 million checks) and failed the copy without the enable on
-       every run. Run 12: the same check in the bench failed sign-off's
-       design check (12 places where the bench reaches inside the design)
-       and was taken out.
+     - A formal check of ``lpm_async_fifo`` with ``READ_REGISTER`` set, at
+       the channel's 32-bit width, with free write and read clocks and both
+       ends reset through ``lpm_reset_sync`` from one reset. k-induction at
+       depth 24 proves, for any clock ratio, clock stop and reset timing,
+       that the read word does not change at a read-clock edge after which
+       ``rd_empty`` is 1, outside the read reset and during it, and that
+       every valid word is the word written for that position, in order.
+       The edge at which the read reset asserts is left out, because the
+       reset sets ``rd_empty`` while that edge can still load a word. Each
+       synchronizer stage is an exact sample, so metastability is not
+       covered, and neither are shift mode nor the ``core_ready`` term of
+       ``res_valid``.
+     - ``make formal``: proof by k-induction at depth 24 in 18 s, and every
+       cover reached. ``make formal-fails``: with the load enable tied to 1
+       the proof fails on the held-word property at step 6. The check, added
+       to a copy of the bench with references into the design, had passed
+       the design on 21 of 21 runs and failed the copy without the enable;
+       sign-off's design check rejects such a bench (run 12).
 
    * - R42
      - The top band at the outline goal, 244 um instead of 296 um, overflowed
@@ -783,3 +789,95 @@ each was worked through like a plan finding before it was adopted.
      - Run 12 channel mutation run; a probe outside the bench counted 48
        channel resets asserted with ``s2_valid`` high and 43 with
        ``rd_valid`` high, with at least two gated edges in reset each time.
+
+   * - R52
+     - In shift mode every clock of the channel carries ``clk_scan``, and the
+       port budgets count from the mean arrival over all its registers, which
+       the ``mclk`` side sets. ``clk_scan`` crosses the channel to the
+       ``mclk`` root, unbuffered 1.2 ns at the slow corner. The ``clk_core``
+       side's registers then stood up to 2.06 ns before the mean (against
+       1.5 ns), and its outputs missed shift-mode hold by up to 0.60 ns
+       after delay cells that had been sized from func-mode slack (run 12).
+       Those cells also sat on ``dsp_ready`` in func mode, in the top's
+       worst paths.
+     - serious
+     - ``clk_scan`` reaches the ``mclk`` multiplexer through six size-16
+       buffers. The shift-mode delay cells are counted from hold slack
+       measured in a session that reads the shift SDC, in rounds, with small
+       buffers for the last part of a deficit. Two further fixes were tried
+       and rejected. A root next to the ``clk_scan`` pin put 0.5 ns on
+       ``mclk``, and the global route overflowed over ``u_ctx_next`` (84 and
+       196 in two trials). A ``clk_core`` tree held to at least 1.75 ns
+       kept the port registers within 1.35 ns of the shift mean, but the top's
+       ``clk_core`` insertion, limited to 2.7 ns, includes the channel's.
+       The shift-mode port skew therefore stays open.
+     - Run 13 trials at the clock-tree stage: shift-mode skew over all
+       registers 1.97 ns unbuffered, 1.67 ns with the buffers, 1.35 ns with
+       the 1.75 ns floor, 1.57 ns with the root at the ``clk_scan`` pin.
+       Channel sign-off of run 13: shift-mode hold passes at every corner;
+       shift-mode port skew 1.788 ns against 1.5 ns stays open.
+
+   * - R53
+     - With the tree builder's insertion delay off, registers behind the
+       channel's inferred gates arrived up to 0.8 ns after the others, and the
+       ``mclk`` and ``clk_core`` port skews failed (0.604 and 0.656 ns against
+       0.5 ns, run 12): the controller command registers sit behind gates,
+       and ``res_fifo``'s read side hangs on the ``clk_core`` root beside the
+       gates. With the insertion delay on, the tree builder padded every
+       ``mclk`` register to the latest gated one, 3.5 to 3.9 ns. Without any
+       gate on the gated ``mclk`` the channel gained 1,500 enable
+       multiplexers, and its global route overflowed over ``u_ctx_next``.
+     - serious
+     - The controller command registers (``mc_cmd_wdata``, ``mc_cmd_addr``,
+       ``mc_cmd_tag``) take no inferred gate, and the port strip holds the
+       cells that feed their own outputs back. Registers that hang straight on
+       a root's net, ahead of its gate or on the port, are off their nets
+       while the tree builder runs, and get a buffer tree of their own,
+       padded to within 0.25 ns of the rest of their clock. Registers behind
+       the remaining gates still arrive up to 0.8 ns late, which the
+       block-level skew check sees.
+     - Run 13 trials: with no gates on the gated ``mclk``, skew over all
+       ``mclk`` registers 0.175 ns, overflow 200 to 1,769 and setup
+       -1.2 to -1.8 ns at global route; with only the command registers
+       ungated, overflow 0 and -0.155 to -0.355 ns. Channel sign-off of run
+       13: func-mode port skew passes for both clocks, and clock slew at the
+       typical corner is 143 ps against 150 ps.
+
+   * - R54
+     - Antenna repair sets every cell to PLACED before it legalizes. It moved
+       the channel's ``mclk`` root gate, which stood in the port strip and
+       belonged to no group of that region, 250 um north, and the gated tree
+       then started 1.36 ns after the pin (run 12).
+     - moderate
+     - Fixed cells join their region's group, and antenna repair restores
+       their status afterwards.
+     - Run 13: a trial of the global-route stage on the clock-tree database
+       of run 12 showed the move with the gate in no group and none with it
+       in the strip's group. The root feed buffers, held with dont_touch,
+       had no supply connection in the database until the final stage
+       released them; the channel's grid check then passed (sign-off of run
+       13).
+
+   * - R55
+     - Every channel output that the top samples leaves from a ``clk_core``
+       register, so the top's bounds from ``mclkN`` to ``clk_core`` match no
+       path when the channels are read by their timing views (sign-off's
+       exceptions check, run 12). Flat timing reads the channels' netlists,
+       where the channels' own crossings need those bounds.
+     - low
+     - The bounds apply only where flat timing sets ``flat_channels`` before
+       it reads the top's SDC.
+     - Planned for the sign-off and flat timing of run 13.
+
+   * - R56
+     - The channels' ``dsp_ready`` reached the enable of the dispatch head's
+       inferred gate at the ``clk_core`` root 1.417 ns late, and the gates of
+       the ``dsp_data`` registers up to 0.797 ns late (run 12), because a
+       gate at the root sees the clock about 1.3 ns before its registers.
+     - serious
+     - The dispatch head and the ``dsp_data`` registers take no inferred
+       gate. Their enables become multiplexers ahead of the registers.
+     - Run 13 trial of the top on the channel views of run 12: no
+       ``dsp_ready`` path left among the worst at the clock-tree stage; at
+       global route the worst is the write path to the outer channels'
+       ``dsp_data`` registers.

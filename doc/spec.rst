@@ -470,12 +470,23 @@ Each root starts with a test multiplexer (``lpm_clock_mux``), which selects
 * ``clk_ring`` passes its multiplexer into the ring tree with no gate, because
   the ring node must forward every packet.
 * ``mclk`` in each channel passes the multiplexer and splits into an ungated
-  branch for ``chan_ctrl`` and a root gate for the gated ``mclk`` tree. Delay
-  cells ahead of the ungated branch bring it to within 0.25 ns of the gated
-  tree's insertion, since the tree builder leaves it about 0.75 ns early and
+  branch for ``chan_ctrl`` and a root gate for the gated ``mclk`` tree. The
+  ungated branch's registers get a buffer tree of their own, and delay cells
+  ahead of it bring it to within 0.25 ns of the gated tree's insertion, since
   the block's skew limit is 0.6 ns.
 * A channel's ``clk_core`` pin feeds its ``clk_core`` side directly. It already
   comes from the top's gated tree and carries ``clk_scan`` in shift mode.
+
+In shift mode ``clk_scan`` reaches the channel's ``mclk`` root across the
+channel, through a run of size-16 buffers from its pin among the pins to the
+top, about 1.0 ns after ``mclk`` reaches it in func mode. The mean arrival that
+the shift-mode port budgets count from follows the ``mclk`` side, and the
+channel's ``clk_core`` registers stand about 1.6 ns before it, over the limit of
+1.5 ns. The ``clk_core`` side can't be made later, because the top's
+``clk_core`` insertion budget of 2.7 ns includes it, and a root next to the
+``clk_scan`` pin put 0.5 ns on ``mclk`` and crowded the route over
+``u_ctx_next``. The ``clk_core`` side's outputs carry delay cells for
+shift-mode hold, counted from a shift-mode timing session.
 
 A register on the ungated branch that meets a port, such as the one that samples
 ``req_valid``, is balanced to the gated tree's insertion. Port registers must sit
@@ -491,15 +502,23 @@ the top's ``clk_core`` paths.
 The multiplexer and the root gate of each root stand on the rows next to the
 clock's pin, because the tree builder leaves the net from the pin unbuffered.
 The root gate has only a size-1 cell in the kit, so a size-16 buffer next to it
-drives the first wire of the tree. The tree builder balances the SRAMs against
-the registers behind the inferred clock gates with chains of delay buffers. The
-read clocks of the three context SRAMs skip those chains, which gives the read
-data about 0.7 ns more, at the cost of setup on the read address, which has
-more than 2.5 ns to spare.
+drives the first wire of the tree.
+
+The tree builder runs with its insertion delay off in the channel, since with
+it on it padded every ``mclk`` register to the latest one behind an inferred
+gate. Registers behind the inferred gates so arrive up to 0.8 ns after the
+others. The controller command registers, which meet ports, take no inferred
+gate and sit near the mean arrival. Registers that hang straight on a root's
+net, ahead of its gate or on the ``clk_core`` pin, are taken off it while the
+tree builder runs and get a buffer tree of their own, padded to within
+0.25 ns of the rest of their clock.
 
 The top's ``clk_core`` tree is built by the flow's own step. Every clock gate that
 synthesis infers stands at the root beside the root gate, each with a size-16
-buffer. The registers of each gate, those of the root gate and the ungated branch
+buffer. The dispatch head and the channels' ``dsp_data`` registers take no
+inferred gate, because their enables depend on the channels' ``dsp_ready``,
+which arrives late in the cycle, and a gate at the root sees the clock about
+1.3 ns before its registers do. The registers of each gate, those of the root gate and the ungated branch
 each get a binary tree of ``sg13g2_inv_16`` over the eight core columns that they
 fill, with nodes at most 430 um apart and no leaf of more than 64 registers. The
 channels' ``clk_core`` pins hang on two trunks along their north edges. The tree

@@ -411,6 +411,125 @@ if {![llength $leaves]} {
   repair_clock_inverters
 }
 
+# -- Root feeds ---------------------------------------------------------------
+
+# The tree builder leaves a root multiplexer's inputs alone, and clk_scan
+# clocks nothing in func mode. Unbuffered across the channel to the mclk
+# multiplexer, clk_scan took 1.2 ns at the slow corner (run 13 trial). A
+# multiplexer input that comes from a port further away than the spacing
+# gets a run of strong buffers, where the level asks for it
+# (cts_root_feeds).
+set feed_spacing 250000
+foreach mux [$block getInsts] {
+  if {![info exists cts_root_feeds] || !$cts_root_feeds} break
+  if {![string match *_mux.u_mux [$mux getName]]} continue
+  foreach leg {A0 A1} {
+    set input [$mux findITerm $leg]
+    set net   [$input getNet]
+    if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
+    set pin    [[lindex [$net getBTerms] 0] getBBox]
+    set from_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set from_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$input getAvgXY] found to_x to_y
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set hops [expr {int(ceil(double($distance) / $feed_spacing))}]
+    if {$hops < 2} continue
+    $input disconnect
+    set feed $net
+
+    # Away from the port's edge first, then along it
+    set across [expr {abs($to_y - $from_y)}]
+    for {set hop 1} {$hop < $hops} {incr hop} {
+      set walked [expr {double($hop) / $hops * $distance}]
+      if {$walked <= $across} {
+        set x $from_x
+        set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * $walked}]
+      } else {
+        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($walked - $across)}]
+        set y $to_y
+      }
+      set feed [clock_cell sg13g2_buf_16 [string map {. _} [$mux getName]]_${leg}_feed$hop $feed $x $y]
+      [[$feed getFirstOutput] getInst] setDoNotTouch 1
+    }
+    $input connect $feed
+    puts "[$mux getName] $leg: fed through [expr {$hops - 1}] buffers over [expr {$distance / 1000}] um"
+  }
+}
+
+# -- Registers kept off the tree ------------------------------------------------
+
+# A level may take registers off their clock nets while the tree builder
+# runs (cts_detach_direct_clocks): those that hang on a clock's port net or,
+# past its feed buffers and root multiplexer, on the net ahead of its root
+# gate. The tree builder, with its insertion delay on, padded that ungated
+# branch with chains of strong buffers. With it off, it puts registers on a
+# net with inferred gates level with the gates, about 0.6 ns before the
+# gated registers. Such registers get a tree of their own after the tree
+# builder, which the balance below pads.
+proc root_net {net} {
+  while {1} {
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![string match sg13g2_mux2_* [[$cell getMaster] getName]] && ![string match *_feed* [$cell getName]]} break
+    set net [[$cell findITerm X] getNet]
+  }
+  return $net
+}
+
+set detached [dict create]
+if {[info exists cts_detach_direct_clocks]} {
+  foreach port $cts_detach_direct_clocks {
+    set net [root_net [[$block findBTerm $port] getNet]]
+    set found 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+        dict lappend detached [$net getName] $load
+        incr found
+      }
+    }
+    if {!$found} {
+      error "no register hangs on the root net of $port"
+    }
+  }
+}
+dict for {net pins} $detached {
+  foreach pin $pins {
+    $pin disconnect
+  }
+  puts "detached from $net during the tree: [llength $pins] registers"
+}
+
+# Buffers of at most eight loads each, nested by position
+proc attach_tree {net pins name} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count  [llength $pins]
+  set buffer [clock_cell sg13g2_buf_16 $name $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  if {$count <= 8} {
+    foreach pin $pins {
+      $pin connect $buffer
+    }
+    return
+  }
+  set pins   [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $pins]
+  set groups [expr {min(8, int(ceil($count / 8.0)))}]
+  set size   [expr {int(ceil(double($count) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set part [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $part]} {
+      attach_tree $buffer $part ${name}_$group
+    }
+  }
+}
+
 # The kit's fanout limit of 8 binds the clock nets too, so leaves are
 # clustered by eight at most. The tree builder counts a root gate as a
 # macro with the gated tree's latency inside, and pads the branch ahead of
@@ -427,6 +546,12 @@ clock_tree_synthesis -sink_clustering_enable {*}$insertion \
 
 if {![llength $leaves]} {
   buffer_root_gates
+}
+
+# Detached registers come back behind a tree of their own
+dict for {net_name pins} $detached {
+  attach_tree [$block findNet $net_name] $pins [string map {. _} $net_name]_detached
+  puts "[llength $pins] registers back on a tree of $net_name"
 }
 
 # The tree builder can hang up to 16 clusters on one buffer, over the
@@ -585,12 +710,7 @@ if {[llength $balanced_clocks]} {
     if {[get_property $clock name] ni $balanced_clocks} continue
     foreach port [get_property $clock sources] {
       set net [[$block findBTerm [get_full_name $port]] getNet]
-      while {[llength [$net getITerms]] == 1} {
-        set mux [[lindex [$net getITerms] 0] getInst]
-        if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} break
-        set net [[$mux findITerm X] getNet]
-      }
-      clock_branches $net [get_property $clock name]
+      clock_branches [root_net $net] [get_property $clock name]
     }
   }
 }
@@ -667,7 +787,7 @@ report_clock_skew -setup -digits 3 > $build/cts_skew.rpt
 unset_case_analysis [get_ports scan_en]
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns 100
 
 # An input timed from the mclk pin that fans out into logic gets its hold
 # delay as one chain behind its port buffer. Left to the repair, the delay
@@ -705,7 +825,7 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 # The controller inputs are timed from the mclk pin, so their hold repair
 # adds about 1 ns at the fast corner ahead of logic that is setup-critical.
 # A second setup pass sizes the logic behind those delays.
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_recovery {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
@@ -734,9 +854,11 @@ proc mean_latency {clocks corner} {
 
 # Delay cells ahead of one load pin, or between a driver pin and all its
 # loads
-proc insert_delay_chain {iterm count name} {
+proc insert_delay_chain {iterm count name {masters {}}} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::shift_hold_cell]
+  if {![llength $masters]} {
+    set masters [lrepeat $count $::shift_hold_cell]
+  }
   set net    [$iterm getNet]
   set moved  [odb::dbNet_create $block ${name}_shift_hold_net]
   $iterm disconnect
@@ -748,7 +870,8 @@ proc insert_delay_chain {iterm count name} {
   }
   lassign [[$iterm getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set delay [odb::dbInst_create $block $master ${name}_shift_hold_$index]
+    set master [[ord::get_db] findMaster [lindex $masters $index]]
+    set delay  [odb::dbInst_create $block $master ${name}_shift_hold_$index]
     [$delay findITerm A] connect $input
     if {$index == $count - 1} {
       [$delay findITerm X] connect $last
@@ -761,7 +884,61 @@ proc insert_delay_chain {iterm count name} {
   }
 }
 
-if {[info exists shift_hold_ports]} {
+# A level that sets shift_hold_measured has its ports' shift-mode hold
+# slack measured in a session of its own that reads the shift SDC (see
+# flow/shift_hold.tcl), in rounds, since the func estimate above missed by
+# the difference between the clk_scan path to each root and the func one.
+proc shift_hold_rounds {} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set odb    $::build/cts_shift_round.odb
+    set counts $::build/cts_shift_round.txt
+    set_placement_padding -global -left 1 -right 1
+    join_regions
+    detailed_placement
+    write_db $odb
+    file delete $counts
+    if {[catch {
+      exec env SHIFT_HOLD_DB=$odb SHIFT_HOLD_COUNTS=$counts FLOW_LEVEL=$::level FLOW_BUILD=$::env(FLOW_BUILD) \
+        [info nameofexecutable] -no_init -exit -threads [ord::thread_count] \
+        -log $::build/cts_shift_round$round.log flow/shift_hold.tcl >/dev/null 2>@1
+    } message] || ![file exists $counts]} {
+      error "shift-mode hold session failed ($message), see $::build/cts_shift_round$round.log"
+    }
+    set file [open $counts]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set inserted 0
+    foreach line $lines {
+      if {$line eq ""} continue
+      lassign $line name coarse fine slow fast
+      puts [format "shift round %d: %s slack %.3f ns (slow) %.3f ns (fast), %d delay cells, %d buffers" \
+              $round $name $slow $fast $coarse $fine]
+      set count [expr {$coarse + $fine}]
+      if {!$count} continue
+      set output [expr {[[$block findBTerm $name] getIoType] eq "OUTPUT"}]
+      set bterm  [$block findBTerm $name]
+      set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+      set pin    [$buffer findITerm [expr {$output ? "A" : "X"}]]
+      if {$pin eq "NULL" || [llength [[$bterm getNet] getITerms]] != 1} {
+        error "$name has no port buffer of its own"
+      }
+      set masters [concat [lrepeat $coarse $::shift_hold_cell] [lrepeat $fine [lindex $::shift_hold_fine 0]]]
+      insert_delay_chain $pin $count [$buffer getName]_r$round $masters
+      incr inserted $count
+    }
+    incr added $inserted
+    puts "shift round $round: $inserted hold cells"
+    if {!$inserted} break
+  }
+  file delete $::build/cts_shift_round.odb
+  puts "shift hold cells, measured in shift mode: $added"
+}
+
+if {[info exists shift_hold_ports] && [info exists shift_hold_measured] && $shift_hold_measured} {
+  shift_hold_rounds
+} elseif {[info exists shift_hold_ports]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set added 0

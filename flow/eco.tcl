@@ -147,8 +147,12 @@ read_db $build/route.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Repair on the routed wires takes no size-1 buffer. One that repair_design
+# put on a long wire from an SRAM output (0.66 ns on 0.09 pF) cost the
+# channel's command address path 0.5 ns (run 13).
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+set_dont_use sg13g2_buf_1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -183,6 +187,30 @@ unset_case_analysis $test_ports
 
 # The resizer's buffering misses the same detour and leaves the SRAM inputs
 # over their slew limit, so their drivers are sized up first.
+# An SRAM output can't be sized. The buffer that placement put at a far-
+# loaded SRAM output can end up legalized well away from the pin, and the
+# wire to it then breaks the pin's capacitance limit (136 fF against 64 fF on
+# u_ctx_next's B_DOUT[16], run 13). Such a buffer moves back next to its pin.
+set moved 0
+foreach macro [macro_instances] {
+  if {[[$macro getMaster] getName] ni $sram_macros} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match *_buffer [$buffer getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= 30000} continue
+    set box [$macro getBBox]
+    set row [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 15000 : [$box yMax] + 11000}]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($row)}]
+    incr moved
+  }
+}
+puts "SRAM output buffers moved back to their pins: $moved"
+
 size_up_violators
 repair_recovery {}
 
@@ -267,7 +295,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 30
+  repair_antennas_fixed -iterations 1 -ratio_margin 30
   filler_placement $fill_cells
   check_placement -verbose
   route_detailed

@@ -13,6 +13,14 @@ read_constraints
 
 check_antennas -report_file $build/final_antenna.rpt
 check_placement -verbose
+
+# global_connect passes cells held with dont_touch, which left the supply
+# pins of the channel's root feed buffers open (run 13)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 # -- Views ------------------------------------------------------------------

@@ -79,13 +79,11 @@ estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -repair_tns 100
-# At the top, remove_buffers inside the incremental global route stopped
-# with a segmentation fault (dbNet::mergeNet), so chains stay there until
-# the ECO stage's sizing
-if {![llength $hard_blocks]} {
-  remove_rebuffer_chains
-}
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns 100
+# remove_buffers after a global route stopped with a segmentation fault
+# in the router's net removal (dbNet::mergeNet), at the top in run 11 and
+# in the channel in run 13, so rebuffer chains stay until the ECO stage's
+# sizing
 repair_recovery {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
@@ -117,7 +115,7 @@ puts "global route overflow $overflow"
 # Repair needs a route without overflow, which is also what the detailed
 # route stage asks for
 if {$overflow == 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas_fixed -iterations 5 -ratio_margin 30
   check_antennas -report_file $build/groute_antenna.rpt
 } else {
   puts "antenna repair not run: global route overflow $overflow"

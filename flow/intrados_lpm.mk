@@ -13,6 +13,10 @@ export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_BLACKBOXES   = lpm_channel
 export ABC_AREA           = 1
 
+# Registers loaded on the channels' dsp_ready take no inferred clock gate
+# (flow/synth.tcl)
+export SYNTH_UNGATED_REGISTERS = u_dispatch.head dsp_data
+
 SRAM_VIEWS                = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS    = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 # The context SRAM's view is read only so that the partition's RTL, which

@@ -10,6 +10,12 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 source flow/$level/settings.tcl
 
+# Setup slack that repair after placement aims beyond zero, for the loss
+# between placement estimates and extracted wires
+if {![info exists setup_margin]} {
+  set setup_margin 0.0
+}
+
 # -- Timing views -----------------------------------------------------------
 
 # Stages load both corners. A session that writes one corner's timing view
@@ -92,6 +98,9 @@ foreach block $hard_blocks {
 
 # Clock gates and the hold cell are placed only where the RTL asks for them
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+if {[info exists repair_dont_use]} {
+  lappend dont_use_cells {*}$repair_dont_use
+}
 
 # Fill without decap cells, which break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -269,7 +278,9 @@ proc place_clock_roots {} {
 # The detailed placer keeps cells outside a group out of the group's region,
 # so a buffer that repair puts next to a port register in the strip would be
 # moved out of it, across u_ctx_next. Every cell without a group that lies in
-# a region joins that region's group first.
+# a region joins that region's group first, fixed ones too: antenna repair
+# sets every cell to PLACED before it legalizes, and moved the channel's
+# mclk root gate out of the strip, 250 um north (run 12).
 proc join_regions {} {
   set block [ord::get_db_block]
   set joined 0
@@ -278,7 +289,7 @@ proc join_regions {} {
     if {![llength $groups]} continue
     set group [lindex $groups 0]
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x y
       foreach box [$region getBoundaries] {
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
@@ -290,6 +301,25 @@ proc join_regions {} {
     }
   }
   puts "cells joining region groups: $joined"
+}
+
+# Antenna repair sets every cell to PLACED before it legalizes. Fixed cells
+# keep their status across it, and one that moved is reported.
+proc repair_antennas_fixed {args} {
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lappend fixed [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+    }
+  }
+  repair_antennas {*}$args
+  foreach entry $fixed {
+    lassign $entry inst status location
+    if {[$inst getLocation] ne $location} {
+      puts "WARNING: antenna repair moved fixed cell [$inst getName] from $location to [$inst getLocation]"
+    }
+    $inst setPlacementStatus $status
+  }
 }
 
 proc find_macro {pattern} {

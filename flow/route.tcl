@@ -42,7 +42,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 30
+  repair_antennas_fixed -iterations 1 -ratio_margin 30
   filler_placement $fill_cells
   check_placement -verbose
   detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -22,6 +22,18 @@ opt -purge
 # Groups of eight or more registers with one enable get a gate. SCE is tied
 # low here and joined to scan_en by the scan stage, so that every gate is
 # open while the chains shift.
+#
+# Registers whose wires a level names in SYNTH_UNGATED_REGISTERS keep their
+# enable as a multiplexer. At the top a gate stands at the root of its clock
+# tree, about 1.3 ns ahead of its registers, and an enable that arrives late
+# (the channels' dsp_ready, -1.417 ns at the dispatch head's gate in run 12)
+# misses it. In the channel a gate's registers stand after the others.
+if {[env_var_exists_and_non_empty SYNTH_UNGATED_REGISTERS]} {
+  foreach wire $::env(SYNTH_UNGATED_REGISTERS) {
+    select -assert-any w:$wire %ci1:+\[Q\] w:$wire %d
+    dffunmap -ce-only w:$wire %ci1:+\[Q\]
+  }
+}
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 
 # -- Register names ---------------------------------------------------------

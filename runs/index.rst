@@ -54,6 +54,10 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 12      run12_outline_crossings       intrados     clock tree    -1.385    -40.3       +0.028      n/a       not run       5,068,000
 12      run12_outline_crossings       intrados     global route  -0.731    -13.1       -0.102      0         not run       n/a
 12      run12_outline_crossings       intrados     after ECO     -1.417    -22.7       +0.041      0         0 (sign-off)  5,078,000
+13      run13_clock_plan              lpm_channel  placement     +0.179    0           -0.223      n/a       not run       634,000
+13      run13_clock_plan              lpm_channel  clock tree    +0.101    0           +0.030      n/a       not run       686,000
+13      run13_clock_plan              lpm_channel  global route  -0.155    -0.882      -0.181      0         not run       n/a
+13      run13_clock_plan              lpm_channel  after ECO     -0.096    -0.181      +0.036      0         0 (sign-off)  691,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's

@@ -73,21 +73,27 @@ global_route -allow_congestion -congestion_iterations 50 -verbose \
 
 # -- Repair after the first route ---------------------------------------------
 
-# On this netlist (run 11) both ways of repairing on the global route's
-# parasitics stopped: repair_timing inside the incremental router with
-# GRT-0228 (an edge usage of 65535, an underflow in the router's
-# bookkeeping), and repair_design outside it with a segmentation fault. The
-# repair here therefore works on placement estimates, as after the tree, and
-# the ECO stage repairs again on extracted wires. remove_buffers ran in the
-# clock-tree stage at this level, so the rebuffer chains go here too: the
-# first version of this stage left 22 in a row on a ring crossing (3.3 ns).
-estimate_parasitics -placement
+# Repair works on the first route's parasitics. On the netlist of run 11
+# both ways of doing so stopped, repair_timing inside the incremental router
+# with GRT-0228 and repair_design outside it with a segmentation fault, and
+# the repair ran on placement estimates. Those left the write path to the
+# outer channels' dsp_data registers at -0.71 ns once routed, against
+# -0.38 ns with the route's parasitics (run 13 trials). remove_buffers
+# after a route stops in the router's net removal, so rebuffer chains wait
+# for the ECO stage's sizing.
+#
+# The repair holds transitions to 0.75 ns, tighter than the kit's limit.
+# The final multiplexers ahead of the outer channels' dsp_data registers, a
+# size-1 AOI cell each, drove 0.16 pF with 2.0 ns of slew once routed
+# (-0.90 ns, run 13 trial), which neither repair here nor the ECO's sizing
+# took up.
+estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
+set_max_transition 0.75 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -repair_tns 100
-remove_rebuffer_chains
-repair_recovery {estimate_parasitics -placement}
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns 100
+repair_recovery {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
@@ -106,8 +112,10 @@ global_connect
 join_regions
 detailed_placement
 
-# Every net is routed again on the repaired placement
-global_route -allow_congestion -congestion_iterations 50 -verbose \
+# Every net is routed again on the repaired placement. At 50 congestion
+# iterations two gcells beside u_top_walk stayed over by one track each
+# (run 13).
+global_route -allow_congestion -congestion_iterations 150 -verbose \
   -congestion_report_file $build/groute_congestion.rpt
 set messages [utl::teeStringEnd]
 
@@ -132,7 +140,7 @@ puts "global route overflow $overflow"
 # Repair needs a route without overflow, which is also what the detailed
 # route stage asks for
 if {$overflow == 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas_fixed -iterations 5 -ratio_margin 30
   check_antennas -report_file $build/groute_antenna.rpt
 } else {
   puts "antenna repair not run: global route overflow $overflow"

@@ -78,6 +78,14 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  200
 set hold_margin          0.03
 
+# Setup repair aims 0.1 ns beyond zero, as in the channel
+set setup_margin         0.1
+
+# Repair built fanout trees of size-1 buffers, 0.4 ns a stage at 50 fF, on
+# the write path to the channels' dsp_data registers (-0.68 ns at global
+# route, run 13 trial)
+set repair_dont_use      {sg13g2_buf_1}
+
 # Inputs whose hold delay goes behind the port buffer as one chain, and
 # the delay cell with its delay at the fast corner
 set port_hold_inputs      {}

@@ -182,24 +182,47 @@ set queue_logic [logic_before $queue_registers 8]
 puts "queue logic: [dict size $queue_logic] cells ahead of [llength $queue_registers] registers"
 set strip_cells [dict merge $strip_cells $queue_logic]
 
-# The ungated mclk branch's registers stand by the root at the strip's east
-# end. Placed near the top pins, 1,300 um north, their branch arrived
-# 0.65 ns after the gated tree, and balancing then delayed the whole gated
-# tree, whose read inputs took 16 more hold cells and overflowed the strip.
-set ungated_registers {}
-foreach inst [$block getInsts] {
+# A register in the strip whose enable synthesis left as a multiplexer
+# (there are no clock gates on the gated mclk) keeps that multiplexer next
+# to it, found as the cells within two levels ahead of its D pin that read
+# its own output. Left free, the placer put them north with the new data,
+# and each bit crossed u_ctx_next twice (overflow 1,769 over the SRAM, run 13
+# trial).
+proc feedback_cells {register} {
+  set q [[$register findITerm Q] getNet]
+  set d [[$register findITerm D] getNet]
+  if {$q eq "NULL" || $d eq "NULL" || [$d getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set first [[$d getFirstOutput] getInst]
+  set found {}
+  foreach iterm [$first getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] eq $q} {
+      return [list $first]
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $q} {
+        lappend found $first [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set feedback 0
+dict for {name inst} $strip_cells {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-  foreach pattern $ungated_registers_named {
-    if {[string match $pattern [$inst getName]]} {
-      lappend ungated_registers $inst
-      dict set strip_cells [$inst getName] $inst
-      break
+  foreach cell [feedback_cells $inst] {
+    if {![dict exists $strip_cells [$cell getName]]} {
+      dict set strip_cells [$cell getName] $cell
+      incr feedback
     }
   }
 }
-set ungated_logic [logic_before $ungated_registers 4]
-puts "ungated branch: [llength $ungated_registers] registers, [dict size $ungated_logic] cells of logic"
-set strip_cells [dict merge $strip_cells $ungated_logic]
+puts "enable logic kept by its strip registers: $feedback cells"
 
 set read_nets {}
 foreach iterm [$ctx_next getITerms] {

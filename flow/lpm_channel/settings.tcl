@@ -27,11 +27,6 @@ set top_pin_field        280.0
 # Registers of the command queue, whose logic the port strip holds
 set queue_registers_named {u_mc_if.skid_* u_mc_if.head_* mc_cmd_addr* mc_cmd_tag* mc_cmd_valid* mc_cmd_write*}
 
-# Registers of the ungated mclk branch, held by the root in the port strip
-set ungated_registers_named {u_chan_ctrl.u_branch_reset_sync.* u_chan_ctrl.u_stop_sync.* u_chan_ctrl.u_wake_sync.*
-                             u_chan_ctrl.idle_count* u_chan_ctrl.gate_enable* u_chan_ctrl.stop_last*
-                             u_chan_ctrl.stop_done*}
-
 # -- Scan -------------------------------------------------------------------
 
 # Chain index, clock pin that the chain's registers trace back to
@@ -60,6 +55,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  200
 set hold_margin          0.03
 
+# The channel's last setup miss (-0.099 ns, run 12) passed every stage at
+# zero margin and fell short once routed, so repair aims 0.1 ns beyond zero
+set setup_margin         0.1
+
 # Inputs whose hold delay goes behind the port buffer as one chain, and
 # the delay cell with its delay at the fast corner
 set port_hold_inputs      {mc_cmd_ready}
@@ -70,14 +69,21 @@ set port_hold_step        0.35
 set early_clock_pins     {u_ctx_*.u_macro/B_CLK}
 
 # The tree builder balanced the ungated mclk branch against the gated tree
-# with 27 size-16 buffers in the port strip's east end, 0.9 ns past it, and
-# the strip overflowed. Its insertion delay is off, and delay cells bring the
-# ungated branch to within 0.25 ns of the gated one, taken at their nominal
-# slow-corner delays.
-set cts_no_insertion_delay 1
-set cts_balance_clocks   {mclk}
-set cts_balance_window   0.25
-set cts_balance_cells    {sg13g2_dlygate4sd3_1 0.65 sg13g2_buf_2 0.15}
+# with 27 size-16 buffers in the port strip's east end, and the strip
+# overflowed. With its insertion delay off it leaves registers behind the
+# inferred gates up to 0.8 ns after the others (run 12), so the controller
+# command registers take no gate (flow/lpm_channel.mk). The tree builder
+# runs with its insertion delay off, and the registers that hang straight on
+# a root's net are off it while it runs. Delay cells then bring their trees
+# to within 0.25 ns of the rest of their clock, taken at their nominal
+# slow-corner delays. clk_scan reaches the mclk multiplexer through a run of
+# buffers (cts_root_feeds).
+set cts_no_insertion_delay     1
+set cts_detach_direct_clocks   {clk_core mclk}
+set cts_balance_clocks         {mclk clk_core}
+set cts_balance_window         0.25
+set cts_balance_cells          {sg13g2_dlygate4sd3_1 0.65 sg13g2_buf_2 0.15}
+set cts_root_feeds             1
 
 # Ports held to the shift-mode mean arrival of both clocks, by the clock
 # whose mean they count from in func, and the delay cell's delay by corner
@@ -88,7 +94,14 @@ set shift_hold_ports {
 }
 set shift_hold_cell      sg13g2_dlygate4sd3_1
 set shift_hold_step      {slow 0.65 fast 0.35}
-set shift_hold_margin    0.08
+set shift_hold_fine      {sg13g2_buf_2 {slow 0.12 fast 0.04}}
+set shift_hold_margin    0.10
+
+# The cells are counted from hold slack measured in a shift-mode session.
+# Counted from the func slack less the difference of the clocks' means,
+# they fell short by 0.60 ns (run 12): in shift, clk_scan reaches the mclk
+# root across the channel and sets a later mean than estimated.
+set shift_hold_measured  1
 
 # -- Views for the top --------------------------------------------------------
 

@@ -146,6 +146,9 @@ foreach {path file} $spef_files {
 # the register nearest the mean arrival as each budget's reference pin. The
 # parasitics are read first so that the registers are ranked on them.
 set clock_tree_built 1
+# The channels are read by their netlists: the SDC then bounds their own
+# crossings from mclkN to clk_core too
+set flat_channels 1
 set sdc [need_file constraints/intrados_lpm.$mode.sdc]
 set printed [captured {
   read_sdc $sdc
