@@ -31,9 +31,10 @@ top makes a reset for each channel from ``rst_n`` and a register that the ring
 writes.
 
 The structure is that of the Intrados-LPM Specification, sections 7 and 8.
-Positions and measured figures are those of the latest routed layouts, both of
-run 12, and each table names its run. The channel's layout of run 12 is listed
-as 12.21 in the table of runs.
+Positions and measured figures are those of the latest routed layouts, the
+channel of run 13 and the top of run 12 (whose channel is listed as 12.21 in the
+table of runs), and each table names its run. The top's figures therefore
+describe the channel of run 12.
 
 
 2 Clocks and roots
@@ -470,10 +471,11 @@ stitched next to its second stage, so that the chain adds no load between
 them.
 
 Within a channel the ``clk_core`` side and the ``mclk`` side shift on
-``clk_scan`` from different roots, 0.48 to 3.74 ns after the channel's pins at
-the slow corner in its own sign-off (run 12.21). The ``mclk`` side is the late
+``clk_scan`` from different roots, 0.94 to about 3.5 ns after the channel's pins
+at the slow corner in its own sign-off (run 13). The ``mclk`` side is the late
 one, because ``clk_scan`` enters in the north pin field and reaches the ``mclk``
-multiplexer at the south edge, about 1.34 mm away. Each shift SDC therefore
+multiplexer at the south edge, about 1.7 mm away through six size-16 buffers.
+Each shift SDC therefore
 drops hold from the registers of one root into the functional D pins of the
 scan flops of another. While ``scan_en`` is 1 every scan flop loads its scan
 input, so those paths carry nothing that a chain shifts. ``make lpm_channel-scan-enable`` checks that every scan flop's
@@ -482,26 +484,28 @@ row R36). The scan paths and every setup check stay timed.
 
 In shift the port budgets count from the mean ``clk_scan`` arrival over all of a
 level's registers, and in func from the mean of one clock's registers. A port
-that func times from an early clock therefore misses hold in shift by the
-difference of the two means. The clock-tree stage gives such ports delay cells
-(``sg13g2_dlygate4sd3_1``) next to their port buffers, by their func hold slack
-less that difference at the slow and fast corners, with the margins in the
-following table.
+that func times from an early clock therefore misses hold in shift by about
+the difference of the two means. The clock-tree stage gives such ports delay
+cells (``sg13g2_dlygate4sd3_1``, and ``sg13g2_buf_2`` for the last part of a
+deficit) next to their port buffers. In the channel they are counted from the
+hold slack that a session with the shift SDC measures, in up to three rounds,
+and at the top from the func slack less the difference of the means, with the
+margins in the following table.
 
 =======  ===========================================  ==========  ==============================  ======
 Level    Ports                                        Margin      Cells                           Run
 =======  ===========================================  ==========  ==============================  ======
-channel  ``clk_core`` side (``dsp_*``, ``res_*``,     0.08 ns     40 on 38 ports                  12.21
+channel  ``clk_core`` side (``dsp_*``, ``res_*``,     0.10 ns     180, measured in shift mode     13
          ``stop_*``, chain 3), scan ports of the
          ``mclk`` chains
 top      host, ring and scan ports                    0.25 ns     227 on 178 ports                12
 =======  ===========================================  ==========  ==============================  ======
 
 The top's margin is the wider, because flat timing counts the channels'
-registers into the mean and the top's views do not. In run 12.21 the channel's
-cells fall short: the stage estimated the shift mean at 2.02 ns at the slow
-corner, the channel's sign-off reads 2.54 ns, and 34 ``clk_core``-side outputs
-miss output hold by up to 0.60 ns (section 9).
+registers into the mean and the top's views do not. In run 12 the channel's
+cells, then counted from func slack, fell short by up to 0.60 ns; in run 13 the
+channel passes output hold in shift mode at every corner, with 0.048 ns left at
+the fast corner.
 
 Only shift is constrained. Capture (``test_mode`` at 1 and ``scan_en`` at 0)
 has no SDC and has not been timed.
@@ -565,76 +569,55 @@ slow corner (section 9). In shift mode setup and hold pass at every corner.
 -----------
 
 The figures of the channel are given in the following table. They come from
-the channel's own sign-off, in which ``mclk`` and ``clk_core`` are the
-channel's pins, and from its slow-corner timing view, both of run 12.21. A mean
-arrival is taken over every register of the clock, and a port register's skew
-is its distance from that mean.
+the channel's own sign-off of run 13, in which ``mclk`` and ``clk_core`` are the
+channel's pins. A mean arrival is taken over every register of the clock, and a
+port register's skew is its distance from that mean.
 
 ====================================================  ========  ==================  =========  ======
 Figure                                                Corner    Measured            Limit      Run
 ====================================================  ========  ==================  =========  ======
-``mclk`` mean arrival over its registers              slow      2.504 ns                       12.21
-``mclk`` mean arrival over its registers              typ       1.583 ns                       12.21
-``mclk`` mean arrival over its registers              fast      1.057 ns                       12.21
-``mclk`` arrival, registers                           slow      0.536 to 3.178 ns              12.21
-``mclk`` skew over its registers, fails               slow      2.642 ns            0.6 ns     12.21
-``mclk`` port-register skew, fails                    slow      0.604 ns            0.5 ns     12.21
-``mclk`` port-register skew                           typ       0.389 ns            0.5 ns     12.21
-``mclk`` latency in the timing view, min to max       slow      0.51 to 3.15 ns                12.21
-``clk_core`` mean arrival over its registers          slow      1.138 ns                       12.21
-``clk_core`` mean arrival over its registers          typ       0.719 ns                       12.21
-``clk_core`` mean arrival over its registers          fast      0.473 ns                       12.21
-``clk_core`` arrival, registers                       slow      0.482 to 1.226 ns              12.21
-``clk_core`` port-register skew, fails                slow      0.656 ns            0.5 ns     12.21
-``clk_core`` port-register skew                       typ       0.423 ns            0.5 ns     12.21
-``clk_core`` latency in the timing view, min to max   slow      0.30 to 1.04 ns                12.21
-``clk_scan`` mean arrival over all registers, shift   slow      2.543 ns                       12.21
-``clk_scan`` port-register skew, shift, fails         slow      2.061 ns            1.5 ns     12.21
-``clk_scan`` port-register skew, shift                typ       1.305 ns            1.5 ns     12.21
-clock slew, six ``u_mc_if`` clock pins, fails         typ       183.4 ps            150 ps     12.21
-pulse-width slack, worst                              slow      3.112 ns            0          12.21
-recovery slack, worst                                 slow      1.234 ns            0          12.21
-removal slack, worst                                  fast      0.210 ns            0          12.21
-``mc_cmd_ready`` setup slack (3.1 ns budget)          slow      0.219 ns            0          12.21
-command outputs, setup slack (2.9 ns budget)          slow      0.071 ns            0          12.21
+``mclk`` mean arrival over its registers              slow      2.352 ns                       13
+``mclk`` mean arrival over its registers              typ       1.451 ns                       13
+``mclk`` mean arrival over its registers              fast      0.940 ns                       13
+``mclk`` port-register skew                           slow      0.443 ns            0.5 ns     13
+``mclk`` port-register skew                           typ       0.302 ns            0.5 ns     13
+``clk_core`` mean arrival over its registers          slow      1.103 ns                       13
+``clk_core`` mean arrival over its registers          typ       0.699 ns                       13
+``clk_core`` mean arrival over its registers          fast      0.465 ns                       13
+``clk_core`` port-register skew                       slow      0.165 ns            0.5 ns     13
+``clk_scan`` mean arrival over all registers, shift   slow      2.723 ns                       13
+``clk_scan`` mean arrival over all registers, shift   typ       1.709 ns                       13
+``clk_scan`` port-register skew, shift, fails         slow      1.785 ns            1.5 ns     13
+``clk_scan`` port-register skew, shift                typ       1.125 ns            1.5 ns     13
+clock slew, worst register clock pin                  typ       143.5 ps            150 ps     13
+pulse-width slack, worst                              slow      3.118 ns            0          13
+recovery slack, worst                                 slow      1.143 ns            0          13
+removal slack, worst                                  fast      0.308 ns            0          13
+command outputs, setup slack (2.9 ns budget)          slow      0.839 ns            0          13
+output hold in shift mode, worst                      fast      0.048 ns            0          13
 ====================================================  ========  ==================  =========  ======
 
-The ``mclk`` skew is taken from the sign-off's arrivals at the channel's own
-``mclk`` pin. The three early registers of section 2.3 set it, and without them
-the ``mclk`` registers span 2.161 to 3.178 ns (1.017 ns). The ``clk_core``
-port-register skew is set by ``res_fifo``'s read pointer, which stands on the
-earliest ``clk_core`` leaves (0.482 ns against the mean of 1.138 ns). Every
-port-register skew passes at the fast corner.
-
-In func mode hold passes at every corner in the channel, and setup misses by
-0.099 ns at the slow corner on one endpoint inside ``u_issue``. The shift-mode
-misses are listed in section 9.
+The ``clk_scan`` port-register skew is set by the ``clk_core`` side's registers
+(``dsp_fifo``'s write pointer at 0.938 ns against the mean of 2.723 ns), because
+``clk_scan`` reaches the ``mclk`` root across the channel (section 2.2).
+Setup and hold pass at every corner in both modes. The worst setup slack is
+0.083 ns at the slow corner, from ``u_ctx_next``'s read output B_DOUT[4] to
+``mc_cmd_addr[4]``.
 
 
 9 Open items
 ============
 
-The following clocking and reset items are open after run 12.
+The following clocking and reset items are open after run 13.
 
-* ``mclk`` skew in the channel is 2.642 ns at the slow corner against 0.6 ns,
-  from the three ungated registers that share the root gate's net
-  (section 2.3). Without them the ``mclk`` registers span 1.017 ns, from the
-  balanced ungated branch to the port registers of ``u_mc_if`` (run 12.21).
-  The clock insertion check across both levels reads 2.774 ns, and
-  ``clk_core`` skew 1.085 ns against 0.6 ns (run 12).
-* Port-register skew in the channel at the slow corner: ``mclk`` 0.604 ns and
-  ``clk_core`` 0.656 ns against 0.5 ns, and ``clk_scan`` 2.061 ns against
-  1.5 ns in shift. ``res_fifo``'s read pointer stands on the earliest
-  ``clk_core`` leaves (run 12.21).
-* Six clock pins of the channel's ``u_mc_if`` see 183.4 ps of slew at the
-  typical corner against 150 ps (run 12.21).
-* In shift mode the channel misses output hold by up to 0.60 ns at the slow
-  corner on 34 ``clk_core``-side outputs (worst ``res_data[14]``), because the
-  delay cells of section 7 were sized from a shift mean of 2.02 ns where
-  sign-off reads 2.54 ns, and ``scan_in[1]`` misses hold by 0.005 ns at the
-  fast corner (run 12.21). Flat timing of both levels passes hold in shift
-  mode at the slow and fast corners (run 12), where run 11 had missed output
-  hold on ``ring_out_valid`` and ``rsp_data``.
+* The channel's shift-mode port-register skew is 1.785 ns at the slow corner
+  against 1.5 ns (section 8.2). A root next to the ``clk_scan`` pin and a later
+  ``clk_core`` tree were tried and rejected (Intrados-LPM Design Review, row
+  R52).
+* Registers behind the channel's inferred gates arrive up to about 0.8 ns after
+  the others, which the block-level skew limit of 0.6 ns does not allow. The
+  clock insertion check across both levels was last run on the layouts of run
+  12 (``mclkN`` 2.774 ns and ``clk_core`` 1.085 ns against 0.6 ns).
 * The top's sign-off of run 12 reads setup -1.417 ns at the slow corner on
   111 endpoints (-22.7 ns in all). They are clock-gate enables and
   ``dispatch`` counters fed by ``u_channel3``'s ``dsp_ready``, whose pin field

@@ -815,7 +815,7 @@ each was worked through like a plan finding before it was adopted.
        registers 1.97 ns unbuffered, 1.67 ns with the buffers, 1.35 ns with
        the 1.75 ns floor, 1.57 ns with the root at the ``clk_scan`` pin.
        Channel sign-off of run 13: shift-mode hold passes at every corner;
-       shift-mode port skew 1.788 ns against 1.5 ns stays open.
+       shift-mode port skew 1.785 ns against 1.5 ns stays open.
 
    * - R53
      - With the tree builder's insertion delay off, registers behind the
@@ -867,7 +867,8 @@ each was worked through like a plan finding before it was adopted.
      - low
      - The bounds apply only where flat timing sets ``flat_channels`` before
        it reads the top's SDC.
-     - Planned for the sign-off and flat timing of run 13.
+     - Not yet run: the top of run 13 has no routed layout, so neither its
+       sign-off nor flat timing has read the changed SDC.
 
    * - R56
      - The channels' ``dsp_ready`` reached the enable of the dispatch head's
@@ -880,4 +881,21 @@ each was worked through like a plan finding before it was adopted.
      - Run 13 trial of the top on the channel views of run 12: no
        ``dsp_ready`` path left among the worst at the clock-tree stage; at
        global route the worst is the write path to the outer channels'
-       ``dsp_data`` registers.
+       ``dsp_data`` registers (-0.126 ns with the later repair changes). The
+       top on the channel views of run 13 did not reach a routed layout
+       (see the record of run 13), so no sign-off covers this row yet.
+
+   * - R57
+     - Repair at global route removed the buffers that placement had put at
+       three ``u_ctx_next`` read outputs, and the SRAM then drove the whole
+       net to the command address registers: 135.8 fF against the pin's
+       64 fF, and -0.096 ns on two endpoints once routed (run 13, second ECO
+       round).
+     - moderate
+     - The ECO stage buffers an SRAM output again next to its pin where the
+       furthest load lies beyond 120 um, moves an SRAM output's buffer back
+       where legalization left it more than 30 um away, and takes no size-1
+       buffer.
+     - Run 13, third ECO round: five outputs buffered again, setup +0.083 ns,
+       no capacitance violator; the channel's sign-off passes ``slack`` and
+       ``electrical``.

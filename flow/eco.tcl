@@ -211,6 +211,45 @@ foreach macro [macro_instances] {
 }
 puts "SRAM output buffers moved back to their pins: $moved"
 
+# Repair at global route can remove such a buffer, and the SRAM then drives
+# the whole net (136 fF on u_ctx_next's B_DOUT[16], run 13). An SRAM output
+# whose furthest load lies beyond sram_output_buffer_length gets a buffer
+# next to its pin again.
+set inserted 0
+if {[info exists sram_output_buffer_length]} {
+  set length [ord::microns_to_dbu $sram_output_buffer_length]
+  foreach macro [macro_instances] {
+    if {[[$macro getMaster] getName] ni $sram_macros} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] == 1 && [string match *_buffer* [[[lindex $loads 0] getInst] getName]]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set far 0
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {$far <= $length} continue
+      set name   [regsub -all {[].[]} "[$macro getName]_[[$iterm getMTerm] getName]" _]eco_buffer
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_output_buffer] $name]
+      set driven [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $driven
+      [$buffer findITerm A] connect $driven
+      [$buffer findITerm X] connect $net
+      set row [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 15000 : [$box yMax] + 11000}]
+      $buffer setLocation [expr {round($pin_x)}] [expr {round($row)}]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
+  }
+}
+puts "SRAM outputs buffered again at their pins: $inserted"
+global_connect
+
 size_up_violators
 repair_recovery {}
 

@@ -57,11 +57,13 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 13      run13_clock_plan              lpm_channel  placement     +0.179    0           -0.223      n/a       not run       634,000
 13      run13_clock_plan              lpm_channel  clock tree    +0.101    0           +0.030      n/a       not run       686,000
 13      run13_clock_plan              lpm_channel  global route  -0.155    -0.882      -0.181      0         not run       n/a
-13      run13_clock_plan              lpm_channel  after ECO     -0.096    -0.181      +0.036      0         0 (sign-off)  691,000
+13      run13_clock_plan              lpm_channel  after ECO     +0.083    0           +0.036      0         0 (sign-off)  691,000
+13      run13_clock_plan              intrados     global route  -4.842    not kept    -0.605      2         not run       n/a
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its rows are the figures of run 12 (channel 12.21 and top).
+``record`` check asks for; its channel rows are the figures of run 13 and its top rows those
+of run 12. The top of run 13 stopped at global route (overflow 2, see its record).
 
 RTL freeze
 ----------

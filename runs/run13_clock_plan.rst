@@ -74,16 +74,24 @@ Setup repair and ECO
 
 Repair aims 0.1 ns past zero after placement. ``remove_buffers`` after a global route stopped
 with a segmentation fault in the router's net removal (``dbNet::mergeNet``) in the channel, as
-at the top in run 11, so the rebuffer chains wait for the ECO stage. A first ECO put a size-1
-buffer on a long wire from a ``u_ctx_next`` read output (0.66 ns on 0.09 pF), and setup fell
-from -0.087 to -0.587 ns. The ECO stage now takes no size-1 buffer, and moves an SRAM output's
-buffer back next to its pin where legalization left it more than 30 um away (two moved).
+at the top in run 11, so the rebuffer chains wait for the ECO stage. Three ECO rounds ran on
+the routed database:
+
+1. Setup fell from -0.087 to -0.587 ns: repair put a size-1 buffer on a long wire from a
+   ``u_ctx_next`` read output (0.66 ns on 0.09 pF). The ECO stage now takes no size-1 buffer.
+2. -0.096 ns on two endpoints, and four ``u_ctx_next`` read outputs over their pin's 64 fF (up
+   to 135.8 fF, channel sign-off). Repair at global route had removed the buffers that
+   placement put at B_DOUT[16], [18] and [19], so the SRAM drove the whole net to the command
+   address registers. Moving two buffers that legalization had left away from their pins did
+   not reach those three.
+3. An SRAM output whose furthest load lies beyond 120 um gets a buffer next to its pin again
+   (five inserted): setup +0.083 ns and no capacitance violator.
 
 ====================  ============  ============  ============  ============
 Figure                Placement     Clock tree    Global route  After ECO
 ====================  ============  ============  ============  ============
-setup WNS (ns)        +0.179        +0.101        -0.155        -0.096
-setup TNS (ns)        0             0             -0.882        -0.181
+setup WNS (ns)        +0.179        +0.101        -0.155        +0.083
+setup TNS (ns)        0             0             -0.882        0
 hold WNS (ns)         -0.223        +0.030        -0.181        +0.036
 overflow              n/a           n/a           0             0
 ====================  ============  ============  ============  ============
@@ -93,33 +101,72 @@ Routed utilization is 52.15% (``make lpm_channel-check-routed-floorplan``).
 Channel sign-off
 ----------------
 
-``signoff run signoff/lpm_channel.toml --record -j 6``:
+``signoff run signoff/lpm_channel.toml --record -j 12`` on the layout of the third ECO round:
 
 ::
 
-    OPEN  slack        38 of 39 items passed
-            fail setup/func/slow_1p08V_125C: -0.095923 ns (at least 0), u_ctx_next.u_macro/B_DOUT[16]
-            to mc_cmd_addr[16]$_DFF_PN0_/D; 2 of 6337 endpoints miss, by 0.1742 ns in all
-    FAIL  electrical   13 of 19 items passed
-            fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_ctx_next.u_macro/B_DOUT[16]
-            135.8 fF (at most 64), u_ctx_next.u_macro/B_DOUT[18] 128 fF (at most 64)
     OPEN  clocks       12 of 13 items passed
-            fail port_skew/shift/slow_1p08V_125C/clk_scan: 1.7882 ns (at most 1.5),
-            u_dsp_fifo.wr_binary[2]$_DFF_PN0_/CLK at 0.9382, mean 2.726
+            fail port_skew/shift/slow_1p08V_125C/clk_scan: 1.7851 ns (at most 1.5),
+            u_dsp_fifo.wr_binary[2]$_DFF_PN0_/CLK at 0.938, mean 2.723
 
-Func-mode port skew, clock slew at the typical corner and shift-mode hold, open in run 12,
-pass. The two setup misses and the capacitance misses lie on the same ``u_ctx_next`` read
-outputs. Repair at global route removed the buffers that placement had put at B_DOUT[16], [18]
-and [19], so the SRAM drives the net to the command address registers itself; those registers
-lost their inferred gate in this run, and the multiplexer that took its place sits on that
-path.
+Setup and hold pass in both modes at every corner, and so do func-mode port skew (``mclk``
+0.443 ns, ``clk_core`` 0.165 ns at slow), clock slew at the typical corner (143.5 ps) and
+the electrical limits, all open or failing in run 12. The shift-mode port skew is the one
+check left open; the channel is not signed off. Its full list of verdicts is in
+``runs/signoff.csv`` and the sign-off's report.
 
-The remaining verdicts are listed in ``runs/index.rst`` and ``signoff/pending``.
+On the final netlist: scan shift 4 of 4 chains, the scan enable check and the routed
+floorplan check pass, and the idle power of the channel's cells is 2.73% of full load.
+
+Top
+---
+
+The top's classes of run 12 were the channels' ``dsp_ready`` into the enables of clock gates
+at the ``clk_core`` root (-1.417 ns), and the write path to the outer channels' ``dsp_data``
+registers (-0.73 ns). Trials of the top on the channel views of run 12, in a build folder of
+their own, judged each change at global route:
+
+======  ============================================================  ============  ========
+Trial   Change                                                        Global route  Overflow
+======  ============================================================  ============  ========
+1       dispatch head and ``dsp_data`` registers without inferred     -0.685 ns     0
+        gates (41 gates to 36)
+2       as 1, no size-1 buffers in repair                             -0.707 ns     0
+3       as 2, repair on the first route's parasitics                  -0.376 ns     0
+4       as 3, route, ECO and final stages                             -0.896 ns     n/a
+        (after ECO)
+5       as 3, transitions held to 0.75 ns in the global-route repair  -0.126 ns     0
+6       as 5, host and timer registers also ungated (29 gates)        not reached   the first
+                                                                                    route ran
+                                                                                    50 extra
+                                                                                    iterations
+======  ============================================================  ============  ========
+
+In trial 1 no ``dsp_ready`` path remained among the worst at the clock-tree stage. Trial 4
+ended on the final multiplexers ahead of the outer channels' ``dsp_data`` registers, a size-1
+AOI cell each driving 0.16 pF with 2.0 ns of slew once routed, which trial 5's transition
+limit took up. Trial 6 was dropped. The ECO stage's setup repair was also tried with
+buffering, on the routed database of trial 4, and stopped with ``RSZ-0074`` (no tree from the
+incremental global route for a net), so the ECO stays with sizing.
+
+The top was then laid out on the channel views of this run, with trial 5's flow. Its first
+attempt reached global route with overflow 2 in two gcells beside ``u_top_walk`` (x = 2,837 um,
+y = 1,397 to 1,404 um) and -4.842 ns, on a net whose size-2 buffer drove 1.0 pF round that spot.
+The channel's ECO and final stages then ran again (the SRAM output buffers moved back, the
+supply pins of the root feed buffers), its views changed, and the top started over from its
+floorplan, with 150 congestion
+iterations for the second route. Its placement differed: the first route already ended with
+overflow 2 after 50 extra iterations, setup repair on its parasitics ended at -1.238 ns, hold
+repair at -2.344 ns on scan data pins of ``u_write_buf``, and the second route had not
+converged after 40 minutes and five relaxed non-default rules. That run was stopped. The top of
+this run therefore has no routed layout; the top's routed figures in the README remain those
+of run 12, on the flow of ``1403922``.
 
 Not run or not checked
 ----------------------
 
-* No ECO round inserted a buffer at the three SRAM outputs above; the rule that moves such a
-  buffer back found none left there.
 * The block-level skew check (``make clock-insertion``) still sees the registers behind the
   channel's inferred gates up to about 0.8 ns after the others.
+* No check across both levels ran on this run (flat timing, clock insertion, IR sum, storm,
+  block power, scan shift of the top), because the top has no routed layout.
+* ``make views`` did not run on this layout.

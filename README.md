@@ -13,59 +13,61 @@ are in `doc/interface.rst`, and the notes for chip integration are in `doc/integ
 
 ![Routed top level of run 12: four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final.png)
 
-The design is **not signed off**. Both levels are routed and streamed to GDS at the
-outlines of the specification's goals (channel 1,116,350 um2, top 5,543,000 um2), and DRC
-and LVS of both levels are clean (run 12). The top's sign-off passes 28 checks; setup,
-an exceptions check and the levels check stay open. The top's setup timing misses by 1.417 ns after
-the ECO stage, on paths from the channels' `dsp_ready` into the enables of the clock gates
-at the `clk_core` root; the channel misses by 0.099 ns on one path and its shift-mode
-outputs and port skews are open (see below). The RTL freeze stands at commit `59825c6`,
-whose channel outputs to the top all leave `clk_core` registers (review row R40); later
-RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. The channel of run 13 is routed and streamed at the
+outline of its goal (1,116,350 um2), and its sign-off passes every check but one, DRC, LVS,
+setup and hold in both modes included: in shift mode its port registers spread 1.785 ns
+round the mean `clk_scan` arrival, against 1.5 ns. The top of run 13 stopped at global
+route and has no routed layout, so the top's figures below are those of run 12 unless a row
+names run 13 (`runs/run13_clock_plan.rst`). The RTL freeze stands at commit `59825c6`,
+whose channel outputs to the top all leave `clk_core` registers (review row R40); run 13
+changed no RTL.
 
 ## Targets and measured results
 
 Every figure names the run record in `runs/` and the commit or flow run it was measured
-on. Run 12 is the RTL of `59825c6` and the flow of `1403922` (channel run 12.21 and the
-top); run 11 is the top on the RTL of `16ba40e` and the flow of `082b3be`.
+on. Run 13 is the RTL of `59825c6` and the flow of `76a788a`; run 12 is the same RTL and the
+flow of `1403922` (channel run 12.21 and the top).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 12 |
 | Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 20,082 and 19,831 cycles (two seeds), zero errors, on the final netlists of run 12 with zero delays | `make storm-netlist`, run 12 |
-| Channel cells | plan 17,500, ceiling 35,000 | 17,538 synthesis cells | run 12 |
-| Mutants caught, all modules / control, channel | 85% / 70% | 27 of 30 / 18 of 20 | run 12 |
+| Channel cells | plan 17,500, ceiling 35,000 | 17,895 synthesis cells | run 13 |
+| Mutants caught, all modules / control, channel | 85% / 70% | 27 of 30 / 18 of 20 | run 13 |
 | Mutants caught, top | 85% / 70% | passes (sign-off `mutants`) | run 12 |
-| Coverage, lines / branches, channel | 90% / 90% | 100% / 100% | run 12 |
-| Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 / 5,543,000 um2 | run 12 |
-| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 51.47% / 53.72% | run 12 |
+| Coverage, lines / branches, channel | 90% / 90% | 100% / 100% | run 13 |
+| Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 (run 13) / 5,543,000 um2 (run 12) | runs 13, 12 |
+| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.15% (run 13) / 53.72% (run 12) | runs 13, 12 |
 | Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 12 |
 | Global route overflow, channel / top | 0 | 0 / 0 | run 12 |
-| Channel routed, `signoff` timing | setup and hold slack 0 | func setup -0.099 ns (one endpoint), func hold passes; shift output hold -0.60 ns (34 outputs), hold -0.005 ns | run 12 |
+| Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (worst setup +0.083 ns at the ECO stage) | run 13 |
 | Top routed, `signoff` timing | setup and hold slack 0 | setup -1.417 ns at slow on 111 endpoints; hold passes in both modes | run 12 |
 | Flat timing across the levels | slack 0, both modes, slow and fast | func slow -1.444 ns (top) and -0.099 ns (channels); func fast, shift slow and shift fast pass | run 12 |
 | DRC, LVS | clean | clean at both levels | run 12 |
 | Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.107% + 0.094% = 0.201% (`make ir-sum`) | run 12 |
 | Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.662 ns / 3.343 ns (`make clock-insertion`) | run 12 |
 | Skew within a domain | 0.6 ns | clk_core 1.085 ns, mclkN 2.774 ns (three ungated registers on the branch net) | run 12 |
-| Clock skew at the channel's port registers | 0.5 ns | mclk 0.604 ns, clk_core 0.656 ns | run 12 |
+| Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.443 ns, clk_core 0.165 ns; shift clk_scan 1.785 ns | run 13 |
 | Idle over full-load power (cells), whole block | at most 15% | 2.54% at slow (2.53% typ, 2.60% fast), final netlists of run 11 | run 12 record of the block power |
-| Scan shift simulation | every chain | channel 4 of 4, top 20 of 20 (15,609 registers), final netlists | run 12 |
+| Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 12), final netlists | runs 13, 12 |
+| Idle over full-load power (cells), channel | at most 15% | 2.73% (`make lpm_channel-idle-power`) | run 13 |
+| Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with its built-in
-slang front end, Verilator, Icarus Verilog, the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, and, for `make model`
+slang front end, Verilator, Icarus Verilog, SymbiYosys with Yices, the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, and, for `make model`
 only, Debian's `rumur` package, which the target installs when it is missing.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels) |
+| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the formal proof and its failing case, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels) |
 | `make bench`, `make mutants`, `make coverage`, `make faults` | `signoff run --only` those checks |
 | `make four-state` | the four-state reset simulation in Icarus |
+| `make formal`, `make formal-fails` | the SymbiYosys proof of `lpm_async_fifo`'s read register (`sby`, `yosys-smtbmc`, Yices), and its failing case on a copy without the load enable |
 | `make lpm_channel-scan-shift`, `make scan-shift-fails` | the scan shift simulation of the placed channel, and its failing cases |
 | `make lpm_channel-scan-enable`, `make scan-enable-fails` | every scan flop's enable reaches `scan_en` through buffers only (the proof behind the shift SDCs' exception between clock roots), and its failing cases |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum`, `make level-checks-fail` | flat timing of both routed netlists, clock insertion and skew across the levels, the IR drop sum, and their failing cases |
@@ -84,21 +86,21 @@ changes. `build/` is not committed.
 
 ## What is open
 
-- Top setup (run 12): -1.417 ns after the ECO stage. The clock gates that synthesis infers
-  stand at the `clk_core` root and see the clock 1.4 ns before their registers; the
-  channel's `dsp_ready` carries two shift-mode hold cells (about 1.3 ns); write data to
-  the outer channels' dispatch registers crosses 1,300 um of the band (-0.73 ns).
-- Channel (run 12): setup -0.099 ns on one path; in shift mode 34 `clk_core`-side outputs
-  miss output hold by up to 0.60 ns, because the hold cells were sized from func arrivals
-  while `clk_scan` reaches the `mclk` multiplexer across the channel; port skew 0.604 ns
-  (`mclk`) and 0.656 ns (`clk_core`) against 0.5 ns; clock slew 183 ps against 150 ps at the
-  typical corner on six pins.
-- Top exceptions: two bounds from `mclkN` to `clk_core` in the func SDC match no path now
-  that every crossing lies inside the channel; removing them reruns the top.
-- Clock skew: `mclkN` 2.774 ns (three ungated registers hang on the branch net itself,
-  which the balancing skips) and `clk_core` 1.085 ns (the channel's `res_fifo` read side on
-  an early leaf), against 0.6 ns.
-- The storm ran on the final netlists of run 12 and the block power on those of run 11,
-  both with zero delays; no installed simulator takes the block's SDF with the bench.
+- Channel (run 13): in shift mode the port registers spread 1.785 ns round the mean
+  `clk_scan` arrival against 1.5 ns, because `clk_scan` reaches the `mclk` root across the
+  channel and the `clk_core` side cannot be made later within the top's 2.7 ns insertion
+  (review row R52).
+- Top: the top of run 13 stopped at global route with overflow 2 and has no routed layout.
+  Its routed figures are those of run 12 (setup -1.417 ns). The flow of run 13 takes the
+  registers behind `dsp_ready` off inferred gates and repairs on the route's parasitics with
+  a 0.75 ns transition limit, which gave -0.126 ns at global route on the channel views of
+  run 12 (`runs/run13_clock_plan.rst`).
+- Top exceptions: the bounds from `mclkN` to `clk_core` now apply only in flat timing; no top
+  sign-off has read that SDC yet.
+- Clock skew across the levels: registers behind the channel's inferred gates arrive up to
+  about 0.8 ns after the others, against 0.6 ns; `make clock-insertion` last ran on run 12.
+- Flat timing, clock insertion, IR sum, the storm, the block power and the top's scan shift
+  last ran on the layouts of run 12, and `make views` has not run on a layout of run 13.
+- The storm ran with zero delays; no installed simulator takes the block's SDF with the
+  bench.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
-- The result register's load enable is not observed by any check (review row R41).
