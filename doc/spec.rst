@@ -288,7 +288,9 @@ table in ``top_walk``. A lookup with no TBM node, or with no child for key[23:20
 ends at the top and goes to ``rsp_merge``. The others go to ``dispatch`` with
 their key[19:0], tag, epoch, L0 node index and best result so far.
 ``dispatch`` sends each to the running channel with the fewest outstanding lookups
-among those whose ``dsp_ready`` is high. A result leaves the counts one cycle
+among those whose output register is empty. No choice waits on ``dsp_ready``, which
+the channel drives late in the cycle, so a channel takes at most one word in two
+cycles. A result leaves the counts one cycle
 after ``rsp_merge`` takes it from its channel, from a register, so that a count
 is one high for that cycle and never low. ``rsp_merge`` holds its answers while
 ``rsp_ready`` is low, so back-pressure reaches the channels through ``res_fifo``.
@@ -516,9 +518,9 @@ tree builder runs and get a buffer tree of their own, padded to within
 The top's ``clk_core`` tree is built by the flow's own step. Every clock gate that
 synthesis infers stands at the root beside the root gate, each with a size-16
 buffer. The dispatch head and the channels' ``dsp_data`` registers take no
-inferred gate, because their enables depend on the channels' ``dsp_ready``,
-which arrives late in the cycle, and a gate at the root sees the clock about
-1.3 ns before its registers do. The registers of each gate, those of the root gate and the ungated branch
+inferred gate, because their enables come through the channel choice, late in
+the cycle, and a gate at the root sees the clock about 1.3 ns before its
+registers do. The registers of each gate, those of the root gate and the ungated branch
 each get a binary tree of ``sg13g2_inv_16`` over the eight core columns that they
 fill, with nodes at most 430 um apart and no leaf of more than 64 registers. The
 channels' ``clk_core`` pins hang on two trunks along their north edges. The tree

@@ -13,7 +13,7 @@ export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_BLACKBOXES   = lpm_channel
 export ABC_AREA           = 1
 
-# Registers loaded on the channels' dsp_ready take no inferred clock gate
+# Registers loaded through the channel choice take no inferred clock gate
 # (flow/synth.tcl)
 export SYNTH_UNGATED_REGISTERS = u_dispatch.head dsp_data
 

@@ -132,10 +132,13 @@ set place_density     0.60
 # does. At 0.30 on Metal2 and Metal3 the band below the SRAMs filled after
 # repair and the router sent nets down the gaps between channels; at 0.10
 # no net ran more than three times its pins' box after repair (run 9).
+# Metal5 keeps all of its tracks: on the channel views of run 13 the first
+# route overflowed by one track on Metal5 beside the TBM table, and the
+# router asked for the 5 % there to be taken back (GRT-0704).
 set layer_adjustment {
   Metal2    0.10
   Metal3    0.10
   Metal4    0.05
-  Metal5    0.05
+  Metal5    0.00
   TopMetal1 0.05
 }

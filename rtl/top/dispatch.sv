@@ -120,9 +120,13 @@ module dispatch
     end
   end
 
+  // A channel's output register is loaded only while it is empty, so that
+  // no choice, count or head update waits on dsp_ready, which comes from
+  // the channel late in the cycle. A channel so takes at most one word in
+  // two cycles.
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
-      can_load[i] = !out_valid[i] | dsp_ready[i];
+      can_load[i] = !out_valid[i];
       eligible[i] = lookup_enable[i] & can_load[i] & !write_waiting[i];
     end
     for (int i = 0; i < CHANNELS; i++) begin
