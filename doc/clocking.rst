@@ -32,9 +32,9 @@ writes.
 
 The structure is that of the Intrados-LPM Specification, sections 7 and 8.
 Positions and measured figures are those of the latest routed layouts, the
-channel of run 13 and the top of run 12 (whose channel is listed as 12.21 in the
-table of runs), and each table names its run. The top's figures therefore
-describe the channel of run 12.
+channel of run 13 and the top of run 14, which stands on the channel views of
+run 13. Each table or row names its run; rows of the top that name run 12 were
+not measured again on run 14.
 
 
 2 Clocks and roots
@@ -520,40 +520,40 @@ has no SDC and has not been timed.
 The figures of the top level are given in the following table. Those of the
 clock insertion check (``make clock-insertion``) are late arrivals at the slow
 corner with OCV, measured from the block's pins across both levels, with the
-channel's final netlist and parasitics, on run 12. The others come from the top's
-sign-off of run 12,
+channel's final netlist and parasitics, on the top of run 14 and the channel of
+run 13. The others come from the top's sign-off of the run that each row names,
 in which each channel is its timing view. A mean arrival is taken over every
 register of the top on the clock.
 
 ====================================================  ========  ==================  =========  ======
 Figure                                                Corner    Measured            Limit      Run
 ====================================================  ========  ==================  =========  ======
-``clk_core`` insertion, latest register               slow      2.662 ns            2.7 ns     12
-``clk_core`` skew over all its registers, fails       slow      1.085 ns            0.6 ns     12
-``clk_core`` arrival, top registers                   slow      2.304 to 2.662 ns              12
-``clk_core`` arrival, channels' registers             slow      1.577 to 2.556 ns              12
-``clk_ring`` insertion, latest register               slow      1.284 ns            none       12
-``clk_ring`` skew                                     slow      0.079 ns            0.6 ns     12
-``mclkN`` insertion from the block pin, latest        slow      3.342 to 3.343 ns   4.6 ns     12
+``clk_core`` insertion, latest register               slow      2.532 ns            2.7 ns     14
+``clk_core`` skew over all its registers              slow      0.382 ns            0.6 ns     14
+``clk_core`` arrival, top registers                   slow      2.232 to 2.532 ns              14
+``clk_core`` arrival, channels' registers             slow      2.150 to 2.505 ns              14
+``clk_ring`` insertion, latest register               slow      1.360 ns            none       14
+``clk_ring`` skew                                     slow      0.153 ns            0.6 ns     14
+``mclkN`` insertion from the block pin, latest        slow      3.572 to 3.573 ns   4.6 ns     14
 register
-``mclkN`` skew (ungated registers on the branch net   slow      2.774 ns            0.6 ns     12
-against the gated tree), fails
-``mclkN`` arrival, registers                          slow      0.568 to 3.343 ns              12
-``clk_core`` mean arrival over the top's registers    slow      2.343 ns                       12
-``clk_core`` mean arrival over the top's registers    typ       1.498 ns                       12
-``clk_core`` mean arrival over the top's registers    fast      1.007 ns                       12
+``mclkN`` skew (registers behind inferred gates       slow      1.427 ns            0.6 ns     14
+against the picker registers), fails
+``mclkN`` arrival, registers                          slow      2.145 to 3.573 ns              14
+``clk_core`` mean arrival over the top's registers    slow      2.235 ns                       14
+``clk_core`` mean arrival over the top's registers    typ       1.441 ns                       14
+``clk_core`` mean arrival over the top's registers    fast      0.984 ns                       14
 ``clk_core`` arrival, top registers, sign-off         slow      2.193 to 2.534 ns              12
 ``clk_core`` port-register skew                       slow      0.191 ns            0.5 ns     12
-``clk_ring`` mean arrival over its registers          slow      1.198 ns                       12
-``clk_ring`` mean arrival over its registers          typ       0.759 ns                       12
-``clk_ring`` mean arrival over its registers          fast      0.505 ns                       12
+``clk_ring`` mean arrival over its registers          slow      1.248 ns                       14
+``clk_ring`` mean arrival over its registers          typ       0.787 ns                       14
+``clk_ring`` mean arrival over its registers          fast      0.521 ns                       14
 ``clk_ring`` port-register skew                       slow      0.053 ns            1.2 ns     12
-``clk_scan`` mean arrival over the top's registers,   slow      2.788 ns                       12
+``clk_scan`` mean arrival over the top's registers,   slow      2.565 ns                       14
 shift
-``clk_scan`` mean arrival, shift                      typ       1.786 ns                       12
-``clk_scan`` mean arrival, shift                      fast      1.214 ns                       12
+``clk_scan`` mean arrival, shift                      typ       1.636 ns                       14
+``clk_scan`` mean arrival, shift                      fast      1.115 ns                       14
 ``clk_scan`` port-register skew, shift                slow      0.722 ns            1.5 ns     12
-clock slew, worst register clock pin                  typ       43.3 ps             150 ps     12
+clock slew, worst register clock pin                  typ       49.2 ps             150 ps     14
 fanout, worst pin, clock nets included                slow      3                   8          12
 pulse-width slack, worst                              slow      3.147 ns            0          12
 recovery slack, worst                                 slow      2.595 ns            0          12
@@ -608,25 +608,33 @@ Setup and hold pass at every corner in both modes. The worst setup slack is
 9 Open items
 ============
 
-The following clocking and reset items are open after run 13.
+The following clocking and reset items are open after run 14.
 
 * The channel's shift-mode port-register skew is 1.785 ns at the slow corner
   against 1.5 ns (section 8.2). A root next to the ``clk_scan`` pin and a later
   ``clk_core`` tree were tried and rejected (Intrados-LPM Design Review, row
   R52).
 * Registers behind the channel's inferred gates arrive up to about 0.8 ns after
-  the others, which the block-level skew limit of 0.6 ns does not allow. The
-  clock insertion check across both levels was last run on the layouts of run
-  12 (``mclkN`` 2.774 ns and ``clk_core`` 1.085 ns against 0.6 ns).
-* The top's sign-off of run 12 reads setup -1.417 ns at the slow corner on
-  111 endpoints (-22.7 ns in all). They are clock-gate enables and
-  ``dispatch`` counters fed by ``u_channel3``'s ``dsp_ready``, whose pin field
-  lies at the east end, and ``write_buf``'s send pointer into the
-  ``dsp_data`` registers. The paths from the channels' ``res_data`` and
-  ``stop_ack``, which missed by 1.820 ns and 1.548 ns on run 11, now start at
-  ``clk_core`` registers and pass with 2.399 ns and 3.159 ns. Flat timing of
-  both levels reads the same miss, -1.444 ns from ``u_channel3``'s
-  ``dsp_full`` register (run 12).
+  the others, which the block-level skew limit of 0.6 ns does not allow: the
+  clock insertion check across both levels reads ``mclkN`` skew 1.427 ns
+  against 0.6 ns on the top of run 14 and the channel of run 13, the latest
+  registers being ``u_mc_if.pending_addr``. ``clk_core`` passes there (skew
+  0.382 ns, insertion 2.532 ns).
+* The top's sign-off of run 14 reads setup -0.371 ns at the slow corner on
+  five endpoints: the rank sum in ``top_walk`` into ``answer_result``, write
+  data into ``u_channel1``'s ``dsp_data`` registers, and ``u_channel3``'s
+  ``res_valid`` into a stop timer's gate at the ``clk_core`` root (-0.09 ns).
+  The channels' ``dsp_ready``, which failed by 1.417 ns in run 12, no longer
+  reaches any choice in ``dispatch`` (Intrados-LPM Design Review, row R58).
+  Flat timing of both levels reads the same -0.371 ns in func mode.
+* Flat timing in shift mode misses output hold at ``scan_out[3]`` by
+  0.571 ns (slow) and 0.196 ns (fast) on run 14. The port's budget counts
+  from the mean ``clk_scan`` arrival, which flat timing takes over the
+  channels' ``mclk`` registers too (3.29 ns), while the last ``clk_ring``
+  register of chain 3 launches at 1.78 ns. The top's own sign-off, which sees
+  the channels through their views, passes it. A top trial with
+  ``scan_out[3]`` among the shift-hold ports put one delay cell there; it was
+  stopped at global route, where its setup read -0.801 ns.
 * Capture mode has no constraints (section 7).
 * The testbench stops an ``mclkN`` outside ``rst_n`` only during a drain. Its
   test ``model_cases`` holds ``mclk0`` from two to four edges after controller

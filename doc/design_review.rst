@@ -899,3 +899,20 @@ each was worked through like a plan finding before it was adopted.
      - Run 13, third ECO round: five outputs buffered again, setup +0.083 ns,
        no capacitance violator; the channel's sign-off passes ``slack`` and
        ``electrical``.
+
+   * - R58
+     - Every choice in ``dispatch`` waited on the channels' ``dsp_ready``,
+       which a channel's timing view drives 3.1 to 3.4 ns after ``clk_core``
+       at the slow corner: through the choice it reached the head, the
+       counts, the ``dsp_data`` registers and the write buffer's take. The
+       top's sign-off of run 12 failed by 1.417 ns on those paths, and the
+       flow of run 13 on the channel views of run 13 reached -0.861 ns at
+       placement.
+     - moderate
+     - ``dispatch`` loads a channel's output register only while it is
+       empty, so ``dsp_ready`` only clears that register's valid bit. A
+       channel so takes at most one word in two cycles, against the 0.15
+       lookups per cycle that each channel needs at the specified rate.
+     - Run 14: the bench passes 21 of 21 with ``lookups_per_cycle`` 0.8, as
+       before; placement -0.020 ns, no ``dsp_ready`` path among the worst
+       at placement, clock tree or global route.

@@ -20,14 +20,15 @@ block's whole layout.
 The channel is delivered with its GDS, LEF, Liberty for the slow, typical and
 fast corners, netlist, SPEF for each corner, and an SDC for each of the modes
 ``func`` and ``shift``. The top is delivered with its GDS, DEF, netlist, SPEF
-for each corner and an SDC for each mode. The flow does not yet write a LEF or
-Liberty view of the top (section 11).
+for each corner and an SDC for each mode. The place-and-route stages write no
+LEF or Liberty view of the top; ``make views`` writes them for both levels,
+beside a manifest.
 
-The figures in these notes come from the latest routed layouts, both of run 12,
-and each names its run. The channel's layout of run 12 is listed as 12.21 in
-the table of runs. Where a check has not yet been run on run 12, the figure of
-the last run that had it is given with that run's number. The block is not
-signed off. Section 11 lists what is open.
+The figures in these notes come from the latest routed layouts, the channel
+of run 13 and the top of run 14, which stands on the channel views of run 13,
+and each names its run. The outline, pins and supply straps were measured on
+run 12 and not again; the floorplan and grid stages that make them have not
+changed since. The block is not signed off. Section 11 lists what is open.
 
 
 2 Clocks and resets
@@ -246,9 +247,11 @@ the 25.2 um strip, through its port buffer, to the channel's own pin, and
 The controller budgets count from the ``mclkN`` pin: 2.9 ns on the inputs and
 2.5 ns on the outputs, 0 ns minimum both ways. The Intrados-LPM Clocking and
 Reset Note, section 5.2, states what the controller must meet. In the top's
-sign-off of run 12 the inputs leave 0.723 ns of setup slack (``mcN_cmd_ready``)
-and the outputs 0.346 ns (``mcN_cmd_wdata``) at the slow corner, and hold
-passes at every corner.
+routed top of run 14 the inputs leave 0.541 ns of setup slack
+(``mc1_cmd_ready``) and the outputs 1.106 ns (``mc0_cmd_addr[16]``) at the slow
+corner, and hold passes with at least 0.479 ns at the fast corner. These come
+from a timing session on the top's final database and SPEF with the func SDC,
+and the top's sign-off of run 14 passes the same checks.
 
 6.3 Rules
 ---------
@@ -269,18 +272,17 @@ block. The host must then write that channel's nodes again after RELEASE.
 ----------
 
 The request and response ports are timed to 3.6 ns in and out, from the mean
-arrival of ``clk_core`` over the top's registers, which is 2.343 ns after the
-pin's edge at the slow corner (run 12). The host's inputs must reach the
+arrival of ``clk_core`` over the top's registers, which is 2.235 ns after the
+pin's edge at the slow corner (top sign-off of run 14). The host's inputs must reach the
 pins within 3.6 ns of that arrival, and the block's outputs are valid
 7.143 - 3.6 - 0.2 = 3.343 ns after it. The chip's clock tree must therefore
 treat the ``clk_core`` pin as a sink with the latencies of the Intrados-LPM
 Clocking and Reset Note, section 8.1.
 
-In the top's sign-off of run 12 the host outputs pass setup with at least
-1.745 ns and output hold with 0.348 ns (fast corner). Every host input passes
-setup at the slow corner, the closest being ``rsp_ready`` with 0.016 ns, and
-``req_valid`` passes with 0.299 ns into the enables of the inferred clock
-gates.
+In the routed top of run 14 the host outputs pass setup with at least
+1.742 ns and output hold with 0.298 ns (fast corner). Every host input passes
+setup at the slow corner, the closest being ``req_data[91]`` with 0.395 ns, and
+hold at the fast corner, the closest being ``req_valid`` with 0.133 ns.
 
 7.2 Rules
 ---------
@@ -313,12 +315,12 @@ they arrive. The ring master keeps one request outstanding at a time, and the
 block answers each request within 16 ``clk_ring`` cycles.
 
 The ring ports are timed to 16 ns in and out of the 40 ns period, from the mean
-arrival of ``clk_ring`` over its registers, which is 1.198 ns after the pin's
-edge at the slow corner (run 12). In the top's sign-off of run 12 the ring
-paths pass setup with 18.23 ns of slack. For hold in shift mode each of
+arrival of ``clk_ring`` over its registers, which is 1.248 ns after the pin's
+edge at the slow corner (top sign-off of run 14). In the routed top of run 14
+the ring paths pass setup with 18.16 ns of slack and hold with 0.341 ns. For hold in shift mode each of
 the 98 ring data and valid ports has a delay cell (``sg13g2_dlygate4sd3_1``)
 beside its port buffer, and each of the 49 ring outputs has two more, which the
-clock-tree stage adds (run 12, Intrados-LPM Clocking and Reset Note,
+clock-tree stage adds (run 14, Intrados-LPM Clocking and Reset Note,
 section 7). The stop, reset and restart of a channel over the ring are
 described in the Intrados-LPM Clocking and Reset Note, section 6.
 
@@ -339,7 +341,7 @@ channel. ``test_mode`` holds every reset synchronizer's output inactive and
 each channel's reset input at ``rst_n``, and it holds every root gate open.
 
 The scan shift simulation of the final netlists passes all 20 chains, with
-15,609 registers (run 12). Only shift is constrained, and capture has not been timed. The
+15,609 registers (run 14). Only shift is constrained, and capture has not been timed. The
 SRAM wrappers tie the macros' BIST inputs off, so the block gives no access to
 memory BIST.
 
@@ -362,8 +364,8 @@ following table.
 ==============  ======  =====  =========  ======
 Level           Groups  Gates  Tie cells  Run
 ==============  ======  =====  =========  ======
-each channel    20      100    20         12.21
-top             17      85     17         12
+each channel    20      100    20         13
+top             17      85     17         14
 ==============  ======  =====  =========  ======
 
 The four channels carry the same spare gates, since the channel is hardened
@@ -373,42 +375,33 @@ once.
 11 Open items
 =============
 
-The items in the following table are open after run 12. Each miss of a
+The items in the following table are open after run 14. Each miss of a
 sign-off check stands in ``signoff/pending`` with its figure.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Sign-off                    The block is not signed off. The channel's sign-off stays    12.21
-                            open on slack and clocks. Its one failure was the pending
-                            row of its electrical check, which now passes.
-                            The top's sign-off fails on exceptions and stays open on     12
-                            slack and on the channel's result. Its bench, faults,
-                            DRC, LVS, clocks, electrical, power and IR checks pass.
-Top setup                   -1.417 ns at slow on 111 endpoints: ``u_channel3``'s         12
-                            ``dsp_ready`` into clock-gate enables and ``dispatch``
-                            counters, and ``write_buf``'s send pointer into the
-                            ``dsp_data`` registers
-Top exceptions              the top's ``mclkN``-to-``clk_core`` bound and hold false     12
-                            path match no path, since every channel output now
-                            leaves a ``clk_core`` register
-Channel setup               -0.099 ns at slow on one endpoint inside ``u_issue``         12.21
-Channel shift timing        output hold -0.60 ns at slow on 34 ``clk_core``-side         12.21
-                            outputs (worst ``res_data[14]``), ``scan_in[1]`` hold
-                            -0.005 ns at fast
-Channel clocks              port-register skew at slow: ``mclk`` 0.604 ns and            12.21
-                            ``clk_core`` 0.656 ns against 0.5 ns, ``clk_scan``
-                            2.061 ns against 1.5 ns. Clock slew 183 ps against
-                            150 ps at typical on six clock pins of ``u_mc_if``.
-``mclkN`` skew              2.642 ns against 0.6 ns in the channel, from three           12.21
-                            ungated registers on the root gate's net. The clock
-                            insertion check has not been run on run 12.
-Flat timing                 func slow -1.444 ns in ``clk_core`` (``u_channel3``          12
-                            ``dsp_full`` to a clock gate's enable) and -0.099 ns in
-                            each ``mclkN``, the channel's own miss. Func fast and
-                            shift pass.
-DRC                         clean at both levels, density not checked, and the top       12.21, 12
+Sign-off                    The block is not signed off. The channel's sign-off is       14
+                            open on clocks alone, on its layout of run 13. The top's
+                            is open on slack and on the channel's result (levels);
+                            its bench, faults, DRC, LVS, clocks, electrical,
+                            exceptions, power and IR checks pass.
+Top setup                   -0.371 ns at slow on five endpoints: the rank sums of        14
+                            ``top_walk`` into ``answer_result``, write data into
+                            ``u_channel1``'s ``dsp_data`` registers, and
+                            ``u_channel3``'s ``res_valid`` into a stop timer's gate
+Channel clocks              shift-mode port-register skew ``clk_scan`` 1.785 ns          13
+                            against 1.5 ns; func-mode port skew and clock slew pass
+``mclkN`` skew              1.427 ns against 0.6 ns across the levels, from the          14
+                            registers behind the channel's inferred gates
+Flat timing                 func slow -0.371 ns (the top's miss); shift slow and fast    14
+                            miss output hold at ``scan_out[3]`` by 0.571 and 0.196 ns,
+                            since flat timing counts the channels' ``mclk``
+                            registers into the port's mean
+DRC                         clean at both levels, density not checked, and the top       13, 14
                             checked with the channels as black boxes
-Top views                   no LEF or Liberty view of the top is written by the flow     none
+Views                       read back by ``make views-check`` except the channel's       13
+                            shift mode at the slow corner, whose port slacks differ
+                            from the channel's own SDC by 0.447 ns (run 14 record)
 Capture mode                no constraints, not timed                                    none
 ==========================  ===========================================================  ======

@@ -5,7 +5,7 @@
 
 PROJECT_ROOT ?= $(CURDIR)
 FLOW_BUILD   ?= build
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 OPENROAD     ?= openroad
 
 COMMON_RTL  := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(wildcard rtl/common/*.sv))

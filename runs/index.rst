@@ -59,11 +59,15 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 13      run13_clock_plan              lpm_channel  global route  -0.155    -0.882      -0.181      0         not run       n/a
 13      run13_clock_plan              lpm_channel  after ECO     +0.083    0           +0.036      0         0 (sign-off)  691,000
 13      run13_clock_plan              intrados     global route  -4.842    not kept    -0.605      2         not run       n/a
+14      run14_dispatch_ready          intrados     placement     -0.020    -0.036      -1.093      n/a       not run       5,002,000
+14      run14_dispatch_ready          intrados     clock tree    -1.059    -2.917      +0.026      n/a       not run       5,066,000
+14      run14_dispatch_ready          intrados     global route  -0.408    -0.893      -0.061      0         not run       n/a
+14      run14_dispatch_ready          intrados     after ECO     -0.371    -0.954      +0.036      0         0 (sign-off)  5,085,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
 ``record`` check asks for; its channel rows are the figures of run 13 and its top rows those
-of run 12. The top of run 13 stopped at global route (overflow 2, see its record).
+of run 14, whose top stands on the channel views of run 13.
 
 RTL freeze
 ----------
@@ -78,5 +82,8 @@ timing -0.798 ns), with the bench and mutants passing again in run 11. Commit ``
 is another: the channel's result word and stop acknowledge leave from ``clk_core``
 registers, for the top's sign-off of run 11 (-1.820 ns and -1.548 ns through the channel
 views, review row R40), and two top modules change for R45 and R46, with the bench, the
-channel's mutants and coverage passing again in run 12. The freeze now stands at
-``59825c6``.
+channel's mutants and coverage passing again in run 12. Commit ``b8f000e`` changes one top
+module, ``dispatch``, for review row R58 (the top's sign-off of run 12 failed by 1.417 ns on
+the channels' ``dsp_ready``), with the bench, the top's mutants and coverage passing again
+in the top's sign-off of run 14. The freeze now stands at ``b8f000e``; the channel's RTL is
+unchanged since ``59825c6``.

@@ -4,19 +4,19 @@ intrados_lpm,bench_idle_start_ns,36480.8
 intrados_lpm,bench_lookups_per_cycle,0.8
 intrados_lpm,bench_sustained_end_ns,33073.1
 intrados_lpm,bench_sustained_start_ns,11641.1
-intrados_lpm,cell_area_um2,426689
+intrados_lpm,cell_area_um2,433611
 intrados_lpm,core_area_um2,5.50175e+06
 intrados_lpm,die_area_um2,5.54311e+06
 intrados_lpm,excepted_endpoints,830
-intrados_lpm,exceptions,21
-intrados_lpm,hold_slack_ns,0.04125
+intrados_lpm,exceptions,19
+intrados_lpm,hold_slack_ns,0.036127
 intrados_lpm,max_delays_ns,5
 intrados_lpm,period_ns,7.143
-intrados_lpm,power_mw,122.354
-intrados_lpm,setup_slack_ns,-1.41659
-intrados_lpm,synth_cells,11488
-intrados_lpm,timed_endpoints,15948
-intrados_lpm,wire_length_um,1.9345e+06
+intrados_lpm,power_mw,125.757
+intrados_lpm,setup_slack_ns,-0.370703
+intrados_lpm,synth_cells,12167
+intrados_lpm,timed_endpoints,15938
+intrados_lpm,wire_length_um,1.99752e+06
 lpm_channel,bench_idle_end_ns,47196.8
 lpm_channel,bench_idle_start_ns,36480.8
 lpm_channel,bench_lookups_per_cycle,0.8
@@ -30,7 +30,7 @@ lpm_channel,exceptions,14
 lpm_channel,hold_slack_ns,0.035769
 lpm_channel,max_delays_ns,5
 lpm_channel,period_ns,7.143
-lpm_channel,power_mw,23.4929
+lpm_channel,power_mw,23.491
 lpm_channel,setup_slack_ns,0.082732
 lpm_channel,synth_cells,17895
 lpm_channel,timed_endpoints,14542

@@ -19,10 +19,10 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of each clock at the partition's registers after its pin
 # (ns), at the slow corner, where setup is judged, and at the fast corner,
-# where hold is judged. Final layout of run 10.20.
+# where hold is judged. Final layout of run 13.
 set insertion {
   clk_core {slow 1.09 fast 0.46}
-  mclk     {slow 2.47 fast 1.07}
+  mclk     {slow 2.35 fast 0.94}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.
@@ -63,13 +63,7 @@ set_timing_derate -late  1.05 -net_delay
 # -- Top interface, clk_core ------------------------------------------------
 
 set_mean_budget input  clk_core 1.5 0.0 [get_ports {dsp_valid dsp_data[*] res_ready stop_req}]
-set_mean_budget output clk_core 1.5 0.0 [get_ports {dsp_ready res_valid res_data[*]}]
-
-# stop_ack leaves a register on the ungated mclk branch and meets clk_core
-# only through the crossing bound below, which ignores clock latency. Its
-# budget therefore counts from the pin.
-set_output_delay -clock clk_core -max 1.5 [get_ports stop_ack]
-set_output_delay -clock clk_core -min 0.0 [get_ports stop_ack]
+set_mean_budget output clk_core 1.5 0.0 [get_ports {dsp_ready res_valid res_data[*] stop_ack}]
 
 # -- Controller interface, mclk ---------------------------------------------
 

@@ -20,9 +20,9 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of clk_scan at the partition's registers after its pins
 # (ns), at the slow corner, where setup is judged, and at the fast corner,
-# where hold is judged. Final layout of run 10.20.
+# where hold is judged. Final layout of run 13.
 set insertion {
-  clk_scan {slow 2.36 fast 1.01}
+  clk_scan {slow 2.72 fast 1.13}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.

@@ -11,45 +11,48 @@ other three keep serving lookups. The specification is `doc/spec.rst`, the ports
 are in `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst` and
 `doc/clocking.rst`.
 
-![Routed top level of run 12: four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final.png)
+![Routed top level of run 14: four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_run14.png)
 
 The design is **not signed off**. The channel of run 13 is routed and streamed at the
 outline of its goal (1,116,350 um2), and its sign-off passes every check but one, DRC, LVS,
 setup and hold in both modes included: in shift mode its port registers spread 1.785 ns
-round the mean `clk_scan` arrival, against 1.5 ns. The top of run 13 stopped at global
-route and has no routed layout, so the top's figures below are those of run 12 unless a row
-names run 13 (`runs/run13_clock_plan.rst`). The RTL freeze stands at commit `59825c6`,
-whose channel outputs to the top all leave `clk_core` registers (review row R40); run 13
-changed no RTL.
+round the mean `clk_scan` arrival, against 1.5 ns. The top of run 14 is routed and streamed
+on the channel views of run 13 (`runs/run14_dispatch_ready.rst`). Its sign-off reads setup
+-0.371 ns on five endpoints, and its `levels` check stays open while the channel has no
+passing sign-off. The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a
+channel's output register only while it is empty, so that no choice waits on `dsp_ready`
+(review row R58); the channel's RTL is unchanged since `59825c6`.
 
 ## Targets and measured results
 
 Every figure names the run record in `runs/` and the commit or flow run it was measured
-on. Run 13 is the RTL of `59825c6` and the flow of `76a788a`; run 12 is the same RTL and the
-flow of `1403922` (channel run 12.21 and the top).
+on. Run 14 is the top on the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of
+`59825c6` and the flow of `76a788a`; run 12 is the RTL of `59825c6` and the flow of `1403922`
+(channel run 12.21 and the top). The recorded layouts ran at `FLOW_THREADS=8`, the default,
+except the ECO rounds of the channel of run 13, which ran at 6.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 12 |
-| Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 20,082 and 19,831 cycles (two seeds), zero errors, on the final netlists of run 12 with zero delays | `make storm-netlist`, run 12 |
+| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 14 |
+| Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 19,868 and 19,926 cycles (two seeds), zero errors, on the final netlists of runs 14 and 13 with zero delays | `make storm-netlist`, run 14 |
 | Channel cells | plan 17,500, ceiling 35,000 | 17,895 synthesis cells | run 13 |
-| Mutants caught, all modules / control, channel | 85% / 70% | 27 of 30 / 18 of 20 | run 13 |
-| Mutants caught, top | 85% / 70% | passes (sign-off `mutants`) | run 12 |
-| Coverage, lines / branches, channel | 90% / 90% | 100% / 100% | run 13 |
-| Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 (run 13) / 5,543,000 um2 (run 12) | runs 13, 12 |
-| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.15% (run 13) / 53.72% (run 12) | runs 13, 12 |
-| Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 12 |
-| Global route overflow, channel / top | 0 | 0 / 0 | run 12 |
+| Mutants caught, all modules / control, channel | 85% / 70% | 90% / 90% | channel sign-off of run 14 |
+| Mutants caught, top | 85% / 70% | 96.7% / 85% | top sign-off of run 14 |
+| Coverage, lines / branches, channel / top | 90% / 90% | 100% / 100%; top 99.8% / 99.0% | sign-offs of run 14 |
+| Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 (run 13) / 5,543,108 um2 (run 14) | runs 13, 14 |
+| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.15% (run 13) / 54.59% (run 14) | runs 13, 14 |
+| Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 14 |
+| Global route overflow, channel / top | 0 | 0 / 0 | runs 13, 14 |
 | Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (worst setup +0.083 ns at the ECO stage) | run 13 |
-| Top routed, `signoff` timing | setup and hold slack 0 | setup -1.417 ns at slow on 111 endpoints; hold passes in both modes | run 12 |
-| Flat timing across the levels | slack 0, both modes, slow and fast | func slow -1.444 ns (top) and -0.099 ns (channels); func fast, shift slow and shift fast pass | run 12 |
-| DRC, LVS | clean | clean at both levels | run 12 |
-| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.107% + 0.094% = 0.201% (`make ir-sum`) | run 12 |
-| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.662 ns / 3.343 ns (`make clock-insertion`) | run 12 |
-| Skew within a domain | 0.6 ns | clk_core 1.085 ns, mclkN 2.774 ns (three ungated registers on the branch net) | run 12 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup -0.371 ns at slow on 5 endpoints (typical +1.377, fast +2.087); hold passes in both modes (+0.036 ns) | run 14 |
+| Flat timing across the levels | slack 0, both modes, slow and fast | func slow -0.371 ns (the top's rank sum), func fast passes; shift slow and fast miss output hold at `scan_out[3]` by 0.571 and 0.196 ns | run 14 |
+| DRC, LVS | clean | clean at both levels (density not checked) | sign-offs of run 14 |
+| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.301% + 0.126% = 0.426% (`make ir-sum`) | sign-offs of run 14 |
+| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.532 ns / 3.573 ns (`make clock-insertion`) | run 14 |
+| Skew within a domain | 0.6 ns | clk_core 0.382 ns; mclkN 1.427 ns (registers behind the channel's inferred gates) | run 14 |
 | Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.443 ns, clk_core 0.165 ns; shift clk_scan 1.785 ns | run 13 |
 | Idle over full-load power (cells), whole block | at most 15% | 2.54% at slow (2.53% typ, 2.60% fast), final netlists of run 11 | run 12 record of the block power |
-| Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 12), final netlists | runs 13, 12 |
+| Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 14), final netlists | runs 13, 14 |
 | Idle over full-load power (cells), channel | at most 15% | 2.73% (`make lpm_channel-idle-power`) | run 13 |
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
 
@@ -89,18 +92,17 @@ changes. `build/` is not committed.
 - Channel (run 13): in shift mode the port registers spread 1.785 ns round the mean
   `clk_scan` arrival against 1.5 ns, because `clk_scan` reaches the `mclk` root across the
   channel and the `clk_core` side cannot be made later within the top's 2.7 ns insertion
-  (review row R52).
-- Top: the top of run 13 stopped at global route with overflow 2 and has no routed layout.
-  Its routed figures are those of run 12 (setup -1.417 ns). The flow of run 13 takes the
-  registers behind `dsp_ready` off inferred gates and repairs on the route's parasitics with
-  a 0.75 ns transition limit, which gave -0.126 ns at global route on the channel views of
-  run 12 (`runs/run13_clock_plan.rst`).
-- Top exceptions: the bounds from `mclkN` to `clk_core` now apply only in flat timing; no top
-  sign-off has read that SDC yet.
-- Clock skew across the levels: registers behind the channel's inferred gates arrive up to
-  about 0.8 ns after the others, against 0.6 ns; `make clock-insertion` last ran on run 12.
-- Flat timing, clock insertion, IR sum, the storm, the block power and the top's scan shift
-  last ran on the layouts of run 12, and `make views` has not run on a layout of run 13.
+  (review row R52). The top's `levels` check stays open until the channel passes.
+- Top (run 14): setup -0.371 ns at slow on five endpoints, the rank sums of `top_walk` into
+  `answer_result`, write data into `u_channel1`'s `dsp_data` registers, and a stop timer's
+  gate at the `clk_core` root (`runs/run14_dispatch_ready.rst`). The ECO's sizing reached
+  -0.089 ns on the routed wires and lost 0.28 ns when the changed nets were routed again.
+  Delay-oriented mapping took the adders off the worst paths at placement, but its second
+  global route did not clear (trial e).
+- Flat timing in shift mode misses output hold at `scan_out[3]` (-0.571 ns slow), since it
+  counts the channels' `mclk` registers into the mean; the top's own sign-off passes the port.
+- Clock skew across the levels: `mclkN` 1.427 ns against 0.6 ns, from the registers behind
+  the channel's inferred gates.
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
