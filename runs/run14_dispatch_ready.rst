@@ -115,7 +115,7 @@ between the two SRAMs and the west and east ends stay below about 60%.
 Later trials
 ------------
 
-Two more trials started from this layout's settings, in a build folder of their own, and
+Three more trials started from this layout's settings, in a build folder of their own, and
 neither is the layout of this run:
 
 =====  ==============================================================  ===============  ========
@@ -131,13 +131,22 @@ e      as d, with delay-oriented ABC mapping                           -0.342 ns
                                                                        second route
                                                                        did not clear
                                                                        its overflow
+f      as e, with 5 % adjustment on Metal3 instead of 10 %             overflow 0, but  stopped
+                                                                       -9.351 ns setup
+                                                                       and -3.813 ns
+                                                                       hold at global
+                                                                       route
 =====  ==============================================================  ===============  ========
 
 In trial d the rank sums led again, from ``s6_result_pointer`` (-0.80 ns). In trial e the
 adders left the worst paths at placement (10,657 synthesis cells against 12,173), but the
 second global route after repair still had gcells over by one or
 two tracks in the band between x = 2,200 and 2,765 um, below the TBM table, after 134 of
-its 150 extra iterations, and was stopped there. Neither trial went on to a detailed route.
+its 150 extra iterations, and was stopped there. Trial f's second route cleared its
+overflow after 40 extra iterations by sending some nets far round: a ``sg13g2_nor2_1`` on
+the write path to ``dsp_data[305]`` drove 0.87 pF, and a ``clk_core`` leaf of
+``u_write_buf`` arrived 3.0 ns after its neighbour, as in the second attempt of run 13.
+None of the three trials went on to a detailed route.
 
 Top sign-off
 ------------
@@ -185,6 +194,10 @@ Check                                                   Result                  
 ``make NETLIST_STAGE=final intrados_lpm-scan-enable``   3,269 enable pins                            pass
 ``make NETLIST_STAGE=final intrados_lpm-idle-power``    idle over full load 1.46%                    pass
 ``make intrados_lpm-check-routed-floorplan``            utilization 54.59%                           pass
+``make block-power``                                    idle over full load 1.04% slow, 0.97% typ,   pass
+                                                        0.98% fast (sustained 127.5 mW at slow)
+``make views-check``, ``make views-check-fails``        11 of 12 sessions (see Views); the four bad  fail,
+                                                        inputs each fail                             pass
 ======================================================  ===========================================  ======
 
 Flat timing's shift-mode miss comes from the mean that the port's budget counts from:
@@ -216,7 +229,7 @@ Not run or not checked
 
 * The channel was not laid out again; its layout, views and figures are those of run 13,
   and its sign-off ran again only because the top's RTL that its bench reads changed.
-* Trials d and e did not reach a detailed route, so the shift-hold cell on ``scan_out[3]``
+* Trials d, e and f did not reach a detailed route, so the shift-hold cell on ``scan_out[3]``
   was not timed flat.
 * ``make model`` did not run; the stop protocol's RTL did not change.
 * The storm ran with zero delays, as before; no installed simulator takes the block's SDF

@@ -51,7 +51,7 @@ except the ECO rounds of the channel of run 13, which ran at 6.
 | Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.532 ns / 3.573 ns (`make clock-insertion`) | run 14 |
 | Skew within a domain | 0.6 ns | clk_core 0.382 ns; mclkN 1.427 ns (registers behind the channel's inferred gates) | run 14 |
 | Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.443 ns, clk_core 0.165 ns; shift clk_scan 1.785 ns | run 13 |
-| Idle over full-load power (cells), whole block | at most 15% | 2.54% at slow (2.53% typ, 2.60% fast), final netlists of run 11 | run 12 record of the block power |
+| Idle over full-load power (cells), whole block | at most 15% | 1.04% at slow (0.97% typ, 0.98% fast), final netlists of runs 14 and 13 (`make block-power`) | run 14 |
 | Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 14), final netlists | runs 13, 14 |
 | Idle over full-load power (cells), channel | at most 15% | 2.73% (`make lpm_channel-idle-power`) | run 13 |
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
@@ -98,7 +98,8 @@ changes. `build/` is not committed.
   gate at the `clk_core` root (`runs/run14_dispatch_ready.rst`). The ECO's sizing reached
   -0.089 ns on the routed wires and lost 0.28 ns when the changed nets were routed again.
   Delay-oriented mapping took the adders off the worst paths at placement, but its second
-  global route did not clear (trial e).
+  global route did not clear its overflow (trial e), or cleared it only by sending nets and a
+  clock leaf far round (trial f).
 - Flat timing in shift mode misses output hold at `scan_out[3]` (-0.571 ns slow), since it
   counts the channels' `mclk` registers into the mean; the top's own sign-off passes the port.
 - Clock skew across the levels: `mclkN` 1.427 ns against 0.6 ns, from the registers behind
