@@ -1,5 +1,5 @@
 Run 14: dispatch without dsp_ready in its choice, and a routed top on the channel of run 13
-==========================================================================================
+===========================================================================================
 
 The top was laid out again on the RTL and flow of commit ``b8f000e`` (8 threads), on the
 channel views of run 13, which this run does not change. The channel keeps its layout and
@@ -103,6 +103,28 @@ Endpoint                                             Path
                                                      a stop timer's gate at the root
 ==================================================  ======================================
 
+The worst path in the top's sign-off (func, slow corner), shortened to its ends and its
+last stages::
+
+    Startpoint: u_top_walk.s6_internal_rank[1]$_DFF_P_
+    Endpoint: answer_result[15]$_SDFF_PN0_
+                        0.0310    0.0010    2.3240 ^ u_top_walk.s6_internal_rank[1]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+         1  179.2722    0.2912    0.4019    8.9899 ^ place7611/X (sg13g2_buf_4)
+         1    6.0923    0.1686    0.3482    9.3381 v _17290_/Y (sg13g2_a21oi_1)
+                                            9.3384   data arrival time
+                        0.0352    0.0003    9.4137 ^ answer_result[15]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.3869    8.9677   library setup time
+                                           -0.3707   slack (VIOLATED)
+
+The rank sum is ``internal_result = s6_result_pointer + s6_internal_rank`` in ``top_walk``,
+a 16-bit add that the area mapping turns into a ripple of size-1 cells; ``child_index`` is
+the same shape at 17 bits. Both operands are known a stage earlier, but on the routed top
+the paths into ``s6_internal_rank`` keep only 1.518 ns of setup slack (from ``s5_key``), and
+the add, with its cells spread along about 600 um, takes about 6 ns of the path above
+(from the register's output to the last sum bit, 0.44 ns to 6.43 ns on the routed wires), so
+moving the add ahead of the ``s6`` registers alone would not close it (a timing session on
+the final database; no RTL was changed for it).
+
 Both long paths run across much of the band; no repair step in this flow moves the shared
 logic. Routed utilization is 54.59% against a target of 52% to 56%
 (``make intrados_lpm-check-routed-floorplan``, which passes). The pictures of the placed
@@ -115,28 +137,23 @@ between the two SRAMs and the west and east ends stay below about 60%.
 Later trials
 ------------
 
-Three more trials started from this layout's settings, in a build folder of their own, and
-neither is the layout of this run:
+Three more trials started from this layout's settings, in a build folder of their own; none
+is the layout of this run:
 
-=====  ==============================================================  ===============  ========
-Trial  Change                                                          Result           Verdict
-=====  ==============================================================  ===============  ========
-d      ``scan_out[3]`` among the ``clk_ring`` shift-hold ports (one    -0.801 ns at     stopped
-       delay cell), ``u_clock_reset_ctrl.timer`` off inferred gates    global route
-e      as d, with delay-oriented ABC mapping                           -0.342 ns at     stopped
-                                                                       placement,
-                                                                       +0.102 ns after
-                                                                       repair at global
-                                                                       route; the
-                                                                       second route
-                                                                       did not clear
-                                                                       its overflow
-f      as e, with 5 % adjustment on Metal3 instead of 10 %             overflow 0, but  stopped
-                                                                       -9.351 ns setup
-                                                                       and -3.813 ns
-                                                                       hold at global
-                                                                       route
-=====  ==============================================================  ===============  ========
+=====  ==============================================================  ==========================  ========
+Trial  Change                                                          Result                      Verdict
+=====  ==============================================================  ==========================  ========
+d      ``scan_out[3]`` among the ``clk_ring`` shift-hold ports (one    -0.801 ns at global route   stopped
+       delay cell), ``u_clock_reset_ctrl.timer`` off inferred gates
+e      as d, with delay-oriented ABC mapping                           -0.342 ns at placement,     stopped
+                                                                       +0.102 ns after repair at
+                                                                       global route; the second
+                                                                       route did not clear its
+                                                                       overflow
+f      as e, with 5 % adjustment on Metal3 instead of 10 %             overflow 0, but -9.351 ns   stopped
+                                                                       setup and -3.813 ns hold
+                                                                       at global route
+=====  ==============================================================  ==========================  ========
 
 In trial d the rank sums led again, from ``s6_result_pointer`` (-0.80 ns). In trial e the
 adders left the worst paths at placement (10,657 synthesis cells against 12,173), but the
