@@ -137,7 +137,7 @@ between the two SRAMs and the west and east ends stay below about 60%.
 Later trials
 ------------
 
-Three more trials started from this layout's settings, in a build folder of their own; none
+Four more trials started from this layout's settings, in a build folder of their own; none
 is the layout of this run:
 
 =====  ==============================================================  ==========================  ========
@@ -153,6 +153,10 @@ e      as d, with delay-oriented ABC mapping                           -0.342 ns
 f      as e, with 5 % adjustment on Metal3 instead of 10 %             overflow 0, but -9.351 ns   stopped
                                                                        setup and -3.813 ns hold
                                                                        at global route
+g      delay-oriented ABC mapping alone, on this run's flow            -1.102 ns at placement,     stopped
+                                                                       -0.960 ns at clock tree,
+                                                                       -1.123 ns at global route
+                                                                       (overflow 0)
 =====  ==============================================================  ==========================  ========
 
 In trial d the rank sums led again, from ``s6_result_pointer`` (-0.80 ns). In trial e the
@@ -163,7 +167,10 @@ its 150 extra iterations, and was stopped there. Trial f's second route cleared 
 overflow after 40 extra iterations by sending some nets far round: a ``sg13g2_nor2_1`` on
 the write path to ``dsp_data[305]`` drove 0.87 pF, and a ``clk_core`` leaf of
 ``u_write_buf`` arrived 3.0 ns after its neighbour, as in the second attempt of run 13.
-None of the three trials went on to a detailed route.
+In trial g, delay-oriented mapping without the other changes (10,736 synthesis cells), the
+write data from ``u_write_buf`` into the ``dsp_data`` registers led at every stage
+(-1.123 ns into ``dsp_data[32]`` at global route), and the rank sums were not among the
+worst. None of the four trials went on to a detailed route.
 
 Top sign-off
 ------------
@@ -246,7 +253,7 @@ Not run or not checked
 
 * The channel was not laid out again; its layout, views and figures are those of run 13,
   and its sign-off ran again only because the top's RTL that its bench reads changed.
-* Trials d, e and f did not reach a detailed route, so the shift-hold cell on ``scan_out[3]``
+* Trials d to g did not reach a detailed route, so the shift-hold cell on ``scan_out[3]``
   was not timed flat.
 * ``make model`` did not run; the stop protocol's RTL did not change.
 * The storm ran with zero delays, as before; no installed simulator takes the block's SDF

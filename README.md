@@ -99,7 +99,8 @@ changes. `build/` is not committed.
   -0.089 ns on the routed wires and lost 0.28 ns when the changed nets were routed again.
   Delay-oriented mapping took the adders off the worst paths at placement, but its second
   global route did not clear its overflow (trial e), or cleared it only by sending nets and a
-  clock leaf far round (trial f).
+  clock leaf far round (trial f); alone, it left the write data into the `dsp_data`
+  registers at -1.123 ns at global route (trial g).
 - Flat timing in shift mode misses output hold at `scan_out[3]` (-0.571 ns slow), since it
   counts the channels' `mclk` registers into the mean; the top's own sign-off passes the port.
 - Clock skew across the levels: `mclkN` 1.427 ns against 0.6 ns, from the registers behind
