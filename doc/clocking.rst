@@ -608,7 +608,7 @@ Setup and hold pass at every corner in both modes. The worst setup slack is
 9 Open items
 ============
 
-The following clocking and reset items are open after run 14.
+The following clocking and reset items are open after run 15.
 
 * The channel's shift-mode port-register skew is 1.785 ns at the slow corner
   against 1.5 ns (section 8.2). A root next to the ``clk_scan`` pin and a later
@@ -620,13 +620,18 @@ The following clocking and reset items are open after run 14.
   against 0.6 ns on the top of run 14 and the channel of run 13, the latest
   registers being ``u_mc_if.pending_addr``. ``clk_core`` passes there (skew
   0.382 ns, insertion 2.532 ns).
-* The top's sign-off of run 14 reads setup -0.371 ns at the slow corner on
-  five endpoints: the rank sum in ``top_walk`` into ``answer_result``, write
-  data into ``u_channel1``'s ``dsp_data`` registers, and ``u_channel3``'s
-  ``res_valid`` into a stop timer's gate at the ``clk_core`` root (-0.09 ns).
-  The channels' ``dsp_ready``, which failed by 1.417 ns in run 12, no longer
-  reaches any choice in ``dispatch`` (Intrados-LPM Design Review, row R58).
-  Flat timing of both levels reads the same -0.371 ns in func mode.
+* The top's sign-off of run 15 (the top of run 14 after the ECO in rounds)
+  reads setup -0.172 ns at the slow corner on three endpoints: the rank sum in
+  ``top_walk`` into ``answer_result``, write data into ``u_channel1``'s
+  ``dsp_data`` registers, and ``u_channel3``'s ``res_valid`` into a stop
+  timer's gate at the ``clk_core`` root (-0.10 ns). The channels'
+  ``dsp_ready``, which failed by 1.417 ns in run 12, no longer reaches any
+  choice in ``dispatch`` (Intrados-LPM Design Review, row R58).
+* Flat timing of both levels in func mode misses by 0.195 ns on run 15 from
+  the top's ``u_clock_reset_ctrl.state[8]`` through a channel input into an
+  inferred clock gate of ``u_channel2`` at the channel's ``clk_core`` root. The
+  channel's timing view carries no clock-gating check, so the top's own
+  sign-off does not see this path.
 * Flat timing in shift mode misses output hold at ``scan_out[3]`` by
   0.571 ns (slow) and 0.196 ns (fast) on run 14. The port's budget counts
   from the mean ``clk_scan`` arrival, which flat timing takes over the

@@ -25,8 +25,9 @@ LEF or Liberty view of the top; ``make views`` writes them for both levels,
 beside a manifest.
 
 The figures in these notes come from the latest routed layouts, the channel
-of run 13 and the top of run 14, which stands on the channel views of run 13,
-and each names its run. The outline, pins and supply straps were measured on
+of run 13 and the top of run 14 after the ECO in rounds of run 15, which
+stands on the channel views of run 13, and each names its run. The port timing
+figures below come from run 14; the ECO rounds sized cells only. The outline, pins and supply straps were measured on
 run 12 and not again; the floorplan and grid stages that make them have not
 changed since. The block is not signed off. Section 11 lists what is open.
 
@@ -375,18 +376,18 @@ once.
 11 Open items
 =============
 
-The items in the following table are open after run 14. Each miss of a
+The items in the following table are open after run 15. Each miss of a
 sign-off check stands in ``signoff/pending`` with its figure.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Sign-off                    The block is not signed off. The channel's sign-off is       14
+Sign-off                    The block is not signed off. The channel's sign-off is       14, 15
                             open on clocks alone, on its layout of run 13. The top's
                             is open on slack and on the channel's result (levels);
                             its bench, faults, DRC, LVS, clocks, electrical,
                             exceptions, power and IR checks pass.
-Top setup                   -0.371 ns at slow on five endpoints: the rank sums of        14
+Top setup                   -0.172 ns at slow on three endpoints: the rank sum of        15
                             ``top_walk`` into ``answer_result``, write data into
                             ``u_channel1``'s ``dsp_data`` registers, and
                             ``u_channel3``'s ``res_valid`` into a stop timer's gate
@@ -394,11 +395,12 @@ Channel clocks              shift-mode port-register skew ``clk_scan`` 1.785 ns 
                             against 1.5 ns; func-mode port skew and clock slew pass
 ``mclkN`` skew              1.427 ns against 0.6 ns across the levels, from the          14
                             registers behind the channel's inferred gates
-Flat timing                 func slow -0.371 ns (the top's miss); shift slow and fast    14
-                            miss output hold at ``scan_out[3]`` by 0.571 and 0.196 ns,
-                            since flat timing counts the channels' ``mclk``
-                            registers into the port's mean
-DRC                         clean at both levels, density not checked, and the top       13, 14
+Flat timing                 func slow -0.195 ns, from the top into an inferred gate of   15
+                            ``u_channel2``, which the channel's view does not carry;
+                            shift slow and fast miss output hold at ``scan_out[3]``
+                            by 0.571 and 0.196 ns, since flat timing counts the
+                            channels' ``mclk`` registers into the port's mean
+DRC                         clean at both levels, density not checked, and the top       13, 15
                             checked with the channels as black boxes
 Views                       read back by ``make views-check`` except the channel's       13
                             shift mode at the slow corner, whose port slacks differ

@@ -88,7 +88,8 @@ $(eval $(call stage,intrados_lpm,place,flow/place.tcl,$(TOP)/pdn.odb flow/stitch
 $(eval $(call stage,intrados_lpm,cts,flow/cts.tcl,$(TOP)/place.odb $(wildcard flow/intrados_lpm/cts_*.tcl) $(CHANNEL_VIEWS)))
 $(eval $(call stage,intrados_lpm,groute,flow/intrados_lpm/groute.tcl,$(TOP)/cts.odb flow/picture.tcl))
 $(eval $(call stage,intrados_lpm,route,flow/route.tcl,$(TOP)/groute.odb))
-$(eval $(call stage,intrados_lpm,eco,flow/eco.tcl,$(TOP)/route.odb))
+# The top's ECO runs the partition's ECO in rounds (flow/intrados_lpm/eco.tcl)
+$(eval $(call stage,intrados_lpm,eco,flow/intrados_lpm/eco.tcl,$(TOP)/route.odb flow/eco.tcl))
 $(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb))
 
 # -- GDS ----------------------------------------------------------------------

@@ -63,11 +63,13 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 14      run14_dispatch_ready          intrados     clock tree    -1.059    -2.917      +0.026      n/a       not run       5,066,000
 14      run14_dispatch_ready          intrados     global route  -0.408    -0.893      -0.061      0         not run       n/a
 14      run14_dispatch_ready          intrados     after ECO     -0.371    -0.954      +0.036      0         0 (sign-off)  5,085,000
+15      run15_eco_rounds              intrados     after ECO     -0.172    -0.408      +0.036      0         0 (sign-off)  5,085,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its channel rows are the figures of run 13 and its top rows those
-of run 14, whose top stands on the channel views of run 13.
+``record`` check asks for; its channel rows come from the channel's sign-off of run 14 on
+its layout of run 13, and its top rows from the top's sign-off of run 15, whose top stands on
+the channel views of run 13.
 
 RTL freeze
 ----------

@@ -17,16 +17,17 @@ The design is **not signed off**. The channel of run 13 is routed and streamed a
 outline of its goal (1,116,350 um2), and its sign-off passes every check but one, DRC, LVS,
 setup and hold in both modes included: in shift mode its port registers spread 1.785 ns
 round the mean `clk_scan` arrival, against 1.5 ns. The top of run 14 is routed and streamed
-on the channel views of run 13 (`runs/run14_dispatch_ready.rst`). Its sign-off reads setup
--0.371 ns on five endpoints, and its `levels` check stays open while the channel has no
-passing sign-off. The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a
+on the channel views of run 13 (`runs/run14_dispatch_ready.rst`), and run 15 takes it through
+the ECO in rounds (`runs/run15_eco_rounds.rst`). Its sign-off reads setup -0.172 ns on three
+endpoints, and its `levels` check stays open while the channel has no passing sign-off. The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a
 channel's output register only while it is empty, so that no choice waits on `dsp_ready`
 (review row R58); the channel's RTL is unchanged since `59825c6`.
 
 ## Targets and measured results
 
 Every figure names the run record in `runs/` and the commit or flow run it was measured
-on. Run 14 is the top on the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of
+on. Run 15 is the top of run 14 taken through the ECO in rounds (`flow/intrados_lpm/eco.tcl`); run 14 is
+the top on the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of
 `59825c6` and the flow of `76a788a`; run 12 is the RTL of `59825c6` and the flow of `1403922`
 (channel run 12.21 and the top). The recorded layouts ran at `FLOW_THREADS=8`, the default,
 except the ECO rounds of the channel of run 13, which ran at 6.
@@ -37,22 +38,22 @@ except the ECO rounds of the channel of run 13, which ran at 6.
 | Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 19,868 and 19,926 cycles (two seeds), zero errors, on the final netlists of runs 14 and 13 with zero delays | `make storm-netlist`, run 14 |
 | Channel cells | plan 17,500, ceiling 35,000 | 17,895 synthesis cells | run 13 |
 | Mutants caught, all modules / control, channel | 85% / 70% | 90% / 90% | channel sign-off of run 14 |
-| Mutants caught, top | 85% / 70% | 96.7% / 85% | top sign-off of run 14 |
-| Coverage, lines / branches, channel / top | 90% / 90% | 100% / 100%; top 99.8% / 99.0% | sign-offs of run 14 |
+| Mutants caught, top | 85% / 70% | 96.7% / 85% | top sign-offs of runs 14 and 15 |
+| Coverage, lines / branches, channel / top | 90% / 90% | 100% / 100%; top 99.8% / 99.0% | channel sign-off of run 14, top of run 15 |
 | Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 (run 13) / 5,543,108 um2 (run 14) | runs 13, 14 |
-| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.15% (run 13) / 54.59% (run 14) | runs 13, 14 |
+| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.15% (run 13) / 54.60% (run 15) | runs 13, 15 |
 | Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 14 |
 | Global route overflow, channel / top | 0 | 0 / 0 | runs 13, 14 |
 | Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (worst setup +0.083 ns at the ECO stage) | run 13 |
-| Top routed, `signoff` timing | setup and hold slack 0 | setup -0.371 ns at slow on 5 endpoints (typical +1.377, fast +2.087); hold passes in both modes (+0.036 ns) | run 14 |
-| Flat timing across the levels | slack 0, both modes, slow and fast | func slow -0.371 ns (the top's rank sum), func fast passes; shift slow and fast miss output hold at `scan_out[3]` by 0.571 and 0.196 ns | run 14 |
-| DRC, LVS | clean | clean at both levels (density not checked) | sign-offs of run 14 |
-| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.301% + 0.126% = 0.426% (`make ir-sum`) | sign-offs of run 14 |
-| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.532 ns / 3.573 ns (`make clock-insertion`) | run 14 |
-| Skew within a domain | 0.6 ns | clk_core 0.382 ns; mclkN 1.427 ns (registers behind the channel's inferred gates) | run 14 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup -0.172 ns at slow on 3 endpoints; hold passes in both modes (+0.036 ns) | run 15 |
+| Flat timing across the levels | slack 0, both modes, slow and fast | func slow -0.195 ns (the top into a channel's inferred gate), func fast passes; shift slow and fast miss output hold at `scan_out[3]` by 0.571 and 0.196 ns | run 15 |
+| DRC, LVS | clean | clean at both levels (density not checked) | channel sign-off of run 14, top of run 15 |
+| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.301% + 0.125% = 0.426% (`make ir-sum`) | channel sign-off of run 14, top of run 15 |
+| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.530 ns / 3.573 ns (`make clock-insertion`) | run 15 |
+| Skew within a domain | 0.6 ns | clk_core 0.382 ns; mclkN 1.427 ns (registers behind the channel's inferred gates) | run 15 |
 | Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.443 ns, clk_core 0.165 ns; shift clk_scan 1.785 ns | run 13 |
 | Idle over full-load power (cells), whole block | at most 15% | 1.04% at slow (0.97% typ, 0.98% fast), final netlists of runs 14 and 13 (`make block-power`) | run 14 |
-| Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 14), final netlists | runs 13, 14 |
+| Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 15), final netlists | runs 13, 15 |
 | Idle over full-load power (cells), channel | at most 15% | 2.73% (`make lpm_channel-idle-power`) | run 13 |
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
 
@@ -93,16 +94,19 @@ changes. `build/` is not committed.
   `clk_scan` arrival against 1.5 ns, because `clk_scan` reaches the `mclk` root across the
   channel and the `clk_core` side cannot be made later within the top's 2.7 ns insertion
   (review row R52). The top's `levels` check stays open until the channel passes.
-- Top (run 14): setup -0.371 ns at slow on five endpoints, the rank sums of `top_walk` into
-  `answer_result`, write data into `u_channel1`'s `dsp_data` registers, and a stop timer's
-  gate at the `clk_core` root (`runs/run14_dispatch_ready.rst`). The ECO's sizing reached
-  -0.089 ns on the routed wires and lost 0.28 ns when the changed nets were routed again.
+- Top (run 15): setup -0.172 ns at slow on three endpoints, the rank sum of `top_walk` into
+  `answer_result`, write data into `u_channel1`'s `dsp_data` registers (-0.14 ns), and a stop
+  timer's gate at the `clk_core` root (-0.10 ns). The ECO in rounds took run 14's -0.371 ns
+  to -0.172 ns in its second round; the third lost 0.05 ns (`runs/run15_eco_rounds.rst`).
   Delay-oriented mapping took the adders off the worst paths at placement, but its second
   global route did not clear its overflow (trial e), or cleared it only by sending nets and a
   clock leaf far round (trial f); alone, it left the write data into the `dsp_data`
   registers at -1.123 ns at global route (trial g).
-- Flat timing in shift mode misses output hold at `scan_out[3]` (-0.571 ns slow), since it
-  counts the channels' `mclk` registers into the mean; the top's own sign-off passes the port.
+- Flat timing in func mode misses by 0.195 ns from the top's `u_clock_reset_ctrl.state[8]`
+  through a channel input into an inferred clock gate of `u_channel2`, a gating check that the
+  channel's timing view does not carry. In shift mode it misses output hold at `scan_out[3]`
+  (-0.571 ns slow), since it counts the channels' `mclk` registers into the mean; the top's
+  own sign-off passes the port.
 - Clock skew across the levels: `mclkN` 1.427 ns against 0.6 ns, from the registers behind
   the channel's inferred gates.
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
