@@ -867,8 +867,9 @@ each was worked through like a plan finding before it was adopted.
      - low
      - The bounds apply only where flat timing sets ``flat_channels`` before
        it reads the top's SDC.
-     - Not yet run: the top of run 13 has no routed layout, so neither its
-       sign-off nor flat timing has read the changed SDC.
+     - The top's sign-offs of runs 14 and 15 pass ``exceptions`` (3 of 3),
+       and flat timing of runs 14 and 15 read the bounds with
+       ``flat_channels`` set.
 
    * - R56
      - The channels' ``dsp_ready`` reached the enable of the dispatch head's
@@ -883,7 +884,9 @@ each was worked through like a plan finding before it was adopted.
        global route the worst is the write path to the outer channels'
        ``dsp_data`` registers (-0.126 ns with the later repair changes). The
        top on the channel views of run 13 did not reach a routed layout
-       (see the record of run 13), so no sign-off covers this row yet.
+       (see the record of run 13). The top's sign-offs of runs 14 and 15,
+       with R58 besides, find no ``dsp_ready`` path and no miss at these
+       registers.
 
    * - R57
      - Repair at global route removed the buffers that placement had put at
