@@ -5,6 +5,8 @@
 
 SHELL    := /bin/bash
 SIGNOFF  ?= signoff
+# Cores for each sign-off run; a release run pins it with FLOW_THREADS
+SIGNOFF_JOBS ?= 8
 LEVELS   := lpm_channel intrados_lpm
 
 .PHONY: all test ci bench mutants coverage faults four-state early signoff clean
@@ -56,8 +58,8 @@ ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_
 # Every check runs, and the target fails if any of them failed
 signoff: flow-channel flow-top
 	status=0; \
-	$(SIGNOFF) run signoff/lpm_channel.toml || status=1; \
-	$(SIGNOFF) run signoff/intrados_lpm.toml || status=1; \
+	$(SIGNOFF) run signoff/lpm_channel.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/intrados_lpm.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) faults four-state formal formal-fails || status=1; \
 	$(MAKE) level-checks || status=1; \
 	$(MAKE) lpm_channel-check-routed-floorplan intrados_lpm-check-routed-floorplan || status=1; \
@@ -65,6 +67,7 @@ signoff: flow-channel flow-top
 	$(MAKE) NETLIST_STAGE=final lpm_channel-scan-shift intrados_lpm-scan-shift || status=1; \
 	$(MAKE) NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
 	$(MAKE) NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
+	$(MAKE) views-check views-check-fails || status=1; \
 	exit $$status
 
 clean:
