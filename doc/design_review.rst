@@ -96,6 +96,11 @@ The findings of the first review are listed in the following table.
      - ``+test=findings``, with stops, resets and restarts of idle-gated
        channels. ``make model``, with idle gating as an action, and its
        mutant ``mutant_no_wake``.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14). Idle over full-load power of the whole block on the final netlists:
+       1.04% at slow (``make block-power``, run 14).
    * - R6
      - With channel 3 stopped, the first route update blocks every lookup
        behind it at the request port, although the other three channels should
@@ -117,6 +122,8 @@ The findings of the first review are listed in the following table.
      - ``+test=mute``, in which two controller models at a time stop
        answering, their channels are reset by the time-out and released, and
        all channels serve lookups afterwards.
+       The storm on the final netlists (run 14, ``make storm``) does not make
+       this case, so it stands on the RTL runs named here.
    * - R8
      - The register on the ungated branch that samples ``req_valid`` sits about
        2 ns ahead of the mean ``clk_core`` arrival, against 300 ps allowed for
@@ -141,6 +148,10 @@ The findings of the first review are listed in the following table.
        ``mutant_restart_early`` and ``mutant_reset_release_early``.
        ``+test=stop_storm``, and ``+test=findings`` at the shortest spacing
        between ring events.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
    * - R10
      - The top's SRAMs bring their supplies out only on vertical Metal4,
        parallel to the TopMetal1 straps, so the top's grid cannot reach them.
@@ -218,6 +229,8 @@ The findings of the second reading are listed in the following table.
      - ``+test=write_order``, with channel 2 stopped and nine writes while the
        others serve lookups. Lookups keep flowing, the first eight writes wait
        and the ninth is answered write retry.
+       The storm on the final netlists (run 14, ``make storm``) does not make
+       this case, so it stands on the RTL runs named here.
    * - R16
      - A channel reset is requested while the host holds ``rsp_ready`` low. The
        drain cannot finish, the time-out expires, and good lookups whose
@@ -227,6 +240,8 @@ The findings of the second reading are listed in the following table.
        at the ``clk_core`` end, and restarts whenever a result is taken from it.
      - ``+test=write_order``, with a channel reset while ``rsp_ready`` is held
        low for 5,000 cycles, and LOST0 still 0 afterwards.
+       The storm on the final netlists (run 14, ``make storm``) does not make
+       this case, so it stands on the RTL runs named here.
    * - R17
      - A write completed once every channel had it, while older lookups could
        still be walking the replaced nodes. The host reuses their memory, and a
@@ -238,6 +253,10 @@ The findings of the second reading are listed in the following table.
      - Every bench run with node writes, which checks each write done against
        the lookups still unanswered when the last controller took the write.
        ``+test=write_order``, with a write behind a burst of slow lookups.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
    * - R18
      - Two prefixes in one node share a next hop. The results of a node are
        consecutive from its result pointer, so they cannot be arbitrary
@@ -246,6 +265,8 @@ The findings of the second reading are listed in the following table.
      - Results are route indices, consecutive within a node, which the host maps
        to next hops. There are at most 65,536 route indices.
      - ``+test=findings``, with four prefixes that share one next hop.
+       The storm on the final netlists (run 14, ``make storm``) does not make
+       this case, so it stands on the RTL runs named here.
    * - R19
      - After a forced channel reset the controller still returns data for
        reads accepted before it. New threads with the same numbers take that
@@ -255,6 +276,8 @@ The findings of the second reading are listed in the following table.
        writes RELEASE, having reset its controller or seen it idle.
      - ``+test=mute``, with late read data released while the channels are out
        of service, and the channels unused before RELEASE.
+       The storm on the final netlists (run 14, ``make storm``) does not make
+       this case, so it stands on the RTL runs named here.
 
 
 4 Found while writing the specification
@@ -286,6 +309,10 @@ following table.
        crosses first.
      - ``+test=stop_storm``, with stops at random spacing behind transfers.
        ``make model``, with each crossing in flight until it is delivered.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
    * - R21
      - Channel 1 is stopped for a long time while the host updates routes.
        Writes cannot complete without channel 1, so after eight writes every
@@ -377,6 +404,10 @@ of the RTL is given with each fix.
        spacing. Two ring writes lie further apart than the synchronizer
        latency, so the bench reaches the case only on a channel whose drain
        outlasts one ring write.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
    * - R28
      - A node write is in the channel's ``dsp_fifo`` when a stop is set and
        then cleared before ``stop_req`` rises. The restart replays every write
@@ -392,6 +423,10 @@ of the RTL is given with each fix.
        write command for each RLDRAM write done. ``+test=write_order``, with
        channel resets while ``write_buf`` holds a write that the reset channel
        has completed and another channel lacks.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
    * - R29
      - A write done is still crossing ``res_fifo`` when the channel raises
        ``stop_ack``. The top sees ``stop_ack``, no outstanding lookup and an
@@ -406,6 +441,10 @@ of the RTL is given with each fix.
        a node write followed at once by a stop and a reset request.
        ``+test=stop_storm`` and ``+test=write_order``, with exact counts of
        write commands at each controller.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
    * - R30
      - Two writes to one node are replayed to a channel after a forced reset,
        and a second reset is requested. The controller accepts both, but the
@@ -424,6 +463,8 @@ of the RTL is given with each fix.
        case, because ``+test=mute`` forces its resets with no node write in
        flight. The end-of-run comparison of every controller's RLDRAM with the
        expected tables would show such a lost write in any run.
+       The storm on the final netlists (run 14, ``make storm``) does not make
+       this case, so it stands on the RTL runs named here.
    * - R31
      - A write completes in both channels and is answered write done while
        ``dispatch`` still holds it and reads its sent state. A new write that
@@ -434,6 +475,10 @@ of the RTL is given with each fix.
        this rule.
      - ``make model``, without a mutant. The bench covers it only through the
        write-order checks of ``+test=write_order`` and ``+test=stop_storm``.
+       On the final netlists (top of run 14, channel of run 13, zero delays),
+       ``make storm`` ran ``+test=stop_storm`` with 420 stop, restart and reset
+       events a seed, two seeds, with no lost, repeated or wrong result (run
+       14).
 
 
 6 Found by placement and global route
