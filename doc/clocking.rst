@@ -621,8 +621,8 @@ The following clocking and reset items are open after run 15.
   registers being ``u_mc_if.pending_addr``. ``clk_core`` passes there (skew
   0.382 ns, insertion 2.532 ns).
 * The top's sign-off of run 15 (the top of run 14 after the ECO in rounds)
-  reads setup -0.172 ns at the slow corner on three endpoints: the rank sum in
-  ``top_walk`` into ``answer_result``, write data into ``u_channel1``'s
+  reads setup -0.172 ns at the slow corner on four endpoints: the rank sum in
+  ``top_walk`` into ``answer_result[15]`` and ``[14]`` (-0.002 ns), write data into ``u_channel1``'s
   ``dsp_data`` registers, and ``u_channel3``'s ``res_valid`` into a stop
   timer's gate at the ``clk_core`` root (-0.10 ns). The channels'
   ``dsp_ready``, which failed by 1.417 ns in run 12, no longer reaches any

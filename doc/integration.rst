@@ -387,8 +387,9 @@ Sign-off                    The block is not signed off. The channel's sign-off 
                             is open on slack and on the channel's result (levels);
                             its bench, faults, DRC, LVS, clocks, electrical,
                             exceptions, power and IR checks pass.
-Top setup                   -0.172 ns at slow on three endpoints: the rank sum of        15
-                            ``top_walk`` into ``answer_result``, write data into
+Top setup                   -0.172 ns at slow on four endpoints: the rank sum of         15
+                            ``top_walk`` into ``answer_result[15]`` and ``[14]``
+                            (-0.002 ns), write data into
                             ``u_channel1``'s ``dsp_data`` registers, and
                             ``u_channel3``'s ``res_valid`` into a stop timer's gate
 Channel clocks              shift-mode port-register skew ``clk_scan`` 1.785 ns          13

@@ -32,7 +32,7 @@ Round  Routed setup    Cells     Sizing's own  Nets routed    After the     Hold
 
 Setup is in ns at the slow corner, hold at the fast corner. Round 1 repeats the ECO of run
 14 exactly. Round 3 lost 0.05 ns and was kept out, so the stage's result is round 2's
-database: setup -0.172 ns on three endpoints, TNS -0.408 ns, hold +0.036 ns, design area
+database: setup -0.172 ns on four endpoints, TNS -0.408 ns, hold +0.036 ns, design area
 5,085,425 um2. Round 1's antenna repair took two nets over the ratio to none in three passes;
 rounds 2 and 3 found none.
 
@@ -45,6 +45,8 @@ Endpoint                              Slack     Path
 ``dsp_data[103]``                     -0.14     write data from ``u_write_buf``'s send pointer
 ``_17675_/GATE``                      -0.10     ``u_channel3``'s ``res_valid`` into a stop
                                                 timer's gate at the ``clk_core`` root
+``answer_result[14]``                 -0.002    the rank sum, as ``answer_result[15]``; the
+                                                report rounds it to 0.00, sign-off reads -0.0023
 ====================================  ========  ===============================================
 
 Sizing alone cannot take the last two much further: the gate's enable starts at the

@@ -45,7 +45,7 @@ except the ECO rounds of the channel of run 13, which ran at 6.
 | Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 14 |
 | Global route overflow, channel / top | 0 | 0 / 0 | runs 13, 14 |
 | Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (worst setup +0.083 ns at the ECO stage) | run 13 |
-| Top routed, `signoff` timing | setup and hold slack 0 | setup -0.172 ns at slow on 3 endpoints; hold passes in both modes (+0.036 ns) | run 15 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup -0.172 ns at slow on 4 endpoints; hold passes in both modes (+0.036 ns) | run 15 |
 | Flat timing across the levels | slack 0, both modes, slow and fast | func slow -0.195 ns (the top into a channel's inferred gate), func fast passes; shift slow and fast miss output hold at `scan_out[3]` by 0.571 and 0.196 ns | run 15 |
 | DRC, LVS | clean | clean at both levels (density not checked) | channel sign-off of run 14, top of run 15 |
 | Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.301% + 0.125% = 0.426% (`make ir-sum`) | channel sign-off of run 14, top of run 15 |
@@ -94,8 +94,8 @@ changes. `build/` is not committed.
   `clk_scan` arrival against 1.5 ns, because `clk_scan` reaches the `mclk` root across the
   channel and the `clk_core` side cannot be made later within the top's 2.7 ns insertion
   (review row R52). The top's `levels` check stays open until the channel passes.
-- Top (run 15): setup -0.172 ns at slow on three endpoints, the rank sum of `top_walk` into
-  `answer_result`, write data into `u_channel1`'s `dsp_data` registers (-0.14 ns), and a stop
+- Top (run 15): setup -0.172 ns at slow on four endpoints, the rank sum of `top_walk` into
+  `answer_result[15]` and `[14]` (-0.002 ns), write data into `u_channel1`'s `dsp_data` registers (-0.14 ns), and a stop
   timer's gate at the `clk_core` root (-0.10 ns). The ECO in rounds took run 14's -0.371 ns
   to -0.172 ns in its second round; the third lost 0.05 ns (`runs/run15_eco_rounds.rst`).
   Delay-oriented mapping took the adders off the worst paths at placement, but its second
