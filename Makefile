@@ -55,19 +55,20 @@ ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_
 
 # -- Sign-off --------------------------------------------------------------------
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed. Each group
+# runs with -k, so that a failing check does not keep the next from running.
 signoff: flow-channel flow-top
 	status=0; \
 	$(SIGNOFF) run signoff/lpm_channel.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/intrados_lpm.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) faults four-state formal formal-fails || status=1; \
-	$(MAKE) level-checks || status=1; \
-	$(MAKE) lpm_channel-check-routed-floorplan intrados_lpm-check-routed-floorplan || status=1; \
-	$(MAKE) storm block-power || status=1; \
-	$(MAKE) NETLIST_STAGE=final lpm_channel-scan-shift intrados_lpm-scan-shift || status=1; \
-	$(MAKE) NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
-	$(MAKE) NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
-	$(MAKE) views-check views-check-fails || status=1; \
+	$(MAKE) -k faults four-state formal formal-fails || status=1; \
+	$(MAKE) -k level-checks || status=1; \
+	$(MAKE) -k lpm_channel-check-routed-floorplan intrados_lpm-check-routed-floorplan || status=1; \
+	$(MAKE) -k storm block-power || status=1; \
+	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-shift intrados_lpm-scan-shift || status=1; \
+	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
+	$(MAKE) -k NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
+	$(MAKE) -k views-check views-check-fails || status=1; \
 	exit $$status
 
 clean:
