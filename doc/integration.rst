@@ -29,7 +29,9 @@ of run 13 and the top of run 14 after the ECO in rounds of run 15, which
 stands on the channel views of run 13, and each names its run. The port timing
 figures below come from run 14; the ECO rounds sized cells only. The outline, pins and supply straps were measured on
 run 12 and not again; the floorplan and grid stages that make them have not
-changed since. The block is not signed off. Section 11 lists what is open.
+changed since. Release 1.0 (tag ``v1.0``) is this layout: a clean checkout
+rebuilt it by ``make signoff`` with the same databases (the release record in
+``runs/``). The block is not signed off. Section 11 lists what is open.
 
 
 2 Clocks and resets

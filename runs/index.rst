@@ -64,7 +64,12 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 14      run14_dispatch_ready          intrados     global route  -0.408    -0.893      -0.061      0         not run       n/a
 14      run14_dispatch_ready          intrados     after ECO     -0.371    -0.954      +0.036      0         0 (sign-off)  5,085,000
 15      run15_eco_rounds              intrados     after ECO     -0.172    -0.408      +0.036      0         0 (sign-off)  5,085,000
+v1.0    release_1.0                   lpm_channel  after ECO     +0.083    0           +0.036      0         0 (sign-off)  691,000
+v1.0    release_1.0                   intrados     after ECO     -0.172    -0.408      +0.036      0         0 (sign-off)  5,085,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+
+Release 1.0 (``v1.0``) rebuilt the channel of run 13 and the top of run 15 from a clean
+checkout; its rows repeat theirs, since the databases are the same.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
 ``record`` check asks for; its channel rows come from the channel's sign-off of run 14 on

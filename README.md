@@ -11,9 +11,11 @@ other three keep serving lookups. The specification is `doc/spec.rst`, the ports
 are in `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst` and
 `doc/clocking.rst`.
 
-![Routed top level of run 14: four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_run14.png)
+![Routed top level of release 1.0 (the top of run 15): four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_v1.0.png)
 
-The design is **not signed off**. The channel of run 13 is routed and streamed at the
+Release 1.0 (tag `v1.0`) is the channel of run 13 and the top of run 15, rebuilt from a clean
+checkout by `make signoff` at 8 threads, byte for byte the recorded layouts
+(`runs/release_1.0.rst`). The design is **not signed off**. The channel of run 13 is routed and streamed at the
 outline of its goal (1,116,350 um2), and its sign-off passes every check but one, DRC, LVS,
 setup and hold in both modes included: in shift mode its port registers spread 1.785 ns
 round the mean `clk_scan` arrival, against 1.5 ns. The top of run 14 is routed and streamed
@@ -29,8 +31,8 @@ Every figure names the run record in `runs/` and the commit or flow run it was m
 on. Run 15 is the top of run 14 taken through the ECO in rounds (`flow/intrados_lpm/eco.tcl`); run 14 is
 the top on the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of
 `59825c6` and the flow of `76a788a`; run 12 is the RTL of `59825c6` and the flow of `1403922`
-(channel run 12.21 and the top). The recorded layouts ran at `FLOW_THREADS=8`, the default,
-except the ECO rounds of the channel of run 13, which ran at 6.
+(channel run 12.21 and the top). The recorded layouts ran at `FLOW_THREADS=8`, the default;
+the release run rebuilt both levels at 8 threads and gave the same databases.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -54,7 +56,7 @@ except the ECO rounds of the channel of run 13, which ran at 6.
 | Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.443 ns, clk_core 0.165 ns; shift clk_scan 1.785 ns | run 13 |
 | Idle over full-load power (cells), whole block | at most 15% | 1.04% at slow (0.97% typ, 0.98% fast), final netlists of runs 14 and 13 (`make block-power`) | run 14 |
 | Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 15), final netlists | runs 13, 15 |
-| Idle over full-load power (cells), channel | at most 15% | 2.73% (`make lpm_channel-idle-power`) | run 13 |
+| Idle over full-load power (cells), channel | at most 15% | 2.72% (`make lpm_channel-idle-power`; 2.73% in run 13, before the top's `dispatch` change) | release 1.0 |
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
 
 ## Tools
@@ -109,6 +111,11 @@ changes. `build/` is not committed.
   own sign-off passes the port.
 - Clock skew across the levels: `mclkN` 1.427 ns against 0.6 ns, from the registers behind
   the channel's inferred gates.
+- The hand-off views' read-back check passes 11 of 12 sessions. In the channel's shift
+  slow session the boundary SDC's port slacks differ from the channel's own SDC's by
+  0.447 ns on 325 ports: the own SDC counts from a reference register near the mean of
+  an arrival spread that the shift-mode port skew splits in two groups, the boundary SDC
+  from the mean itself (`runs/run14_dispatch_ready.rst`).
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
