@@ -20,7 +20,7 @@ outline of its goal (1,116,350 um2), and its sign-off passes every check but one
 setup and hold in both modes included: in shift mode its port registers spread 1.785 ns
 round the mean `clk_scan` arrival, against 1.5 ns. The top of run 14 is routed and streamed
 on the channel views of run 13 (`runs/run14_dispatch_ready.rst`), and run 15 takes it through
-the ECO in rounds (`runs/run15_eco_rounds.rst`). Its sign-off reads setup -0.172 ns on three
+the ECO in rounds (`runs/run15_eco_rounds.rst`). Its sign-off reads setup -0.172 ns on four
 endpoints, and its `levels` check stays open while the channel has no passing sign-off. The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a
 channel's output register only while it is empty, so that no choice waits on `dsp_ready`
 (review row R58); the channel's RTL is unchanged since `59825c6`.
