@@ -608,7 +608,9 @@ Setup and hold pass at every corner in both modes. The worst setup slack is
 9 Open items
 ============
 
-The following clocking and reset items are open after run 15.
+The following clocking and reset items are open after run 16. Release 1.0 is
+the top of run 15 and the channel of run 13; run 16 lays the top out again on
+channel views that carry their clock-gating checks.
 
 * The channel's shift-mode port-register skew is 1.785 ns at the slow corner
   against 1.5 ns (section 8.2). A root next to the ``clk_scan`` pin and a later
@@ -617,29 +619,29 @@ The following clocking and reset items are open after run 15.
 * Registers behind the channel's inferred gates arrive up to about 0.8 ns after
   the others, which the block-level skew limit of 0.6 ns does not allow: the
   clock insertion check across both levels reads ``mclkN`` skew 1.427 ns
-  against 0.6 ns on the top of run 14 and the channel of run 13, the latest
+  against 0.6 ns on the top of run 16 and the channel of run 13, the latest
   registers being ``u_mc_if.pending_addr``. ``clk_core`` passes there (skew
-  0.382 ns, insertion 2.532 ns).
-* The top's sign-off of run 15 (the top of run 14 after the ECO in rounds)
-  reads setup -0.172 ns at the slow corner on four endpoints: the rank sum in
-  ``top_walk`` into ``answer_result[15]`` and ``[14]`` (-0.002 ns), write data into ``u_channel1``'s
+  0.485 ns, insertion 2.539 ns; 0.382 ns and 2.530 ns in release 1.0).
+* The top's sign-off of release 1.0 (run 15) reads setup -0.172 ns at the
+  slow corner on four endpoints: the rank sum in ``top_walk`` into
+  ``answer_result[15]`` and ``[14]``, write data into ``u_channel1``'s
   ``dsp_data`` registers, and ``u_channel3``'s ``res_valid`` into a stop
-  timer's gate at the ``clk_core`` root (-0.10 ns). The channels'
-  ``dsp_ready``, which failed by 1.417 ns in run 12, no longer reaches any
-  choice in ``dispatch`` (Intrados-LPM Design Review, row R58).
-* Flat timing of both levels in func mode misses by 0.195 ns on run 15 from
-  the top's ``u_clock_reset_ctrl.state[8]`` through a channel input into an
-  inferred clock gate of ``u_channel2`` at the channel's ``clk_core`` root. The
-  channel's timing view carries no clock-gating check, so the top's own
-  sign-off does not see this path.
-* Flat timing in shift mode misses output hold at ``scan_out[3]`` by
-  0.571 ns (slow) and 0.196 ns (fast) on run 14. The port's budget counts
-  from the mean ``clk_scan`` arrival, which flat timing takes over the
-  channels' ``mclk`` registers too (3.29 ns), while the last ``clk_ring``
-  register of chain 3 launches at 1.78 ns. The top's own sign-off, which sees
-  the channels through their views, passes it. A top trial with
-  ``scan_out[3]`` among the shift-hold ports put one delay cell there; it was
-  stopped at global route, where its setup read -0.801 ns.
+  timer's gate at the ``clk_core`` root. Run 16, not released, passes setup
+  (+0.018 ns) and hold.
+* Flat timing of run 16 in func mode misses by 0.094 ns at the slow corner
+  from the top's ``u_rsp_merge.channel_count[1]`` through ``u_channel0``'s
+  ``res_ready`` into an inferred clock gate at the channel's ``clk_core``
+  root. The channel's view carries that gate's check from run 16 on, with its
+  arcs taken at 0.25 ns of input slew, and the top drives the pin at 0.57 ns
+  (Intrados-LPM Design Review, row R59). In release 1.0 the miss was
+  0.195 ns, through ``u_channel2``.
+* Flat timing of run 16 in shift mode misses output hold at ``rsp_valid`` by
+  0.011 ns at the fast corner. The port's budget counts from the mean
+  ``clk_scan`` arrival, which flat timing takes over the channels' ``mclk``
+  registers too, while the top's own sign-off, which sees the channels
+  through their views, passes it. ``scan_out[3]``, which missed by 0.571 ns
+  (slow) and 0.196 ns (fast) in release 1.0, takes a shift-hold delay cell in
+  run 16 and passes.
 * Capture mode has no constraints (section 7).
 * The testbench stops an ``mclkN`` outside ``rst_n`` only during a drain. Its
   test ``model_cases`` holds ``mclk0`` from two to four edges after controller

@@ -964,3 +964,17 @@ each was worked through like a plan finding before it was adopted.
      - Run 14: the bench passes 21 of 21 with ``lookups_per_cycle`` 0.8, as
        before; placement -0.020 ns, no ``dsp_ready`` path among the worst
        at placement, clock tree or global route.
+   * - R59
+     - The channel's timing view carried no clock-gating check, and its
+       arcs were taken at a step on the input. Flat timing of run 15 missed
+       by 0.195 ns from the top into ``u_channel2``'s inferred gate
+       ``_29293_`` through ``res_ready``, where the top's sign-off, timed by
+       the view, passed with +0.080 ns.
+     - moderate
+     - The views carry each input's gating checks (``flow/gating_arcs.tcl``)
+       and take their setup arcs at 0.25 ns of input slew; each pin's arcs
+       stand in a fixed order.
+     - Run 16: ``res_ready``'s setup arc rises by 0.226 ns at the slow
+       corner; flat timing's miss there falls to -0.094 ns, from a top
+       driver at 0.57 ns of slew, and stays open; the top's sign-off passes
+       setup (+0.018 ns).

@@ -31,7 +31,10 @@ figures below come from run 14; the ECO rounds sized cells only. The outline, pi
 run 12 and not again; the floorplan and grid stages that make them have not
 changed since. Release 1.0 (tag ``v1.0``) is this layout: a clean checkout
 rebuilt it by ``make signoff`` with the same databases (the release record in
-``runs/``). The block is not signed off. Section 11 lists what is open.
+``runs/``). Run 16, after the release, lays the top out again on channel views
+that carry their clock-gating checks; figures here are those of release 1.0
+unless they name run 16. The block is not signed off. Section 11 lists what is
+open.
 
 
 2 Clocks and resets
@@ -378,32 +381,33 @@ once.
 11 Open items
 =============
 
-The items in the following table are open after run 15. Each miss of a
-sign-off check stands in ``signoff/pending`` with its figure.
+The items in the following table are open after run 16. Release 1.0 is the
+channel of run 13 and the top of run 15; run 16 is the top laid out again on
+the channel views of run 16, and is not released. Each miss of a sign-off check
+stands in ``signoff/pending`` with its figure.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Sign-off                    The block is not signed off. The channel's sign-off is       14, 15
+Sign-off                    The block is not signed off. The channel's sign-off is       14, 16
                             open on clocks alone, on its layout of run 13. The top's
-                            is open on slack and on the channel's result (levels);
-                            its bench, faults, DRC, LVS, clocks, electrical,
-                            exceptions, power and IR checks pass.
-Top setup                   -0.172 ns at slow on four endpoints: the rank sum of         15
-                            ``top_walk`` into ``answer_result[15]`` and ``[14]``
-                            (-0.002 ns), write data into
-                            ``u_channel1``'s ``dsp_data`` registers, and
-                            ``u_channel3``'s ``res_valid`` into a stop timer's gate
+                            of run 16 is open on the channel's result (levels) alone;
+                            release 1.0's (run 15) is open on slack as well
+Top setup                   release 1.0: -0.172 ns at slow on four endpoints (the rank   15, 16
+                            sum of ``top_walk``, write data into ``u_channel1``'s
+                            ``dsp_data``, a stop timer's gate); run 16 passes
+                            (+0.018 ns)
 Channel clocks              shift-mode port-register skew ``clk_scan`` 1.785 ns          13
                             against 1.5 ns; func-mode port skew and clock slew pass
-``mclkN`` skew              1.427 ns against 0.6 ns across the levels, from the          14
+``mclkN`` skew              1.427 ns against 0.6 ns across the levels, from the          16
                             registers behind the channel's inferred gates
-Flat timing                 func slow -0.195 ns, from the top into an inferred gate of   15
-                            ``u_channel2``, which the channel's view does not carry;
-                            shift slow and fast miss output hold at ``scan_out[3]``
-                            by 0.571 and 0.196 ns, since flat timing counts the
-                            channels' ``mclk`` registers into the port's mean
-DRC                         clean at both levels, density not checked, and the top       13, 15
+Flat timing                 run 16: func slow -0.094 ns, from the top into an inferred   16
+                            gate of ``u_channel0`` through ``res_ready``, driven at
+                            0.57 ns of slew against the view's 0.25 ns; shift fast
+                            -0.011 ns of output hold at ``rsp_valid``. Release 1.0:
+                            -0.195 ns in func mode, and output hold at
+                            ``scan_out[3]`` by 0.571 and 0.196 ns in shift mode
+DRC                         clean at both levels, density not checked, and the top       13, 16
                             checked with the channels as black boxes
 Views                       read back by ``make views-check`` except the channel's       13
                             shift mode at the slow corner, whose port slacks differ

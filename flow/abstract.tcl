@@ -33,7 +33,29 @@ if {$abstract_source eq "final"} {
   estimate_parasitics -placement
 }
 
+# The model's constraint arcs are scalars, taken at the slew that the session
+# gives an input: with none, at a step. The top drives the channel's inputs
+# through its own wires, and flat timing of run 15 read the path from
+# res_ready through the channel's input buffer 0.16 ns slower than the view
+# at a slew of 0.185 ns. Setup arcs are therefore taken at a slew of
+# view_input_slew ns; hold arcs stay at a step, the earlier case.
+set view_input_slew 0.25
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk_core mclk clk_scan}} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition -max $view_input_slew $data_inputs
+
 write_timing_model -library_name lpm_channel_$corner -cell_name lpm_channel $build/lpm_channel_$corner.lib
+
+# Clock-gating checks, which the model leaves out
+source flow/gating_arcs.tcl
+foreach change [gating_arcs_apply $build/lpm_channel_$corner.lib] {
+  puts "gating check carried into the view: $change"
+}
+view_canonical_order $build/lpm_channel_$corner.lib
 
 # The top mirrors every other channel, which the abstract must allow. The
 # writer gives no SYMMETRY statement, so one follows the SIZE line.

@@ -6,6 +6,11 @@
 PROJECT_ROOT ?= $(CURDIR)
 FLOW_BUILD   ?= build
 FLOW_THREADS ?= 8
+# Threads of each level's OpenROAD stages. A stage's result depends on its
+# thread count, so each level's count is pinned to that of its recorded run
+# (the channel of run 13 at 8, the top of run 16 at 6).
+FLOW_THREADS_lpm_channel  ?= 8
+FLOW_THREADS_intrados_lpm ?= 6
 OPENROAD     ?= openroad
 
 COMMON_RTL  := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(wildcard rtl/common/*.sv))
@@ -60,7 +65,8 @@ $(call stamp,$(FLOW_BUILD)/$(1)/$(2).sha,$(3) $(4) flow/load.tcl flow/tracks.tcl
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sha
 	rm -f $$@
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD) -log $(FLOW_BUILD)/$(1)/$(2).log $(3)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
+	  -threads $(FLOW_THREADS_$(1)) -log $(FLOW_BUILD)/$(1)/$(2).log $(3)
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(FLOW_BUILD)/$(1)/$(2).odb
@@ -121,7 +127,7 @@ $(TOP)/final.gds: $(CHANNEL)/final.gds
 # Each corner's timing view is written in a session of its own. With both
 # corners loaded, the fast view takes the slow clock-to-output and hides
 # hold misses at the top.
-$(eval $(call stamp,$(CHANNEL)/abstract.sha,$(CHANNEL)/final.odb flow/abstract.tcl flow/load.tcl flow/lpm_channel/settings.tcl constraints/lpm_channel.func.sdc))
+$(eval $(call stamp,$(CHANNEL)/abstract.sha,$(CHANNEL)/final.odb flow/abstract.tcl flow/gating_arcs.tcl flow/load.tcl flow/lpm_channel/settings.tcl constraints/lpm_channel.func.sdc))
 
 $(CHANNEL_VIEWS) &: $(CHANNEL)/abstract.sha
 	rm -f $(CHANNEL_VIEWS)

@@ -66,6 +66,10 @@ Run     Record                        Level        Stage         WNS (ns)  TNS (
 15      run15_eco_rounds              intrados     after ECO     -0.172    -0.408      +0.036      0         0 (sign-off)  5,085,000
 v1.0    release_1.0                   lpm_channel  after ECO     +0.083    0           +0.036      0         0 (sign-off)  691,000
 v1.0    release_1.0                   intrados     after ECO     -0.172    -0.408      +0.036      0         0 (sign-off)  5,085,000
+16      run16_gating_views            intrados     placement     -0.145    -0.148      -1.098      n/a       not run       5,002,000
+16      run16_gating_views            intrados     clock tree    -1.056    -2.841      +0.030      n/a       not run       5,065,000
+16      run16_gating_views            intrados     global route  -0.219    -0.413      -0.032      0         not run       n/a
+16      run16_gating_views            intrados     after ECO     +0.018    0           +0.032      0         0 (sign-off)  5,084,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 Release 1.0 (``v1.0``) rebuilt the channel of run 13 and the top of run 15 from a clean
@@ -73,8 +77,9 @@ checkout; its rows repeat theirs, since the databases are the same.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
 ``record`` check asks for; its channel rows come from the channel's sign-off of run 14 on
-its layout of run 13, and its top rows from the top's sign-off of run 15, whose top stands on
-the channel views of run 13.
+its layout of run 13, and its top rows from the top's sign-off of run 16, whose top stands on
+the channel views of run 16 (the channel's layout of run 13). At the tag ``v1.0`` they were
+those of run 15.
 
 RTL freeze
 ----------

@@ -102,7 +102,7 @@ set early_clock_pins     {}
 set shift_hold_clocks    {clk_core clk_ring}
 set shift_hold_ports {
   clk_core {req_ready rsp_valid rsp_data[*] req_valid req_data[*] rsp_ready scan_in[0] scan_in[1] scan_in[2]}
-  clk_ring {ring_out_valid ring_out_data[*] ring_in_valid ring_in_data[*] scan_in[3]}
+  clk_ring {ring_out_valid ring_out_data[*] ring_in_valid ring_in_data[*] scan_in[3] scan_out[3]}
 }
 set shift_hold_cell      sg13g2_dlygate4sd3_1
 set shift_hold_step      {slow 0.65 fast 0.35}

@@ -47,7 +47,29 @@ set_propagated_clock [all_clocks]
 
 # -- Model --------------------------------------------------------------------
 
+# Setup arcs at the slew that the top gives an input, hold arcs at a step,
+# and the clock-gating checks that the model leaves out, as in the flow's
+# own views (flow/abstract.tcl)
+set view_input_slew 0.25
+set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] {
+  lmap source [get_property $clock sources] { get_full_name $source }
+}]]]
+set data_inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in $clock_ports ? [continue] : $port}
+}]
+set_input_transition -max $view_input_slew $data_inputs
+
 set library ${level}_${mode}_$corner
 write_timing_model -library_name $library -cell_name $level $views/$level/$library.lib
+# In shift mode the search for gating checks did not end within 25 minutes
+# on the channel (its mclk tree is data there), and test_mode holds every
+# gate open, so the gating checks are carried into the func views alone.
+source flow/gating_arcs.tcl
+if {$mode eq "func"} {
+  foreach change [gating_arcs_apply $views/$level/$library.lib] {
+    puts "$label: gating check carried into the view: $change"
+  }
+}
+view_canonical_order $views/$level/$library.lib
 puts "$label PASS: $views/$level/$library.lib"
 exit 0

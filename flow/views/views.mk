@@ -10,11 +10,11 @@ VIEWS_SOURCE  ?= $(FLOW_BUILD)
 VIEWS_OUT     ?= $(FLOW_BUILD)/views
 VIEWS_THREADS ?= 2
 VIEWS_RUN_lpm_channel  ?= 13
-VIEWS_RUN_intrados_lpm ?= 15
+VIEWS_RUN_intrados_lpm ?= 16
 
 VIEWS_STA      = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_OPENROAD = $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS)
-VIEWS_SCRIPTS  = flow/views/session.tcl flow/views/liberty.tcl flow/views/physical.tcl flow/load.tcl
+VIEWS_SCRIPTS  = flow/views/session.tcl flow/views/liberty.tcl flow/gating_arcs.tcl flow/views/physical.tcl flow/load.tcl
 
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES   = func shift
