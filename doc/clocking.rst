@@ -98,12 +98,13 @@ channel ``mclk``       ``u_chan_ctrl.u_mclk_mux``          ``u_chan_ctrl.u_mclk_
                                                                                                the stop acknowledge
                                                                                                (``stop_done``). Gated: the
                                                                                                thread engine, the three context
-                                                                                               SRAMs and the channel's 29
-                                                                                               inferred gates.
+                                                                                               SRAMs and 19 of the channel's
+                                                                                               28 inferred gates.
 channel ``clk_core``   none                                none                                The ``clk_core`` side of the
                                                                                                channel, the FIFO ends there,
-                                                                                               ``res_fifo``'s read register and
-                                                                                               the acknowledge's synchronizer.
+                                                                                               ``res_fifo``'s read register,
+                                                                                               the acknowledge's synchronizer
+                                                                                               and the other 9 inferred gates.
 =====================  ==================================  ==================================  ==================================
 
 The channel's ``clk_core`` pin is driven from the top's gated tree, which
@@ -115,7 +116,12 @@ The top's ``clk_core`` multiplexer and gate and its ``clk_ring`` multiplexer
 stand on the rows next to their pins. In the channel the multiplexer and the
 gate stand next to the ``mclk`` pin, with the gate's ``sg13g2_buf_16`` beside
 them. ``clk_scan`` reaches the multiplexer from its pin among the pins to the
-top, about 1,700 um away, through six ``sg13g2_buf_16`` about 250 um apart.
+top, about 1,700 um away, through three ``sg13g2_buf_16``: one at the pin and
+two about 570 um apart (from run 17; six about 250 um apart before, which took
+0.93 ns at the slow corner). The ungated branch's tree starts beside the
+multiplexer (from run 17). Before, it started at its registers' centre, 920 um
+north, and its wire loaded the multiplexer's output with 0.21 pF: 0.57 ns at
+0.68 ns of slew, ahead of every ``mclk`` register in both modes.
 Antenna repair no longer moves the gate (review row R54).
 
 The inferred gates of both levels take ``scan_en`` on their test enable (the
@@ -144,13 +150,21 @@ In the channel the registers that hang straight on a root's net, ahead of the
 acknowledge synchronizer and the other registers without an inferred gate),
 are taken off that net while the tree builder runs. Each group then gets a
 tree of ``sg13g2_buf_16`` of its own, and delay cells bring it to within
-0.25 ns of the rest of its clock. Registers behind the channel's inferred gates
-arrive up to about 0.8 ns after the others, because the tree builder puts each
-gate level with the registers. The controller command registers
+0.25 ns of the rest of its clock. The tree builder puts each inferred gate
+level with the registers, so the registers behind a gate arrived about 0.8 ns
+after the others until run 16. From run 17 each inferred ``mclk`` gate is
+hoisted: it takes its clock from the tree net behind the same root gate that
+arrives early enough for the gate's own latency, with a load to spare under the
+fanout limit, through a ``sg13g2_buf_16`` beside that net's driver, and delay
+cells then bring its registers' mean to within 0.1 ns of the mean of the
+registers behind no inferred gate. A net's last free load goes to a further
+``sg13g2_buf_16`` that offers eight more. The controller command registers
 (``mc_cmd_wdata``, ``mc_cmd_addr``, ``mc_cmd_tag``) take no inferred gate, so
 that they sit near the mean arrival like the other port registers. The read
 clocks of the three context SRAMs are taken ahead of any balancing delay
-buffers of the tree builder.
+buffers of the tree builder, and from run 17 ``u_ctx_next``'s read clock
+(``B_CLK``) is taken a further 0.5 ns ahead, for its read data, which leaves
+the SRAM 5.6 ns after the clock at the slow corner.
 
 2.4 Gate enables
 ----------------

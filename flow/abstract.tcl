@@ -55,6 +55,9 @@ source flow/gating_arcs.tcl
 foreach change [gating_arcs_apply $build/lpm_channel_$corner.lib] {
   puts "gating check carried into the view: $change"
 }
+# The setup arcs hold up to the slew that they were taken at
+set limited [view_input_slew_limit $build/lpm_channel_$corner.lib [lmap port $data_inputs {get_full_name $port}] $view_input_slew]
+puts "inputs held to $view_input_slew ns of slew: $limited"
 view_canonical_order $build/lpm_channel_$corner.lib
 
 # The top mirrors every other channel, which the abstract must allow. The

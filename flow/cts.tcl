@@ -418,8 +418,14 @@ if {![llength $leaves]} {
 # multiplexer, clk_scan took 1.2 ns at the slow corner (run 13 trial). A
 # multiplexer input that comes from a port further away than the spacing
 # gets a run of strong buffers, where the level asks for it
-# (cts_root_feeds).
-set feed_spacing 250000
+# (cts_root_feeds). With six buffers 250 um apart, the first of them 240 um
+# from the port, the run took 0.93 ns at the slow corner (layout of run
+# 13), where mclk took 0.1 ns to its own input, and each stage cost about
+# 0.12 ns, mostly the buffer's own delay. The level may set a wider
+# spacing (cts_root_feed_spacing, um); the first buffer then stands at the
+# port, so that the port's wire is short.
+set feed_spacing [expr {[info exists cts_root_feed_spacing] ? round($cts_root_feed_spacing * 1000) : 250000}]
+set feed_at_port [info exists cts_root_feed_spacing]
 foreach mux [$block getInsts] {
   if {![info exists cts_root_feeds] || !$cts_root_feeds} break
   if {![string match *_mux.u_mux [$mux getName]]} continue
@@ -434,12 +440,13 @@ foreach mux [$block getInsts] {
     set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set hops [expr {int(ceil(double($distance) / $feed_spacing))}]
     if {$hops < 2} continue
+    set first_hop [expr {$feed_at_port ? 0 : 1}]
     $input disconnect
     set feed $net
 
     # Away from the port's edge first, then along it
     set across [expr {abs($to_y - $from_y)}]
-    for {set hop 1} {$hop < $hops} {incr hop} {
+    for {set hop $first_hop} {$hop < $hops} {incr hop} {
       set walked [expr {double($hop) / $hops * $distance}]
       if {$walked <= $across} {
         set x $from_x
@@ -452,7 +459,7 @@ foreach mux [$block getInsts] {
       [[$feed getFirstOutput] getInst] setDoNotTouch 1
     }
     $input connect $feed
-    puts "[$mux getName] $leg: fed through [expr {$hops - 1}] buffers over [expr {$distance / 1000}] um"
+    puts "[$mux getName] $leg: fed through [expr {$hops - $first_hop}] buffers over [expr {$distance / 1000}] um"
   }
 }
 
@@ -500,8 +507,10 @@ dict for {net pins} $detached {
   puts "detached from $net during the tree: [llength $pins] registers"
 }
 
-# Buffers of at most eight loads each, nested by position
-proc attach_tree {net pins name} {
+# Buffers of at most eight loads each, nested by position. The first
+# buffer stands at AT, a location, where one is given, else at the centre
+# of its registers.
+proc attach_tree {net pins name {at {}}} {
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
@@ -510,7 +519,13 @@ proc attach_tree {net pins name} {
     incr sum_y $y
   }
   set count  [llength $pins]
-  set buffer [clock_cell sg13g2_buf_16 $name $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  if {[llength $at]} {
+    lassign $at x y
+  } else {
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+  }
+  set buffer [clock_cell sg13g2_buf_16 $name $net $x $y]
   if {$count <= 8} {
     foreach pin $pins {
       $pin connect $buffer
@@ -548,9 +563,20 @@ if {![llength $leaves]} {
   buffer_root_gates
 }
 
-# Detached registers come back behind a tree of their own
+# Detached registers come back behind a tree of their own. On a net that a
+# cell drives, such as the mclk multiplexer, the tree starts beside that
+# cell: started at its registers' centre, 920 um north of the multiplexer,
+# the ungated branch hung 0.21 pF of wire on the multiplexer's output, which
+# then took 0.57 ns at 0.68 ns of slew at the slow corner, ahead of every
+# mclk register in both modes (layout of run 13). The delay cells of the
+# balance below stand ahead of that first buffer, beside the cell too.
 dict for {net_name pins} $detached {
-  attach_tree [$block findNet $net_name] $pins [string map {. _} $net_name]_detached
+  set driver [[$block findNet $net_name] getFirstOutput]
+  set at {}
+  if {$driver ne "NULL"} {
+    set at [[$driver getInst] getLocation]
+  }
+  attach_tree [$block findNet $net_name] $pins [string map {. _} $net_name]_detached $at
   puts "[llength $pins] registers back on a tree of $net_name"
 }
 
@@ -690,6 +716,302 @@ proc clock_branches {net clock} {
       clock_branches $output $clock
     } elseif {[llength $sinks]} {
       lappend ::leaves [list $output $sinks $clock]
+    }
+  }
+}
+
+# -- Hoisted gates -------------------------------------------------------------
+
+# With its insertion delay off, the tree builder hangs each inferred gate
+# level with the registers, and the registers behind a gate arrive one gate
+# and one subtree later: in the layout of run 13, mclk registers behind the
+# gates arrived at 2.6 to 3.4 ns and the others at 2.0 to 2.3 ns at the slow
+# corner, a skew of 1.4 ns against the specification's 0.6 ns. With it on,
+# the tree builder padded every other register instead (mean 3.81 ns, run
+# 13 trial a), which the shift-mode port skew cannot take. For each clock
+# named in cts_hoist_gates, each inferred gate is taken instead from the
+# tree net whose arrival leaves room for its own latency, through a strong
+# buffer beside that net's driver, and then padded with delay cells until
+# its registers' mean arrival lies within cts_hoist_window of the mean of
+# the registers behind no inferred gate.
+
+# Registers below NET that no inferred gate leads to, and the inferred gates
+# met on the way. A fixed gate (a root gate) is passed through; SRAM clock
+# pins, taken early on purpose, are left out.
+proc hoist_walk {net ungated_var gates_var} {
+  upvar 1 $ungated_var ungated $gates_var gates
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst   [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match sg13g2_*df* $master]} {
+      lappend ungated $load
+      continue
+    }
+    if {[string match sg13g2_*lgcp* $master] && ![$inst isFixed]} {
+      lappend gates $inst
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      hoist_walk [$output getNet] ungated gates
+    }
+  }
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The nets of the tree below NET that buffers drive, ahead of any inferred
+# gate: name -> {driver output arrival, input loads, driver location, the
+# root gate above}. A first buffer for each hoisted gate on one net put 19
+# loads on the tree's first net in a trial at the clock-tree stage, against
+# the kit's fanout limit of 8, so each gate takes a net with a load to
+# spare. A gate stays behind the same root gate: in that trial three gates
+# took the branch ahead of the channel's stop gate, which would have kept
+# their registers clocked in a stop.
+proc hoist_tree_nets {net {above root} {nets {}}} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst   [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master]} continue
+    if {[string match sg13g2_*lgcp* $master] && ![$inst isFixed]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set below [$output getNet]
+    set domain [expr {[$inst isFixed] ? [$inst getName] : $above}]
+    if {![$inst isFixed] && [string match sg13g2_buf_* $master]} {
+      set loads 0
+      foreach other [$below getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      dict set nets [$below getName] [list [pin_arrival $output] $loads {*}[$inst getLocation] $domain]
+    }
+    set nets [hoist_tree_nets $below $domain $nets]
+  }
+  return $nets
+}
+
+# The root gate above a clock pin: the first fixed cell up its clock path,
+# or root where the path reaches the root multiplexer or a port first
+proc hoist_domain {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {[$inst isFixed]} {
+      return [$inst getName]
+    }
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      return root
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+if {[info exists cts_hoist_gates]} {
+  lassign $cts_balance_cells coarse coarse_delay fine fine_delay
+  set hoisted 0
+  set hoist_pads 0
+  foreach clock_name $cts_hoist_gates {
+    set root [root_net [[$block findBTerm $clock_name] getNet]]
+    foreach pass {hoist coarse fine fine check} {
+      set_propagated_clock [all_clocks]
+      estimate_parasitics -placement
+      set ungated {}
+      set gates {}
+      hoist_walk $root ungated gates
+      if {$pass eq "hoist"} {
+        set hoist_nets [hoist_tree_nets $root]
+      }
+      if {![llength $gates] || ![llength $ungated]} {
+        error "cts_hoist_gates: $clock_name has no inferred gate or no register outside one"
+      }
+      set target [mean_of [lmap pin $ungated {pin_arrival $pin}]]
+      set worst 0.0
+      foreach gate $gates {
+        set sinks [lindex [sinks_below [[$gate findITerm GCLK] getNet]] 0]
+        set lag [expr {[mean_of [lmap pin $sinks {pin_arrival $pin}]] - $target}]
+        set worst [expr {max($worst, abs($lag))}]
+        set clock_pin [$gate findITerm CLK]
+        if {$pass eq "check"} {
+          puts [format "%s gate %s: %d registers, %.3f ns from the mean of the others" \
+                  $clock_name [$gate getName] [llength $sinks] $lag]
+          continue
+        }
+        if {$pass eq "hoist"} {
+          if {$lag <= $cts_hoist_window} continue
+          # The latest tree net that arrives early enough, allowing for the
+          # new buffer and its wire, with a load to spare under the kit's
+          # fanout limit of 8; of those within 50 ps of it, the nearest
+          set wanted [expr {[pin_arrival $clock_pin] - $lag - $cts_hoist_buffer_delay}]
+          set gate_domain [hoist_domain $clock_pin]
+          lassign [$gate getLocation] gate_x gate_y
+          set chosen {}
+          set best_arrival -1.0
+          set best_distance 0
+          dict for {net_name entry} $hoist_nets {
+            lassign $entry arrival loads x y domain
+            if {$domain ne $gate_domain || $arrival > $wanted || $loads >= 8} continue
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$arrival > $best_arrival + 0.05 \
+                || ($arrival > $best_arrival - 0.05 && $distance < $best_distance)} {
+              set chosen $net_name
+              set best_arrival [expr {max($arrival, $best_arrival)}]
+              set best_distance $distance
+            }
+          }
+          # Where none arrives early enough, the earliest with a load to
+          # spare; the check pass below reports the gate's lag
+          if {$chosen eq ""} {
+            dict for {net_name entry} $hoist_nets {
+              lassign $entry arrival loads x y domain
+              if {$domain ne $gate_domain || $loads >= 8} continue
+              if {$chosen eq "" || $arrival < $best_arrival} {
+                set chosen $net_name
+                set best_arrival $arrival
+              }
+            }
+            if {$chosen eq ""} {
+              error "cts_hoist_gates: no tree net of $clock_name behind $gate_domain has a load\
+                     to spare for [$gate getName]"
+            }
+            puts [format "%s: no net by %.3f ns with a load to spare, %s at %.3f ns taken" \
+                    [$gate getName] $wanted $chosen $best_arrival]
+          }
+          lassign [dict get $hoist_nets $chosen] arrival loads x y domain
+          # A net's last load goes to a strong buffer beside its driver,
+          # whose net offers eight more about 0.12 ns later
+          if {$loads == 7} {
+            set trunk [clock_cell sg13g2_buf_16 ${chosen}_hoist_trunk [$block findNet $chosen] $x $y]
+            dict set hoist_nets $chosen [list $arrival 8 $x $y $domain]
+            set chosen [$trunk getName]
+            set arrival [expr {$arrival + 0.12}]
+            set loads 0
+          }
+          dict set hoist_nets $chosen [list $arrival [expr {$loads + 1}] $x $y $domain]
+          set feed [clock_cell sg13g2_buf_16 [$gate getName]_hoist [$block findNet $chosen] $x $y]
+          $clock_pin disconnect
+          $clock_pin connect $feed
+          incr hoisted
+          continue
+        }
+        # Delay cells ahead of an early gate's clock pin
+        set deficit [expr {-$lag - ($pass eq "coarse" ? $cts_hoist_window : 0.0)}]
+        if {$deficit <= ($pass eq "coarse" ? $coarse_delay : $fine_delay / 2)} continue
+        if {$pass eq "coarse"} {
+          set cells [lrepeat [expr {int($deficit / $coarse_delay)}] $coarse]
+        } else {
+          set cells [lrepeat [expr {int(round($deficit / $fine_delay))}] $fine]
+        }
+        set feed [$clock_pin getNet]
+        lassign [$gate getLocation] x y
+        foreach master $cells {
+          set feed [clock_cell $master [$gate getName]_hoist_pad[incr hoist_pads] $feed $x $y]
+        }
+        $clock_pin disconnect
+        $clock_pin connect $feed
+      }
+      puts [format "%s gates after the %s pass: worst %.3f ns from the mean %.3f ns of %d registers" \
+              $clock_name $pass $worst $target [llength $ungated]]
+      if {$pass ne "check"} {
+        join_regions
+        detailed_placement
+      }
+    }
+  }
+  puts "gates hoisted: $hoisted, delay cells ahead of them: $hoist_pads"
+}
+
+# -- Clock lead -----------------------------------------------------------------
+
+# A clock pin named in cts_clock_lead {PIN LEAD ...} is taken LEAD ns ahead of
+# its arrival after the trees, from a tree net behind the same root gate
+# through a strong buffer beside that net's driver, and padded back to within
+# 50 ps. u_ctx_next's read data leaves the SRAM 5.6 ns after its clock at the
+# slow corner. Its capture registers in u_mc_if sat behind inferred gates
+# until run 17, about 0.8 ns late; with those gates hoisted, the read data
+# missed setup by 0.187 ns after the routed ECO (run 17), while the SRAM's
+# read enable had 1.06 ns to spare.
+if {[info exists cts_clock_lead]} {
+  lassign $cts_balance_cells coarse coarse_delay fine fine_delay
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set lead_targets [dict create]
+  foreach {pattern lead} $cts_clock_lead {
+    set pins [get_pins $pattern]
+    if {![llength $pins]} {
+      error "cts_clock_lead: no pin matches $pattern"
+    }
+    foreach pin $pins {
+      set iterm  [sta::sta_to_db_pin $pin]
+      set before [pin_arrival $iterm]
+      set wanted [expr {$before - $lead - $cts_hoist_buffer_delay}]
+      set domain [hoist_domain $iterm]
+      set clock_port [get_full_name [lindex [get_property [lindex [get_property $pin clocks] 0] sources] 0]]
+      set chosen {}
+      set best_arrival -1.0
+      dict for {net_name entry} [hoist_tree_nets [root_net [[$block findBTerm $clock_port] getNet]]] {
+        lassign $entry arrival loads x y net_domain
+        if {$net_domain ne $domain || $arrival > $wanted || $loads >= 8} continue
+        if {$arrival > $best_arrival} {
+          set chosen $net_name
+          set best_arrival $arrival
+        }
+      }
+      if {$chosen eq ""} {
+        error "cts_clock_lead: no tree net arrives by [format %.3f $wanted] ns with a load to spare for [get_full_name $pin]"
+      }
+      set net [$block findNet $chosen]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set feed [clock_cell sg13g2_buf_16 [string map {. _ / _} [get_full_name $pin]]_lead $net $x $y]
+      $iterm disconnect
+      $iterm connect $feed
+      dict set lead_targets [get_full_name $pin] [expr {$before - $lead}]
+    }
+  }
+  join_regions
+  detailed_placement
+  set lead_pads 0
+  foreach pass {coarse fine fine check} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    dict for {name target} $lead_targets {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set early [expr {$target - [pin_arrival $iterm]}]
+      if {$pass eq "check"} {
+        puts [format "clock lead: %s at %.3f ns, target %.3f ns" $name [pin_arrival $iterm] $target]
+        continue
+      }
+      if {$pass eq "coarse"} {
+        set cells [lrepeat [expr {int(($early - 0.05) / $coarse_delay)}] $coarse]
+      } else {
+        set cells [lrepeat [expr {$early > 0.05 ? int(round($early / $fine_delay)) : 0}] $fine]
+      }
+      if {![llength $cells]} continue
+      set feed [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      foreach master $cells {
+        set feed [clock_cell $master [string map {. _ / _} $name]_lead_pad[incr lead_pads] $feed $x $y]
+      }
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    if {$pass ne "check"} {
+      join_regions
+      detailed_placement
     }
   }
 }

@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # gating_arcs.tcl
-# Clock-gating checks carried into a written timing view
+# Clock-gating checks, input slew limits and the order of a written timing
+# view
 # ---------------------------------------------------------------------------
 
 # write_timing_model derives an input's setup and hold arcs from the
@@ -122,6 +123,42 @@ proc gating_arcs_apply {file} {
   puts -nonewline $handle $text
   close $handle
   return $changes
+}
+
+# -- Input slew limit -----------------------------------------------------------
+
+# The view's setup arcs hold for the slew that they were taken at. Flat
+# timing of run 16 missed u_channel0's gate _29293_ by 0.094 ns at the slow
+# corner through res_ready, which the top drove at 0.57 ns of slew against
+# the view's 0.25 ns. view_input_slew_limit FILE PORTS SLEW gives each
+# named input pin of FILE a max_transition of SLEW ns, so that the top's
+# repair and sign-off hold its drivers to it. It returns the number of pins
+# changed and stops with an error on a name that has no pin group with an
+# input direction.
+proc view_input_slew_limit {file ports slew} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set changed 0
+  foreach name $ports {
+    set head "pin(\"$name\") \{"
+    set start [string first $head $text]
+    if {$start < 0} {
+      error "the view has no pin group for $name"
+    }
+    set line_end [expr {$start + [string length $head]}]
+    if {![regexp -start $line_end -indices {\A(\s*)direction : input;} $text -> indent]} {
+      error "the pin group of $name does not open with an input direction"
+    }
+    set at [expr {[lindex [regexp -start $line_end -inline -indices {\A\s*direction : input;} $text] 0 1] + 1}]
+    set space [string range $text {*}$indent]
+    set text "[string range $text 0 [expr {$at - 1}]]${space}max_transition : $slew;[string range $text $at end]"
+    incr changed
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+  return $changed
 }
 
 # -- Canonical order ------------------------------------------------------------

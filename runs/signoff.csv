@@ -22,16 +22,16 @@ lpm_channel,bench_idle_start_ns,36480.8
 lpm_channel,bench_lookups_per_cycle,0.8
 lpm_channel,bench_sustained_end_ns,33073.1
 lpm_channel,bench_sustained_start_ns,11641.1
-lpm_channel,cell_area_um2,402238
+lpm_channel,cell_area_um2,401605
 lpm_channel,core_area_um2,1.09459e+06
 lpm_channel,die_area_um2,1.11635e+06
 lpm_channel,excepted_endpoints,480
 lpm_channel,exceptions,14
-lpm_channel,hold_slack_ns,0.035769
+lpm_channel,hold_slack_ns,0.027815
 lpm_channel,max_delays_ns,5
 lpm_channel,period_ns,7.143
-lpm_channel,power_mw,23.491
-lpm_channel,setup_slack_ns,0.082732
+lpm_channel,power_mw,24.2195
+lpm_channel,setup_slack_ns,0.095929
 lpm_channel,synth_cells,17895
 lpm_channel,timed_endpoints,14542
-lpm_channel,wire_length_um,1.86579e+06
+lpm_channel,wire_length_um,1.87915e+06

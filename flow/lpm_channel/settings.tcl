@@ -85,6 +85,31 @@ set cts_balance_window         0.25
 set cts_balance_cells          {sg13g2_dlygate4sd3_1 0.65 sg13g2_buf_2 0.15}
 set cts_root_feeds             1
 
+# In shift, clk_scan reached the mclk side 1.0 ns after mclk does in func,
+# and the mean arrival over all registers followed it: the clk_core port
+# registers stood 1.785 ns before it, against 1.5 ns (sign-off of run 14).
+# The run of clk_scan buffers starts at the port and spaces them 600 um
+# apart, where six at 250 um took 0.93 ns (see flow/cts.tcl).
+set cts_root_feed_spacing      600
+
+# The inferred mclk gates are hoisted up the tree until their registers
+# arrive within 0.1 ns of the mean of the others (see flow/cts.tcl): the
+# mclk registers behind them arrived 1.4 ns after the rest in the layout
+# of run 13, against the specification's 0.6 ns. In a trial at the
+# clock-tree stage of run 17 the spread of the mclk registers fell from
+# 1.06 to 0.30 ns, and setup and hold kept their slack.
+# cts_hoist_buffer_delay allows for the buffer and wire that feed a
+# hoisted gate. Gates that shared a tree of buffers from one net arrived
+# up to 0.73 ns late in a second trial.
+set cts_hoist_gates            {mclk}
+set cts_hoist_window           0.10
+set cts_hoist_buffer_delay     0.20
+
+# u_ctx_next's read port clock is taken 0.5 ns ahead (see flow/cts.tcl):
+# its read data missed setup by 0.187 ns with the gates hoisted (run 17),
+# and its read enable had 1.06 ns to spare
+set cts_clock_lead             {u_ctx_next.u_macro/B_CLK 0.5}
+
 # Ports held to the shift-mode mean arrival of both clocks, by the clock
 # whose mean they count from in func, and the delay cell's delay by corner
 set shift_hold_clocks    {clk_core mclk}

@@ -70,6 +70,9 @@ if {$mode eq "func"} {
     puts "$label: gating check carried into the view: $change"
   }
 }
+# The setup arcs hold up to the slew that they were taken at
+set limited [view_input_slew_limit $views/$level/$library.lib [lmap port $data_inputs {get_full_name $port}] $view_input_slew]
+puts "$label: inputs held to $view_input_slew ns of slew: $limited"
 view_canonical_order $views/$level/$library.lib
 puts "$label PASS: $views/$level/$library.lib"
 exit 0
