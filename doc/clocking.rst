@@ -31,10 +31,11 @@ top makes a reset for each channel from ``rst_n`` and a register that the ring
 writes.
 
 The structure is that of the Intrados-LPM Specification, sections 7 and 8.
-Positions and measured figures are those of the latest routed layouts, the
-channel of run 13 and the top of run 14, which stands on the channel views of
-run 13. Each table or row names its run; rows of the top that name run 12 were
-not measured again on run 14.
+Positions and measured figures are those of the routed layouts that each
+table or row names: the channel of run 17 (section 8.2) and, for the top, runs
+12 and 14, which stand on the channel views of earlier channel layouts. The
+top of run 17 was not measured for section 8.1; its sign-off fails (section 9).
+Rows of the top that name run 12 were not measured again on run 14.
 
 
 2 Clocks and roots
@@ -583,79 +584,66 @@ slow corner (section 9). In shift mode setup and hold pass at every corner.
 -----------
 
 The figures of the channel are given in the following table. They come from
-the channel's own sign-off of run 13, in which ``mclk`` and ``clk_core`` are the
-channel's pins. A mean arrival is taken over every register of the clock, and a
-port register's skew is its distance from that mean.
+the channel's own sign-off of run 17, in which ``mclk`` and ``clk_core`` are the
+channel's pins, and the run-13 column from its sign-off of run 14. A mean
+arrival is taken over every register of the clock, and a port register's skew
+is its distance from that mean.
 
-====================================================  ========  ==================  =========  ======
-Figure                                                Corner    Measured            Limit      Run
-====================================================  ========  ==================  =========  ======
-``mclk`` mean arrival over its registers              slow      2.352 ns                       13
-``mclk`` mean arrival over its registers              typ       1.451 ns                       13
-``mclk`` mean arrival over its registers              fast      0.940 ns                       13
-``mclk`` port-register skew                           slow      0.443 ns            0.5 ns     13
-``mclk`` port-register skew                           typ       0.302 ns            0.5 ns     13
-``clk_core`` mean arrival over its registers          slow      1.103 ns                       13
-``clk_core`` mean arrival over its registers          typ       0.699 ns                       13
-``clk_core`` mean arrival over its registers          fast      0.465 ns                       13
-``clk_core`` port-register skew                       slow      0.165 ns            0.5 ns     13
-``clk_scan`` mean arrival over all registers, shift   slow      2.723 ns                       13
-``clk_scan`` mean arrival over all registers, shift   typ       1.709 ns                       13
-``clk_scan`` port-register skew, shift, fails         slow      1.785 ns            1.5 ns     13
-``clk_scan`` port-register skew, shift                typ       1.125 ns            1.5 ns     13
-clock slew, worst register clock pin                  typ       143.5 ps            150 ps     13
-pulse-width slack, worst                              slow      3.118 ns            0          13
-recovery slack, worst                                 slow      1.143 ns            0          13
-removal slack, worst                                  fast      0.308 ns            0          13
-command outputs, setup slack (2.9 ns budget)          slow      0.839 ns            0          13
-output hold in shift mode, worst                      fast      0.048 ns            0          13
-====================================================  ========  ==================  =========  ======
+====================================================  ========  ===========  ===========  =========
+Figure                                                Corner    Run 13       Run 17       Limit
+====================================================  ========  ===========  ===========  =========
+``mclk`` mean arrival over its registers              slow      2.352 ns     1.740 ns
+``mclk`` mean arrival over its registers              typ       1.451 ns     1.131 ns
+``mclk`` mean arrival over its registers              fast      0.940 ns     0.778 ns
+``mclk`` arrival, all registers                       slow      n/a          1.520 to
+                                                                             2.228 ns
+``mclk`` port-register skew                           slow      0.443 ns     0.143 ns     0.5 ns
+``mclk`` port-register skew                           typ       0.302 ns     0.115 ns     0.5 ns
+``clk_core`` mean arrival over its registers          slow      1.103 ns     1.107 ns
+``clk_core`` mean arrival over its registers          typ       0.699 ns     0.700 ns
+``clk_core`` mean arrival over its registers          fast      0.465 ns     0.464 ns
+``clk_core`` port-register skew                       slow      0.165 ns     0.174 ns     0.5 ns
+``clk_scan`` mean arrival over all registers, shift   slow      2.723 ns     1.980 ns
+``clk_scan`` mean arrival over all registers, shift   typ       1.709 ns     1.284 ns
+``clk_scan`` port-register skew, shift                slow      1.785 ns     1.047 ns     1.5 ns
+``clk_scan`` port-register skew, shift                typ       1.125 ns     0.705 ns     1.5 ns
+clock slew, worst register clock pin                  typ       143.5 ps     147.5 ps     150 ps
+====================================================  ========  ===========  ===========  =========
 
-The ``clk_scan`` port-register skew is set by the ``clk_core`` side's registers
-(``dsp_fifo``'s write pointer at 0.938 ns against the mean of 2.723 ns), because
-``clk_scan`` reaches the ``mclk`` root across the channel (section 2.2).
-Setup and hold pass at every corner in both modes. The worst setup slack is
-0.083 ns at the slow corner, from ``u_ctx_next``'s read output B_DOUT[4] to
-``mc_cmd_addr[4]``.
+In run 13 the ``clk_scan`` port-register skew was set by the ``clk_core`` side's
+registers (``dsp_fifo``'s write pointer at 0.938 ns against the mean of
+2.723 ns), because ``clk_scan`` reached the ``mclk`` root across the channel
+late (section 2.2). In run 17 the same register stands at 0.933 ns against a
+mean of 1.980 ns. Setup and hold pass at every corner in both modes (setup
++0.096 ns, hold +0.028 ns). The pulse-width, recovery and removal figures of
+run 13 were not written down again for run 17; sign-off's slack check, which
+judges them, passes.
 
 
 9 Open items
 ============
 
-The following clocking and reset items are open after run 16. Release 1.0 is
-the top of run 15 and the channel of run 13; run 16 lays the top out again on
-channel views that carry their clock-gating checks.
+The following clocking and reset items are open after run 17. Release 1.0 is
+the top of run 15 and the channel of run 13; run 17 lays both levels out again
+with the channel's clock plan of sections 2.2 and 2.3, and is not released.
+The channel's sign-off of run 17 passes, shift-mode port skew included.
 
-* The channel's shift-mode port-register skew is 1.785 ns at the slow corner
-  against 1.5 ns (section 8.2). A root next to the ``clk_scan`` pin and a later
-  ``clk_core`` tree were tried and rejected (Intrados-LPM Design Review, row
-  R52).
-* Registers behind the channel's inferred gates arrive up to about 0.8 ns after
-  the others, which the block-level skew limit of 0.6 ns does not allow: the
-  clock insertion check across both levels reads ``mclkN`` skew 1.427 ns
-  against 0.6 ns on the top of run 16 and the channel of run 13, the latest
-  registers being ``u_mc_if.pending_addr``. ``clk_core`` passes there (skew
-  0.485 ns, insertion 2.539 ns; 0.382 ns and 2.530 ns in release 1.0).
-* The top's sign-off of release 1.0 (run 15) reads setup -0.172 ns at the
-  slow corner on four endpoints: the rank sum in ``top_walk`` into
-  ``answer_result[15]`` and ``[14]``, write data into ``u_channel1``'s
-  ``dsp_data`` registers, and ``u_channel3``'s ``res_valid`` into a stop
-  timer's gate at the ``clk_core`` root. Run 16, not released, passes setup
-  (+0.018 ns) and hold.
-* Flat timing of run 16 in func mode misses by 0.094 ns at the slow corner
-  from the top's ``u_rsp_merge.channel_count[1]`` through ``u_channel0``'s
-  ``res_ready`` into an inferred clock gate at the channel's ``clk_core``
-  root. The channel's view carries that gate's check from run 16 on, with its
-  arcs taken at 0.25 ns of input slew, and the top drives the pin at 0.57 ns
-  (Intrados-LPM Design Review, row R59). In release 1.0 the miss was
-  0.195 ns, through ``u_channel2``.
-* Flat timing of run 16 in shift mode misses output hold at ``rsp_valid`` by
-  0.011 ns at the fast corner. The port's budget counts from the mean
-  ``clk_scan`` arrival, which flat timing takes over the channels' ``mclk``
-  registers too, while the top's own sign-off, which sees the channels
-  through their views, passes it. ``scan_out[3]``, which missed by 0.571 ns
-  (slow) and 0.196 ns (fast) in release 1.0, takes a shift-hold delay cell in
-  run 16 and passes.
+* The clock insertion check across both levels did not run on run 17: it stops
+  on a partly annotated spare tie net of the top. In the channel's own sign-off
+  timing of run 17 its ``mclk`` registers spread from 1.520 ns (29 picker
+  registers) to 2.228 ns (23 registers in ``u_mc_if``) at the slow corner,
+  0.708 ns against the block-level limit of 0.6 ns; the hoisting's delay cells
+  were sized on placement estimates (0.315 ns at the clock-tree stage). On run
+  16 the check read ``mclkN`` skew 1.427 ns and ``clk_core`` skew 0.485 ns.
+* Flat timing did not run on run 17 either. On run 16 it missed by 0.094 ns in
+  func mode at slow through ``u_channel0``'s ``res_ready``, driven at 0.57 ns of
+  slew against the view's 0.25 ns, and output hold at ``rsp_valid`` by
+  0.011 ns in shift mode at fast. From run 17 the views hold each data input to
+  0.25 ns; the top's sign-off of run 17 then misses setup by 0.069 ns into
+  ``u_channel3``'s ``res_ready`` and fails the slew limit at ``u_channel3``'s
+  ``test_mode``.
+* The top's sign-off of release 1.0 (run 15) reads setup -0.172 ns at the slow
+  corner on four endpoints; run 16 passed setup (+0.018 ns).
 * Capture mode has no constraints (section 7).
 * The testbench stops an ``mclkN`` outside ``rst_n`` only during a drain. Its
   test ``model_cases`` holds ``mclk0`` from two to four edges after controller

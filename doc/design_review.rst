@@ -860,7 +860,8 @@ each was worked through like a plan finding before it was adopted.
        registers 1.97 ns unbuffered, 1.67 ns with the buffers, 1.35 ns with
        the 1.75 ns floor, 1.57 ns with the root at the ``clk_scan`` pin.
        Channel sign-off of run 13: shift-mode hold passes at every corner;
-       shift-mode port skew 1.785 ns against 1.5 ns stays open.
+       shift-mode port skew 1.785 ns against 1.5 ns stays open. Run 17
+       closes it (row R60).
 
    * - R53
      - With the tree builder's insertion delay off, registers behind the
@@ -886,7 +887,8 @@ each was worked through like a plan finding before it was adopted.
        -1.2 to -1.8 ns at global route; with only the command registers
        ungated, overflow 0 and -0.155 to -0.355 ns. Channel sign-off of run
        13: func-mode port skew passes for both clocks, and clock slew at the
-       typical corner is 143 ps against 150 ps.
+       typical corner is 143 ps against 150 ps. Run 17 hoists the remaining
+       gates (row R60).
 
    * - R54
      - Antenna repair sets every cell to PLACED before it legalizes. It moved
@@ -977,4 +979,39 @@ each was worked through like a plan finding before it was adopted.
      - Run 16: ``res_ready``'s setup arc rises by 0.226 ns at the slow
        corner; flat timing's miss there falls to -0.094 ns, from a top
        driver at 0.57 ns of slew, and stays open; the top's sign-off passes
-       setup (+0.018 ns).
+       setup (+0.018 ns). Run 17: the views hold each data input to 0.25 ns
+       of slew (``max_transition``); the top's repair then added 1,988
+       buffers, its setup missed by 0.069 ns into ``u_channel3``'s
+       ``res_ready``, and flat timing did not run (run 17 record).
+
+   * - R60
+     - The channel's shift-mode port registers spread 1.785 ns round the
+       mean ``clk_scan`` arrival against 1.5 ns (run 14), and the ``mclkN``
+       skew across the levels was 1.427 ns against 0.6 ns (run 16). Three
+       causes, measured on the routed channel of run 13 at the slow corner:
+       six feed buffers 250 um apart took ``clk_scan`` 0.93 ns to the
+       ``mclk`` multiplexer, where ``mclk`` took 0.1 ns; the ungated
+       branch's tree started 920 um from the multiplexer and loaded its
+       output with 0.21 pF (0.57 ns at 0.68 ns of slew); and the 19 inferred
+       ``mclk`` gates hung level with the registers, so that the registers
+       behind them arrived at 2.6 to 3.4 ns and the others at 2.0 to 2.3 ns.
+     - moderate
+     - The feed starts at the port with buffers 600 um apart; the ungated
+       branch's tree starts beside the multiplexer; each inferred ``mclk``
+       gate is hoisted to an earlier tree net behind the same root gate,
+       with a load to spare under the fanout limit, and padded to within
+       0.1 ns of the mean of the ungated registers (``flow/cts.tcl``). With
+       the capture registers no longer late, ``u_ctx_next``'s read clock
+       leads by 0.5 ns for its read data. Trials that hoisted every gate
+       onto one net (19 loads), shared one tree per net (gates up to
+       0.73 ns late) or took the branch ahead of the stop gate were
+       rejected (run 17 record).
+     - Channel sign-off of run 17: SIGNOFF PASS; shift-mode port skew
+       1.047 ns, ``mclk`` port skew 0.143 ns; its equivalence check proves
+       all 3,086 registers' clocks equal to the synthesised netlist.
+       The clock insertion check across the levels did not run on run 17
+       (a partly annotated net of the top); in the channel's own sign-off
+       timing its ``mclk`` registers spread 0.708 ns at the slow corner on
+       routed wires (1.520 to 2.228 ns), against 0.315 ns at the clock-tree
+       stage, which stays open.
+

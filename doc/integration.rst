@@ -24,17 +24,20 @@ for each corner and an SDC for each mode. The place-and-route stages write no
 LEF or Liberty view of the top; ``make views`` writes them for both levels,
 beside a manifest.
 
-The figures in these notes come from the latest routed layouts, the channel
-of run 13 and the top of run 14 after the ECO in rounds of run 15, which
-stands on the channel views of run 13, and each names its run. The port timing
-figures below come from run 14; the ECO rounds sized cells only. The outline, pins and supply straps were measured on
-run 12 and not again; the floorplan and grid stages that make them have not
-changed since. Release 1.0 (tag ``v1.0``) is this layout: a clean checkout
-rebuilt it by ``make signoff`` with the same databases (the release record in
-``runs/``). Run 16, after the release, lays the top out again on channel views
-that carry their clock-gating checks; figures here are those of release 1.0
-unless they name run 16. The block is not signed off. Section 11 lists what is
-open.
+The figures in these notes come from routed layouts, and each names its run:
+the channel of run 13 and the top of run 14 after the ECO in rounds of run 15,
+which stands on the channel views of run 13, unless a figure names run 17. The
+port timing figures below come from run 14; the ECO rounds sized cells only.
+The outline, pins and supply straps were measured on run 12 and not again; the
+floorplan and grid stages that make them have not changed since. Release 1.0
+(tag ``v1.0``) is the layout of runs 13 and 15: a clean checkout rebuilt it by
+``make signoff`` with the same databases (the release record in ``runs/``).
+Run 17 lays both levels out again with a new channel clock plan; the channel's
+sign-off passes on it, the top's fails, and it is not released. The channel's
+``mclk`` and ``clk_scan`` insertion fell in run 17 (Intrados-LPM Clocking and
+Reset Note, section 8.2), so the controller-port figures of section 6.2, taken
+on run 14, were not measured on it. The block is not signed off. Section 11
+lists what is open.
 
 
 2 Clocks and resets
@@ -381,36 +384,36 @@ once.
 11 Open items
 =============
 
-The items in the following table are open after run 16. Release 1.0 is the
-channel of run 13 and the top of run 15; run 16 is the top laid out again on
-the channel views of run 16, and is not released. Each miss of a sign-off check
+The items in the following table are open after run 17. Release 1.0 is the
+channel of run 13 and the top of run 15; run 17 lays both levels out again with
+a new channel clock plan, and is not released. Each miss of a sign-off check
 stands in ``signoff/pending`` with its figure.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Sign-off                    The block is not signed off. The channel's sign-off is       14, 16
-                            open on clocks alone, on its layout of run 13. The top's
-                            of run 16 is open on the channel's result (levels) alone;
-                            release 1.0's (run 15) is open on slack as well
-Top setup                   release 1.0: -0.172 ns at slow on four endpoints (the rank   15, 16
-                            sum of ``top_walk``, write data into ``u_channel1``'s
-                            ``dsp_data``, a stop timer's gate); run 16 passes
-                            (+0.018 ns)
-Channel clocks              shift-mode port-register skew ``clk_scan`` 1.785 ns          13
-                            against 1.5 ns; func-mode port skew and clock slew pass
-``mclkN`` skew              1.427 ns against 0.6 ns across the levels, from the          16
-                            registers behind the channel's inferred gates
-Flat timing                 run 16: func slow -0.094 ns, from the top into an inferred   16
-                            gate of ``u_channel0`` through ``res_ready``, driven at
-                            0.57 ns of slew against the view's 0.25 ns; shift fast
-                            -0.011 ns of output hold at ``rsp_valid``. Release 1.0:
-                            -0.195 ns in func mode, and output hold at
-                            ``scan_out[3]`` by 0.571 and 0.196 ns in shift mode
-DRC                         clean at both levels, density not checked, and the top       13, 16
+Sign-off                    The block is not signed off. The channel's sign-off of       17
+                            run 17 passes. The top's of run 17 passes ``levels`` and
+                            fails on parasitics and electrical, open on slack
+Top setup                   run 17: -0.069 ns at slow into ``u_channel3``'s              17
+                            ``res_ready``; run 16 passed (+0.018 ns); release 1.0:
+                            -0.172 ns on four endpoints
+Top electrical              run 17: ``u_channel3``'s ``test_mode`` at 0.83 ns of slew    17
+                            against the channel view's 0.25 ns; an SRAM output at
+                            66.84 fF against 64 fF
+Top parasitics              run 17: the spare tie net ``spare_14_low`` partly            17
+                            annotated; LVS passes
+``mclkN`` skew              not measured across the levels on run 17 (the check stops    16, 17
+                            on the partly annotated net); the channel's ``mclk``
+                            registers spread 0.708 ns at slow in its own sign-off
+                            timing; run 16: 1.427 ns against 0.6 ns
+Flat timing                 did not run on run 17 (the same net); run 16: func slow      16, 17
+                            -0.094 ns through ``u_channel0``'s ``res_ready``, shift
+                            fast -0.011 ns of output hold at ``rsp_valid``
+DRC                         clean at both levels, density not checked, and the top       17
                             checked with the channels as black boxes
-Views                       read back by ``make views-check`` except the channel's       13
-                            shift mode at the slow corner, whose port slacks differ
-                            from the channel's own SDC by 0.447 ns (run 14 record)
+Views                       run 17: read back by ``make views-check`` at the channel's   17
+                            six sessions; the top's six stop on the partly annotated
+                            spare tie net
 Capture mode                no constraints, not timed                                    none
 ==========================  ===========================================================  ======

@@ -70,16 +70,23 @@ v1.0    release_1.0                   intrados     after ECO     -0.172    -0.40
 16      run16_gating_views            intrados     clock tree    -1.056    -2.841      +0.030      n/a       not run       5,065,000
 16      run16_gating_views            intrados     global route  -0.219    -0.413      -0.032      0         not run       n/a
 16      run16_gating_views            intrados     after ECO     +0.018    0           +0.032      0         0 (sign-off)  5,084,000
+17      run17_channel_clocks          lpm_channel  placement     +0.179    0           -0.223      n/a       not run       634,000
+17      run17_channel_clocks          lpm_channel  clock tree    +0.104    0           +0.029      n/a       not run       684,000
+17      run17_channel_clocks          lpm_channel  global route  -0.201    -4.48       -0.072      0         not run       n/a
+17      run17_channel_clocks          lpm_channel  after ECO     +0.096    0           +0.028      0         0 (sign-off)  690,000
+17      run17_channel_clocks          intrados     placement     +0.028    0           -0.867      n/a       not run       5,011,000
+17      run17_channel_clocks          intrados     clock tree    -1.069    -1.93       +0.030      n/a       not run       5,075,000
+17      run17_channel_clocks          intrados     global route  -0.135    -0.412      -0.092      0         not run       n/a
+17      run17_channel_clocks          intrados     after ECO     -0.069    -0.069      +0.034      0         0 (sign-off)  5,092,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 Release 1.0 (``v1.0``) rebuilt the channel of run 13 and the top of run 15 from a clean
 checkout; its rows repeat theirs, since the databases are the same.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its channel rows come from the channel's sign-off of run 14 on
-its layout of run 13, and its top rows from the top's sign-off of run 16, whose top stands on
-the channel views of run 16 (the channel's layout of run 13). At the tag ``v1.0`` they were
-those of run 15.
+``record`` check asks for; its rows come from both levels' sign-offs of run 17 (the channel's
+passing, the top's failing on parasitics and electrical and open on slack). At the tag
+``v1.0`` they were those of runs 14 and 15.
 
 RTL freeze
 ----------

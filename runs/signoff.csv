@@ -4,19 +4,19 @@ intrados_lpm,bench_idle_start_ns,36480.8
 intrados_lpm,bench_lookups_per_cycle,0.8
 intrados_lpm,bench_sustained_end_ns,33073.1
 intrados_lpm,bench_sustained_start_ns,11641.1
-intrados_lpm,cell_area_um2,431800
+intrados_lpm,cell_area_um2,440219
 intrados_lpm,core_area_um2,5.50175e+06
 intrados_lpm,die_area_um2,5.54311e+06
 intrados_lpm,excepted_endpoints,830
 intrados_lpm,exceptions,19
-intrados_lpm,hold_slack_ns,0.031664
+intrados_lpm,hold_slack_ns,0.034447
 intrados_lpm,max_delays_ns,5
 intrados_lpm,period_ns,7.143
-intrados_lpm,power_mw,125.259
-intrados_lpm,setup_slack_ns,0.017654
+intrados_lpm,power_mw,128.367
+intrados_lpm,setup_slack_ns,-0.068799
 intrados_lpm,synth_cells,12167
 intrados_lpm,timed_endpoints,15938
-intrados_lpm,wire_length_um,1.99077e+06
+intrados_lpm,wire_length_um,2.01071e+06
 lpm_channel,bench_idle_end_ns,47196.8
 lpm_channel,bench_idle_start_ns,36480.8
 lpm_channel,bench_lookups_per_cycle,0.8

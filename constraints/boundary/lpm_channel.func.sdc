@@ -19,10 +19,10 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of each clock at the partition's registers after its pin
 # (ns), at the slow corner, where setup is judged, and at the fast corner,
-# where hold is judged. Final layout of run 13.
+# where hold is judged. Final layout of run 17 (the channel's sign-off).
 set insertion {
-  clk_core {slow 1.09 fast 0.46}
-  mclk     {slow 2.35 fast 0.94}
+  clk_core {slow 1.11 fast 0.46}
+  mclk     {slow 1.74 fast 0.78}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.

@@ -15,29 +15,31 @@ are in `doc/interface.rst`, and the notes for chip integration are in `doc/integ
 
 Release 1.0 (tag `v1.0`) is the channel of run 13 and the top of run 15, rebuilt from a clean
 checkout by `make signoff` at 8 threads, byte for byte the recorded layouts
-(`runs/release_1.0.rst`). Run 16, after the release, writes the channel's timing views with
-its clock-gating checks and at a realistic input slew, and lays the top out again on them
-(`runs/run16_gating_views.rst`): the top's sign-off then passes setup and hold and is open
-on `levels` alone. The design is **not signed off**. The channel of run 13 is routed and streamed at the
-outline of its goal (1,116,350 um2), and its sign-off passes every check but one, DRC, LVS,
-setup and hold in both modes included: in shift mode its port registers spread 1.785 ns
-round the mean `clk_scan` arrival, against 1.5 ns. The top of run 14 is routed and streamed
-on the channel views of run 13 (`runs/run14_dispatch_ready.rst`), and run 15 takes it through
-the ECO in rounds (`runs/run15_eco_rounds.rst`); its sign-off reads setup -0.172 ns on four
-endpoints. The top's `levels` check stays open while the channel has no passing sign-off. The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a
-channel's output register only while it is empty, so that no choice waits on `dsp_ready`
+(`runs/release_1.0.rst`). Run 16 writes the channel's timing views with its clock-gating checks
+(`runs/run16_gating_views.rst`). Run 17 (`runs/run17_channel_clocks.rst`) lays both levels
+out again with a new channel clock plan: `clk_scan`'s buffers start at its port 600 um apart,
+the ungated `mclk` branch starts at its multiplexer, the inferred `mclk` gates are hoisted up
+the tree, and `u_ctx_next`'s read clock leads by 0.5 ns. **The channel's sign-off of run 17
+passes (SIGNOFF PASS, 29 passed)**: its shift-mode port skew is 1.047 ns against 1.5 ns
+(1.785 ns in run 14). The channel's views now hold every data input to 0.25 ns of slew. The
+top of run 17, laid out on those views, passes `levels` for the first time, but its
+sign-off fails: setup -0.069 ns into `u_channel3`'s `res_ready`, `test_mode`'s slew at
+`u_channel3` and one SRAM output's load (electrical), and one spare tie net partly annotated
+(parasitics), which also keeps flat timing and the clock insertion check from running. The
+design is **not signed off**, and run 17 is not released. The RTL freeze stands at commit
+`b8f000e`, in which `dispatch` loads a channel's output register only while it is empty
 (review row R58); the channel's RTL is unchanged since `59825c6`.
 
 ## Targets and measured results
 
 Every figure names the run record in `runs/` and the commit or flow run it was measured
-on. Run 16 is the top on the channel views of run 16 (the channel's layout of run 13) and the
-flow of its commit, at 6 threads; run 15 is the top of run 14 taken through the ECO in rounds (`flow/intrados_lpm/eco.tcl`); run 14 is
-the top on the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of
-`59825c6` and the flow of `76a788a`; run 12 is the RTL of `59825c6` and the flow of `1403922`
-(channel run 12.21 and the top). The layouts of runs 13 to 15 ran at 8 threads, and the
-release run rebuilt them at 8 threads with the same databases. The flow now pins each level's
-thread count (`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6).
+on. Run 17 is both levels on the flow of its commit (channel at 8 threads, top at 6); run 16
+is the top on the channel views of run 16 (the channel's layout of run 13); run 15 is the top
+of run 14 taken through the ECO in rounds (`flow/intrados_lpm/eco.tcl`); run 14 is the top on
+the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and the flow of
+`76a788a`. The layouts of runs 13 to 15 ran at 8 threads, and the release run rebuilt them at
+8 threads with the same databases. The flow pins each level's thread count
+(`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -47,21 +49,21 @@ thread count (`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6).
 | Mutants caught, all modules / control, channel | 85% / 70% | 90% / 90% | channel sign-off of run 14 |
 | Mutants caught, top | 85% / 70% | 96.7% / 85% | top sign-offs of runs 14, 15 and 16 |
 | Coverage, lines / branches, channel / top | 90% / 90% | 100% / 100%; top 99.8% / 99.0% | channel sign-off of run 14, top of run 16 |
-| Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 (run 13) / 5,543,108 um2 (run 14) | runs 13, 14 |
-| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.15% (run 13) / 54.36% (run 16) | runs 13, 16 |
+| Outline, channel / top (goals) | 1,125,000 / 5,545,000 um2 | 1,116,350 / 5,543,108 um2; both goals pass in the sign-offs of run 17 | runs 13, 14, 17 |
+| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.07% / 55.42% (run 16: 54.36%) | run 17 |
 | Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 14 |
-| Global route overflow, channel / top | 0 | 0 / 0 | runs 13, 16 |
-| Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (worst setup +0.083 ns at the ECO stage) | run 13 |
-| Top routed, `signoff` timing | setup and hold slack 0 | setup +0.018 ns at slow, hold +0.032 ns; every slack item passes in both modes at every corner (release 1.0, run 15: setup -0.172 ns on 4 endpoints) | run 16 |
-| Flat timing across the levels | slack 0, both modes, slow and fast | func slow -0.094 ns (the top into a channel's inferred gate, driven at 0.57 ns of slew); shift fast -0.011 ns output hold at `rsp_valid`; func fast and shift slow pass (release 1.0, run 15: -0.195, -0.571 and -0.196 ns) | run 16 |
-| DRC, LVS | clean | clean at both levels (density not checked) | channel sign-off of run 14, top of run 16 |
-| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.301% + 0.095% = 0.395% (`make ir-sum`) | channel sign-off of run 14, top of run 16 |
-| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.539 ns / 3.573 ns (`make clock-insertion`) | run 16 |
-| Skew within a domain | 0.6 ns | clk_core 0.485 ns; mclkN 1.427 ns (registers behind the channel's inferred gates) | run 16 |
-| Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.443 ns, clk_core 0.165 ns; shift clk_scan 1.785 ns | run 13 |
+| Global route overflow, channel / top | 0 | 0 / 0 | run 17 |
+| Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (setup +0.096 ns, hold +0.028 ns); SIGNOFF PASS | channel sign-off of run 17 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup -0.069 ns at slow on one endpoint (`u_channel3`'s `res_ready`), hold +0.034 ns (run 16: +0.018 ns and +0.032 ns; release 1.0, run 15: setup -0.172 ns on 4 endpoints) | top sign-off of run 17 |
+| Flat timing across the levels | slack 0, both modes, slow and fast | not read on run 17: every session stops on a partly annotated spare tie net of the top. Run 16: func slow -0.094 ns (the top into a channel's inferred gate, driven at 0.57 ns of slew); shift fast -0.011 ns output hold at `rsp_valid` (release 1.0, run 15: -0.195, -0.571 and -0.196 ns) | runs 16, 17 |
+| DRC, LVS | clean | clean at both levels (density not checked) | sign-offs of run 17 |
+| Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.315% + 0.095% = 0.410% (`make ir-sum`) | sign-offs of run 17 |
+| Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.539 ns / 3.573 ns (`make clock-insertion`); on run 17 the check stops on the partly annotated net | run 16 |
+| Skew within a domain | 0.6 ns | run 16: clk_core 0.485 ns; mclkN 1.427 ns (registers behind the channel's inferred gates). Run 17: the check did not run; the channel's own sign-off timing spreads its mclk registers over 0.708 ns at slow | runs 16, 17 |
+| Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.143 ns, clk_core 0.174 ns; shift clk_scan 1.047 ns (1.785 ns in run 14) | channel sign-off of run 17 |
 | Idle over full-load power (cells), whole block | at most 15% | 1.04% at slow (0.97% typ, 0.98% fast), final netlists of runs 14 and 13 (`make block-power`) | run 14 |
-| Scan shift simulation | every chain | channel 4 of 4 (run 13), top 20 of 20 (15,609 registers, run 16), final netlists | runs 13, 16 |
-| Idle over full-load power (cells), channel | at most 15% | 2.72% (`make lpm_channel-idle-power`; 2.73% in run 13, before the top's `dispatch` change) | release 1.0 |
+| Scan shift simulation | every chain | channel 4 of 4, top 20 of 20 (15,609 registers), final netlists | run 17 |
+| Idle over full-load power (cells), channel | at most 15% | 2.67% (`make lpm_channel-idle-power`; 2.72% in release 1.0) | run 17 |
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
 
 ## Tools
@@ -97,26 +99,25 @@ changes. `build/` is not committed.
 
 ## What is open
 
-- Channel (run 13): in shift mode the port registers spread 1.785 ns round the mean
-  `clk_scan` arrival against 1.5 ns, because `clk_scan` reaches the `mclk` root across the
-  channel and the `clk_core` side cannot be made later within the top's 2.7 ns insertion
-  (review row R52). The top's `levels` check stays open until the channel passes.
-- Top: release 1.0 (run 15) misses setup by 0.172 ns at slow on four endpoints (the rank sum
-  of `top_walk`, write data into `u_channel1`'s `dsp_data`, a stop timer's gate). Run 16
-  passes setup and hold at every corner; it is not released.
-- Flat timing of run 16 misses by 0.094 ns in func mode at slow from the top's
-  `u_rsp_merge.channel_count[1]` through `u_channel0`'s `res_ready` into the channel's
-  inferred clock gate: the channel's view now carries that gate's check, taken at 0.25 ns
-  of input slew, and the top drives the pin at 0.57 ns. In shift mode at fast it misses
-  output hold at `rsp_valid` by 0.011 ns. Release 1.0 (run 15) missed by 0.195 ns in func
-  mode and at `scan_out[3]` in shift mode (0.571 ns slow, 0.196 ns fast).
-- Clock skew across the levels: `mclkN` 1.427 ns against 0.6 ns, from the registers behind
-  the channel's inferred gates.
-- The hand-off views' read-back check passes 11 of 12 sessions. In the channel's shift
-  slow session the boundary SDC's port slacks differ from the channel's own SDC's by
-  0.447 ns on 325 ports: the own SDC counts from a reference register near the mean of
-  an arrival spread that the shift-mode port skew splits in two groups, the boundary SDC
-  from the mean itself (`runs/run14_dispatch_ready.rst`).
+- Top (run 17): setup misses by 0.069 ns at slow from `u_clock_reset_ctrl.state[9]` into
+  `u_channel3`'s `res_ready`, 2,560 um across the top through the buffers that the
+  channels' 0.25 ns input slew limit asks for; the ECO rounds size cells only.
+- Top (run 17), electrical: `u_channel3`'s `test_mode` reaches 0.83 ns of slew against the
+  view's 0.25 ns (its buffer stands 1,007 um from the pin, and repair passes the constant
+  net by), and `u_top_walk.u_tbm_table`'s `A_DOUT[12]` drives 66.84 fF against 64 fF.
+- Top (run 17), parasitics: the spare tie net `spare_14_low` is partly annotated, and flat
+  timing and the clock insertion check stop on it, so neither read run 17. On run 16 flat
+  timing missed by 0.094 ns (func slow) and 0.011 ns (shift fast), and `mclkN` skew was
+  1.427 ns against 0.6 ns.
+- Channel (run 17): its `mclk` registers spread 0.708 ns at slow on routed wires in its own
+  sign-off timing, against the 0.6 ns that the clock insertion check holds across the levels
+  (0.315 ns at the clock-tree stage).
+- Release 1.0 (run 15) misses setup by 0.172 ns on four endpoints, and its channel (run 13)
+  fails the shift-mode port skew; run 17 is not released.
+- The storm, block power and the top's idle power were not run on the netlists of run 17.
+- The hand-off views' read-back check passes the channel's six sessions on run 17 (its
+  boundary SDCs now state run 17's insertion); the top's six stop on the partly annotated
+  spare tie net.
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
