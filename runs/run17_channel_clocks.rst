@@ -196,7 +196,9 @@ rows for parasitics and electrical were written after this run.
   ``A_DOUT[12]`` drives 66.84 fF against the SRAM pin's 64 fF.
 * ``parasitics``: the tie net ``spare_14_low`` of one spare group is partly annotated at
   every corner. The extracted network holds the three inputs of ``spare_14_a21oi_1`` apart
-  from the tie's tree; LVS passes. The cause was not found in this run.
+  from the tie's tree; LVS passes. The split is already in the extraction of the routed
+  database that the ECO starts from (``eco_route_slow.spef`` of round 1), so the ECO did not
+  make it. Its cause was not found in this run.
 
 =================================  =====================  =====================
 Figure                             Run 16                 Run 17
