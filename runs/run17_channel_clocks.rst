@@ -247,8 +247,19 @@ registers of one issue group) to 2.228 ns (23 registers in ``u_mc_if``), 0.708 n
 clock-tree stage's estimate was 0.315 ns; the clock insertion check, which would judge it
 against 0.6 ns across the levels, did not run.
 
-Not run on this layout: the storm on the final netlists, block power and the top's idle
-power (the block's RTL and the channel's are unchanged; the netlists are new).
+After the sign-offs, on the final netlists of this run (zero delays for the storm, the
+typical corner for idle power unless named):
+
+=====================================================  ============================================  ======
+Check                                                  Result                                        Verdict
+=====================================================  ============================================  ======
+``make storm-netlist``                                 ``stop_storm``, seeds 1 and 2: 420 events a   pass
+                                                       seed in 19,868 and 19,926 cycles, no error
+``make intrados_lpm-idle-power``                       top cells 1.47% (36.10 mW sustained,          pass
+                                                       0.53 mW idle)
+``make block-power``                                   whole block 1.05% at slow, 0.97% typical,     pass
+                                                       0.99% fast
+=====================================================  ============================================  ======
 
 What stays open
 ---------------

@@ -44,7 +44,7 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 14 |
-| Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 19,868 and 19,926 cycles (two seeds), zero errors, with zero delays, on the final netlists of runs 14 and 13, of release 1.0 and of run 16 | `make storm-netlist`, runs 14, 16 and release 1.0 |
+| Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 19,868 and 19,926 cycles (two seeds), zero errors, with zero delays, on the final netlists of runs 14 and 13, of release 1.0 and of runs 16 and 17 | `make storm-netlist`, runs 14, 16, 17 and release 1.0 |
 | Channel cells | plan 17,500, ceiling 35,000 | 17,895 synthesis cells | run 13 |
 | Mutants caught, all modules / control, channel | 85% / 70% | 90% / 90% | channel sign-off of run 14 |
 | Mutants caught, top | 85% / 70% | 96.7% / 85% | top sign-offs of runs 14, 15 and 16 |
@@ -61,7 +61,7 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.539 ns / 3.573 ns (`make clock-insertion`); on run 17 the check stops on the partly annotated net | run 16 |
 | Skew within a domain | 0.6 ns | run 16: clk_core 0.485 ns; mclkN 1.427 ns (registers behind the channel's inferred gates). Run 17: the check did not run; the channel's own sign-off timing spreads its mclk registers over 0.708 ns at slow | runs 16, 17 |
 | Clock skew at the channel's port registers | 0.5 ns func, 1.5 ns shift | func mclk 0.143 ns, clk_core 0.174 ns; shift clk_scan 1.047 ns (1.785 ns in run 14) | channel sign-off of run 17 |
-| Idle over full-load power (cells), whole block | at most 15% | 1.04% at slow (0.97% typ, 0.98% fast), final netlists of runs 14 and 13 (`make block-power`) | run 14 |
+| Idle over full-load power (cells), whole block | at most 15% | 1.05% at slow (0.97% typ, 0.99% fast), final netlists of run 17 (`make block-power`; 1.04% in run 14) | run 17 |
 | Scan shift simulation | every chain | channel 4 of 4, top 20 of 20 (15,609 registers), final netlists | run 17 |
 | Idle over full-load power (cells), channel | at most 15% | 2.67% (`make lpm_channel-idle-power`; 2.72% in release 1.0) | run 17 |
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
@@ -114,7 +114,6 @@ changes. `build/` is not committed.
   (0.315 ns at the clock-tree stage).
 - Release 1.0 (run 15) misses setup by 0.172 ns on four endpoints, and its channel (run 13)
   fails the shift-mode port skew; run 17 is not released.
-- The storm, block power and the top's idle power were not run on the netlists of run 17.
 - The hand-off views' read-back check passes the channel's six sessions on run 17 (its
   boundary SDCs now state run 17's insertion); the top's six stop on the partly annotated
   spare tie net.
