@@ -34,15 +34,19 @@ while [ $# -gt 0 ]; do
   shift 2
 done
 
-command -v sta >/dev/null || { echo "VIEWS CHECK FAIL: sta is not installed"; exit 1; }
+for tool in sta openroad; do
+  command -v $tool >/dev/null || { echo "VIEWS CHECK FAIL: $tool is not installed"; exit 1; }
+done
 
 # -- Sessions ---------------------------------------------------------------
 
 # Each session that compares port slack first times the ports under the
-# level's own SDC. The typical corner compares none.
-run_sta() {
-  local script=$1 log=$2 verdict_pattern=$3
-  sta -no_init -no_splash -exit -threads "$threads" "$script" > "$log" 2>&1
+# level's own SDC, in OpenROAD as sign-off reads it: there the SDC helpers
+# leave the hard blocks out of a clock's mean arrival and count the own
+# SDC's budgets from a register. The typical corner compares none.
+run_tool() {
+  local tool=$1 script=$2 log=$3 verdict_pattern=$4
+  "$tool" -no_init -no_splash -exit -threads "$threads" "$script" > "$log" 2>&1
   local status=$?
   local verdict
   verdict=$(grep -E "^$verdict_pattern (PASS|FAIL)" "$log" | tail -1)
@@ -70,11 +74,11 @@ for level in $levels; do
       verdict=""
       status=0
       if [ "$corner" != typ ]; then
-        verdict=$(run_sta flow/views/reference.tcl "$session/reference.log" "VIEWS REFERENCE $level $mode $corner") \
+        verdict=$(run_tool openroad flow/views/reference.tcl "$session/reference.log" "VIEWS REFERENCE $level $mode $corner") \
           || status=1
       fi
       if [ $status -eq 0 ]; then
-        verdict=$(run_sta flow/views/check.tcl "$session/check.log" "VIEWS CHECK $level $mode $corner") || status=1
+        verdict=$(run_tool sta flow/views/check.tcl "$session/check.log" "VIEWS CHECK $level $mode $corner") || status=1
       fi
       [ $status -eq 0 ] || failed=$((failed + 1))
       count=$((count + 1))

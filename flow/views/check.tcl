@@ -258,23 +258,67 @@ puts "LEF: [llength $lef_pins] signal pins, supplies $supplies"
 # SDC gives it, setup at the slow corner and hold at the fast corner. Its
 # insertion is that of those two corners, so the typical corner is not
 # compared.
+#
+# The boundary SDC counts a clock's budgets from its stated insertion S, the
+# own SDC from the register that at_mean_arrival picks, at that register's
+# late arrival L for setup and early arrival E for hold, on the ports whose
+# delays name that register (reference.tcl records both, read as sign-off
+# reads the own SDC). There, boundary slack less own slack is L - S for a
+# setup path from an input, S - L to an output, S - E for a hold path from
+# an input and E - S to an output; elsewhere both count from the pin and
+# it is zero. The offset uses the stated insertion, so its rounding to
+# 10 ps cancels, and what remains may be 5 ps, the timer's own rounding. The
+# stated insertion itself is held to the layout's mean above.
+proc port_clock {name compared} {
+  set port [get_ports $name]
+  set input [expr {[get_property $port direction] eq "input"}]
+  set delay [dict get {setup max hold min} $compared]
+  if {$input} {
+    set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+  }
+  foreach path $paths {
+    if {[$path is_unconstrained]} continue
+    set clock [get_property $path [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]
+    if {$clock ne ""} {
+      return [list $input [get_name $clock]]
+    }
+  }
+  return [list $input ""]
+}
+
 set compared [dict get {slow setup typ {} fast hold} $corner]
 if {[llength $compared]} {
   set file [open [need_file $::env(VIEWS_REFERENCE)]]
-  set reference [read $file]
+  set reference_data [read $file]
   close $file
-  set boundary [port_slacks]
-
-  # The level's own SDC counts from the arrival at one register, which takes
-  # the 5 % OCV derate, and the boundary SDC from the mean. The slacks may
-  # differ by 5 % of the largest insertion, and by 0.03 ns besides.
-  set largest 0.0
-  dict for {clock corners} $insertion {
-    if {[dict exists $corners $corner]} {
-      set largest [expr {max($largest, [dict get $corners $corner])}]
+  foreach key {slacks references counted} {
+    if {![dict exists $reference_data $key]} {
+      puts "$label FAIL: $::env(VIEWS_REFERENCE) has no $key"
+      exit 1
     }
   }
-  set within [expr {0.03 + 0.05 * $largest}]
+  set reference  [dict get $reference_data slacks]
+  set registers  [dict get $reference_data references]
+  set counted    [dict get $reference_data counted]
+  set side       [dict get {setup max hold min} $compared]
+  set boundary [port_slacks]
+  set within 0.005
+
+  # Offset of boundary slack over own slack for a path from an input, by clock
+  set offsets {}
+  dict for {clock register} $registers {
+    set stated 0.0
+    if {[dict exists $insertion $clock $corner]} {
+      set stated [dict get $insertion $clock $corner]
+    }
+    set arrival [dict get $register [dict get {setup late hold early} $compared]]
+    set offset [expr {$compared eq "setup" ? $arrival - $stated : $stated - $arrival}]
+    dict set offsets $clock $offset
+    puts [format "port %s slack: %s counts from %s at %.3f ns, the boundary SDC from %.3f ns; offset %+.3f ns from an input" \
+            $compared $clock [dict get $register pin] $arrival $stated $offset]
+  }
 
   set count 0
   set worst {0.0 none}
@@ -291,19 +335,41 @@ if {[llength $compared]} {
       lappend misses "$name $ours against $theirs"
       continue
     }
-    set difference [expr {abs($ours - $theirs)}]
+    set input [expr {[get_property [get_ports $name] direction] eq "input"}]
+    set clocks {}
+    if {[dict exists $counted $name $side]} {
+      set clocks [dict get $counted $name $side]
+    }
+    if {[dict size $clocks] == 1} {
+      set clock [lindex [dict keys $clocks] 0]
+    } else {
+      set clock [lindex [port_clock $name $compared] 1]
+    }
+    if {$clock eq "" || ![dict exists $clocks $clock]} {
+      lappend misses "$name [format %.3f $ours] against [format %.3f $theirs], on no clock of the own SDC's $side delays"
+      continue
+    }
+    set offset 0.0
+    if {[dict get $clocks $clock]} {
+      if {![dict exists $offsets $clock]} {
+        lappend misses "$name counts from a register of $clock, which has no reference"
+        continue
+      }
+      set offset [expr {$input ? [dict get $offsets $clock] : -[dict get $offsets $clock]}]
+    }
+    set difference [expr {abs($ours - $theirs - $offset)}]
     if {$difference > [lindex $worst 0]} {
-      set worst [list $difference $name $ours $theirs]
+      set worst [list $difference $name $ours $theirs $offset]
     }
     if {$difference > $within} {
-      lappend misses "$name [format %.3f $ours] against [format %.3f $theirs]"
+      lappend misses "$name [format %.3f $ours] against [format %.3f $theirs] ([format %+.3f $offset] expected)"
     }
   }
-  lassign $worst difference name ours theirs
-  puts "port $compared slack: $count ports compared with the own SDC, allowed difference [format %.3f $within] ns"
+  lassign $worst difference name ours theirs offset
+  puts "port $compared slack: $count ports compared with the own SDC, allowed difference [format %.3f $within] ns after the offset"
   if {$name ne "none"} {
     puts "port $compared slack: largest difference [format %.3f $difference] ns at $name\
-          ([format %.3f $ours] against [format %.3f $theirs])"
+          ([format %.3f $ours] against [format %.3f $theirs], [format %+.3f $offset] expected)"
   }
   foreach miss [lrange $misses 0 9] {
     puts "  $miss"

@@ -23,10 +23,16 @@ proc need_file {path} {
 }
 
 # Runs a command and returns what it printed, so that warnings can be judged
+# (in OpenROAD through its logger, which carries the timer's messages too)
 proc captured {script {echo 1}} {
-  sta::redirect_string_begin
+  set in_openroad [expr {[info commands ::ord::get_db] ne ""}]
+  if {$in_openroad} {
+    utl::redirectStringBegin
+  } else {
+    sta::redirect_string_begin
+  }
   set failed [catch {uplevel 1 $script} result]
-  set printed [sta::redirect_string_end]
+  set printed [expr {$in_openroad ? [utl::redirectStringEnd] : [sta::redirect_string_end]}]
   if {$echo} {
     puts -nonewline $printed
   }
@@ -36,8 +42,9 @@ proc captured {script {echo 1}} {
   return $printed
 }
 
+# OpenSTA prints "Warning", OpenROAD "[WARNING STA-...]"
 proc no_warnings {step printed} {
-  set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $printed]
+  set warnings [regexp -all -inline -line -nocase {^.*(?:Warning|Error).*$} $printed]
   if {[llength $warnings]} {
     error "$step: [llength $warnings] warnings, first: [lindex $warnings 0]"
   }
@@ -74,9 +81,31 @@ no_warnings "liberty" $printed
 
 # -- Netlist and parasitics -------------------------------------------------
 
+# A session in OpenROAD reads the abstracts first, as sign-off reads a
+# layout, so that the SDC helpers see the hard blocks as macros and leave
+# them out of a clock's mean arrival. OpenSTA counts their clock pins in.
+set in_openroad [expr {[info commands ::ord::get_db] ne ""}]
 set printed [captured {
+  if {$in_openroad} {
+    read_lef [need_file $platform/lef/sg13g2_tech.lef]
+    read_lef [need_file $platform/lef/sg13g2_stdcell.lef]
+    foreach macro $sram_macros {
+      read_lef [need_file $sram_views/lef/$macro.lef]
+    }
+    foreach block $hard_blocks {
+      read_lef [need_file $views/$block/$block.lef]
+    }
+  }
   read_verilog [need_file $views/$level/$level.v]
-  if {![link_design -no_black_boxes $level]} {
+  if {$in_openroad} {
+    link_design $level
+    set masterless [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[[$inst getMaster] getName] ne "" ? [continue] : [$inst getName]}
+    }]
+    if {[llength $masterless]} {
+      error "link_design $level left [llength $masterless] instances without a cell"
+    }
+  } elseif {![link_design -no_black_boxes $level]} {
     error "link_design $level failed"
   }
 }]

@@ -78,7 +78,8 @@ views-check: views
 
 # The check must reject a boundary SDC that names a port the channel does
 # not have, one whose insertion is 0.5 ns off, one whose input budget is
-# 0.3 ns short, and a timing view whose mclk pin is no clock.
+# 0.3 ns short, one whose output budget is 0.02 ns long, and a timing view
+# whose mclk pin is no clock.
 VIEWS_FAILS = $(VIEWS_OUT)/check_fails
 VIEWS_BAD   = --levels lpm_channel --modes func --corners slow --threads $(VIEWS_THREADS)
 
@@ -92,7 +93,9 @@ views-check-fails: views
 	  > $(VIEWS_FAILS)/insertion.sdc
 	sed 's/input  clk_core 1\.5 0\.0/input  clk_core 1.2 0.0/' constraints/boundary/lpm_channel.func.sdc \
 	  > $(VIEWS_FAILS)/budget.sdc
-	for bad in unmatched insertion budget; do \
+	sed 's/output clk_core 1\.5 0\.0/output clk_core 1.52 0.0/' constraints/boundary/lpm_channel.func.sdc \
+	  > $(VIEWS_FAILS)/small.sdc
+	for bad in unmatched insertion budget small; do \
 	  ! cmp -s $(VIEWS_FAILS)/$$bad.sdc constraints/boundary/lpm_channel.func.sdc || exit 1; \
 	  if flow/views/check.sh --views $(VIEWS_OUT) --out $(VIEWS_FAILS)/$$bad $(VIEWS_BAD) \
 	    --sdc lpm_channel.func=$(VIEWS_FAILS)/$$bad.sdc > $(VIEWS_FAILS)/$$bad.log; then \
@@ -101,6 +104,7 @@ views-check-fails: views
 	grep -q "^FAIL  SDC .*stop_request.* not found" $(VIEWS_FAILS)/unmatched/lpm_channel_func_slow/check.log
 	grep -q "^FAIL  clk_core insertion is .* the SDC states 9.99 ns" $(VIEWS_FAILS)/insertion/lpm_channel_func_slow/check.log
 	grep -q "^FAIL  setup slack of .* ports differs .*(first: dsp_data\[0\] " $(VIEWS_FAILS)/budget/lpm_channel_func_slow/check.log
+	grep -q "^FAIL  setup slack of .* ports differs .*(first: dsp_ready " $(VIEWS_FAILS)/small/lpm_channel_func_slow/check.log
 	ln -s $(abspath $(VIEWS_OUT))/lpm_channel/* $(VIEWS_FAILS)/views/lpm_channel/
 	rm $(VIEWS_FAILS)/views/lpm_channel/lpm_channel_func_slow.lib
 	sed '/pin("mclk")/,/clock : true/ s/clock : true/clock : false/' $(VIEWS_OUT)/lpm_channel/lpm_channel_func_slow.lib \
@@ -109,4 +113,5 @@ views-check-fails: views
 	  > $(VIEWS_FAILS)/view.log; then \
 	  echo "the views check passed a view whose mclk is no clock"; exit 1; fi
 	grep -q "^FAIL  view: mclk is no clock pin" $(VIEWS_FAILS)/view/lpm_channel_func_slow/check.log
-	tail -n 1 $(VIEWS_FAILS)/unmatched.log $(VIEWS_FAILS)/insertion.log $(VIEWS_FAILS)/budget.log $(VIEWS_FAILS)/view.log
+	tail -n 1 $(VIEWS_FAILS)/unmatched.log $(VIEWS_FAILS)/insertion.log $(VIEWS_FAILS)/budget.log \
+	  $(VIEWS_FAILS)/small.log $(VIEWS_FAILS)/view.log
