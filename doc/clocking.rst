@@ -624,12 +624,12 @@ judges them, passes.
 9 Open items
 ============
 
-The following clocking and reset items are open after run 18. Release 1.0 is
-the top of run 15 and the channel of run 13; run 18 lays both levels out again
-with the channel's clock plan of sections 2.2 and 2.3, and is not released.
-Both levels' sign-offs of run 18 pass, and so do the clock insertion check
-across the levels (``clk_core`` 2.561 ns and skew 0.377 ns, each ``mclkN``
-2.148 ns and skew 0.466 ns) and flat timing (run 18 record).
+The following clocking and reset items are open at release 1.1, the layout of
+run 18 at both levels with the channel's clock plan of sections 2.2 and 2.3,
+which is signed off. Both levels' sign-offs pass, and so do the clock insertion
+check across the levels (``clk_core`` 2.561 ns and skew 0.377 ns, each
+``mclkN`` 2.148 ns and skew 0.466 ns) and flat timing, in run 18 and again in
+the release run (run 18 and release 1.1 records).
 
 * From run 18 a hoisted ``mclk`` gate whose tree starts more than 60 um away
   drives it through a ``sg13g2_buf_16`` beside the gate: gate ``_29286_``,
@@ -638,8 +638,6 @@ across the levels (``clk_core`` 2.561 ns and skew 0.377 ns, each ``mclkN``
   delay cells are still sized on placement estimates.
 * Flat timing passes func slow by 0.001 ns, into the top's inferred gate
   ``_17687_``.
-* The top's sign-off of release 1.0 (run 15) reads setup -0.172 ns at the slow
-  corner on four endpoints; run 16 passed setup (+0.018 ns).
 * Capture mode has no constraints (section 7).
 * The testbench stops an ``mclkN`` outside ``rst_n`` only during a drain. Its
   test ``model_cases`` holds ``mclk0`` from two to four edges after controller

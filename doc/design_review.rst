@@ -1043,3 +1043,34 @@ each was worked through like a plan finding before it was adopted.
        check passes (``mclkN`` skew 0.466 ns, ``clk_core`` 0.377 ns). On run
        17's database the net step found ``spare_14_low`` and, after moving
        ``spare_14_a21oi_1`` two sites, no partly annotated net.
+   * - R62
+     - The views' read-back check failed one session of run 18, the
+       channel's shift mode at the fast corner: the boundary SDC gave 325
+       ports 0.083 ns more hold slack than the channel's own SDC, against
+       0.074 ns allowed. The check's reference session read the own SDC in
+       OpenSTA, where ``at_mean_arrival`` counts the SRAMs' clock pins as
+       registers and picked ``u_ctx_next``'s ``B_CLK`` (0.840 ns, mean
+       0.883 ns). Sign-off reads the own SDC in OpenROAD, which leaves the
+       macros out and counts from a register. In shift mode the channel's
+       clock reaches its ``clk_core`` side at 0.38 to 0.50 ns and its
+       ``mclk`` side at 0.94 to 1.16 ns (fast corner), so no register lies
+       at the mean: at the slow corner the register that sign-off counts
+       from arrives 0.253 ns (late) after the stated 2.01 ns. The check's
+       allowance, 0.03 ns and 5% of the insertion, modelled neither.
+     - low
+     - The reference session runs in OpenROAD, as sign-off reads the own
+       SDC. It records each clock's reference register with its early and
+       late arrival, and which port delays name it (from the timer's own
+       ``write_sdc``; a delay line it cannot read fails the session). The
+       check subtracts that register's offset from the stated insertion
+       on those ports and allows 5 ps for the rest; the stated insertion
+       stays held to within 0.1 ns of the layout's mean. A new failing case
+       is an output budget 0.02 ns long (``flow/views/check.tcl``,
+       ``flow/views/reference.tcl``).
+     - ``make views-check`` on run 18's views, and again in the release
+       1.1 run: 12 of 12 sessions pass, the largest difference after the
+       offset 0.000 ns in each;
+       ``make views-check-fails``: all five bad cases fail. The offsets
+       are +0.054 and +0.089 ns (channel func slow, ``clk_core`` and
+       ``mclk``), +0.253 ns (channel shift slow) and -0.022 ns (channel
+       shift fast).

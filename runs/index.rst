@@ -86,14 +86,19 @@ v1.0    release_1.0                   intrados     after ECO     -0.172    -0.40
 18      run18_ready_budget            intrados     clock tree    -1.109    -2.70       +0.030      n/a       not run       5,074,000
 18      run18_ready_budget            intrados     global route  -0.023    -0.023      -0.120      0         not run       n/a
 18      run18_ready_budget            intrados     after ECO     +0.030    0           +0.031      0         0 (sign-off)  5,090,000
+v1.1    release_1.1                   lpm_channel  after ECO     +0.084    0           +0.037      0         0 (sign-off)  690,000
+v1.1    release_1.1                   intrados     after ECO     +0.030    0           +0.031      0         0 (sign-off)  5,090,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 Release 1.0 (``v1.0``) rebuilt the channel of run 13 and the top of run 15 from a clean
-checkout; its rows repeat theirs, since the databases are the same.
+checkout; its rows repeat theirs, since the databases are the same. Release 1.1 (``v1.1``,
+record ``release_1.1``) rebuilt both levels of run 18 from a clean checkout with the same
+databases, so its rows are run 18's; it is signed off.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its rows come from both levels' passing sign-offs of run 18. At
-the tag ``v1.0`` they were those of runs 14 and 15.
+``record`` check asks for; its rows come from both levels' passing sign-offs of run 18, and
+the release run's ``record`` checks passed against them at both levels. At the tag ``v1.0``
+they were those of runs 14 and 15.
 
 RTL freeze
 ----------

@@ -295,5 +295,10 @@ What stays open
 * Flat timing's func slow margin is 0.001 ns, into the top's gate ``_17687_``, where the
   top's own sign-off reads +0.030 ns.
 
+The first two items were closed after this record: the views' check now reads the own SDC
+as sign-off does and compares port slack after the offset of the register that it counts
+from (review row R62), and release 1.1 is this run rebuilt by one ``make signoff`` from a
+clean checkout, signed off with every project check passing (``release_1.1.rst``).
+
 The layout pictures are ``images/lpm_channel_final_run18.png`` and
 ``images/intrados_lpm_final_run18.png``.

@@ -11,31 +11,35 @@ other three keep serving lookups. The specification is `doc/spec.rst`, the ports
 are in `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst` and
 `doc/clocking.rst`.
 
-![Routed top level of release 1.0 (the top of run 15): four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_v1.0.png)
+![Routed top level of release 1.1 (run 18): four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_run18.png)
 
-Release 1.0 (tag `v1.0`) is the channel of run 13 and the top of run 15, rebuilt from a clean
-checkout by `make signoff` at 8 threads, byte for byte the recorded layouts
-(`runs/release_1.0.rst`). Run 17 (`runs/run17_channel_clocks.rst`) gave the channel a new clock
-plan and its first passing sign-off. Run 18 (`runs/run18_ready_budget.rst`) lays both levels out
-again: the channel's `res_ready` budget is 2.4 ns, so that its path from the pin makes room for
-the top's 2,560 um wire; a hoisted `mclk` gate far from its tree drives it through a buffer;
-the top keeps its south strip for the controller port buffers, buffers its SRAM outputs and puts
-`test_mode`'s buffers at the channel pins; and the ECO stages route again any net that the
-extraction reads in parts, ask more hold on the channel's scan inputs, twin clock buffers over
-0.145 ns of slew and buffer SRAM inputs that still break the antenna rule. **Both levels' sign-offs
-of run 18 pass: SIGNOFF PASS at `lpm_channel` (29 passed) and at `intrados_lpm` (31 passed)**,
-and so do flat timing in both modes at slow and fast and the clock insertion and skew check.
-A clean checkout rebuilt both layouts byte for byte and passed both sign-offs again. The
-hand-off views' read-back check fails one of its twelve sessions, and the rebuild's project
-checks did not run to their end (see "What is open"), so run 18 is not released.
+**Release 1.1 (tag `v1.1`) is signed off.** It is the layout of run 18 at both levels
+(`runs/run18_ready_budget.rst`), rebuilt from a clean checkout of commit `ea16626` by one
+`make signoff` at the pinned thread counts, byte for byte the recorded databases
+(`runs/release_1.1.rst`). That run gave **SIGNOFF PASS at `lpm_channel` (30 passed) and at
+`intrados_lpm` (32 passed)**, `signoff run --release` passed at both levels, and every project
+check that `make signoff` runs passed: the planted faults, flat timing in both modes at slow and fast, clock
+insertion and skew, the IR drop sum, scan shift and scan enable, idle power, the storm, block
+power, the routed floorplans, the formal proof, the four-state simulation and the views'
+read-back check. Run 18 laid both levels out again: the channel's `res_ready` budget is 2.4 ns,
+so that its path from the pin makes room for the top's 2,560 um wire; a hoisted `mclk` gate far
+from its tree drives it through a buffer; the top keeps its south strip for the controller port
+buffers, buffers its SRAM outputs and puts `test_mode`'s buffers at the channel pins; and the
+ECO stages route again any net that the extraction reads in parts, ask more hold on the
+channel's scan inputs, twin clock buffers over 0.145 ns of slew and buffer SRAM inputs that
+still break the antenna rule. The views' read-back check now reads the own SDC as sign-off
+does and compares port slack after the offset of the register that it counts from (review
+row R62). Release 1.0 (tag `v1.0`, `runs/release_1.0.rst`, the channel of run 13 and the top
+of run 15) was not signed off.
 The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a channel's output register
 only while it is empty (review row R58); the channel's RTL is unchanged since `59825c6`.
 
 ## Targets and measured results
 
 Every figure names the run record in `runs/` and the commit or flow run it was measured
-on. Runs 17 and 18 are both levels on the flow of their commits (`7ec9a50` and `2921ca1`;
-channel at 8 threads, top at 6); run 16 is the top on the channel views of run 16 (the
+on. Release 1.1 is run 18 rebuilt from a clean checkout of `ea16626`, whose flow inputs are
+those of `2921ca1`, with the same databases; its figures are run 18's. Runs 17 and 18 are both
+levels on the flow of their commits (`7ec9a50` and `2921ca1`; channel at 8 threads, top at 6); run 16 is the top on the channel views of run 16 (the
 channel's layout of run 13); run 15 is the top of run 14 taken through the ECO in rounds
 (`flow/intrados_lpm/eco.tcl`); run 14 is the top on
 the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and the flow of
@@ -46,7 +50,7 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 14 |
-| Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 19,868 and 19,926 cycles (two seeds), zero errors, with zero delays, on the final netlists of runs 14 and 13, of release 1.0 and of runs 16, 17 and 18 | `make storm-netlist`, runs 14, 16, 17, 18 and release 1.0 |
+| Stop, restart and reset events, under load, no lost or wrong result | at least 400 in 40,000 cycles | 420 events in 19,868 and 19,926 cycles (two seeds), zero errors, with zero delays, on the final netlists of runs 14 and 13, of release 1.0 and of runs 16, 17 and 18 (release 1.1) | `make storm-netlist`, runs 14, 16, 17, 18 and releases 1.0 and 1.1 |
 | Channel cells | plan 17,500, ceiling 35,000 | 17,895 synthesis cells | run 13 |
 | Mutants caught, all modules / control, channel | 85% / 70% | 90% / 90% | channel sign-off of run 14 |
 | Mutants caught, top | 85% / 70% | 96.7% / 85% | top sign-offs of runs 14, 15 and 16 |
@@ -55,9 +59,9 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.05% / 55.18% (run 17: 52.07% / 55.42%) | run 18 |
 | Channels between partitions | at most 30 um | 29.60, 29.76 and 29.60 um | run 14 |
 | Global route overflow, channel / top | 0 | 0 / 0 | run 18 |
-| Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (setup +0.084 ns, hold +0.036 ns); SIGNOFF PASS, 29 passed (run 17: +0.096 ns, +0.028 ns) | channel sign-off of run 18 |
-| Top routed, `signoff` timing | setup and hold slack 0 | setup +0.030 ns at slow, hold +0.031 ns at fast; SIGNOFF PASS, 31 passed (run 17: setup -0.069 ns into `u_channel3`'s `res_ready`, now +0.575 ns) | top sign-off of run 18 |
-| Flat timing across the levels | slack 0, both modes, slow and fast | pass: func slow setup +0.001 ns (the top's gate enable `_17687_`), func fast hold +0.031 ns, shift hold +0.116 ns (slow) and +0.031 ns (fast) (`make flat-timing`; run 16: -0.094 ns; run 17 did not run) | run 18 |
+| Channel routed, `signoff` timing | setup and hold slack 0 | setup and hold pass in both modes at every corner (setup +0.084 ns, hold +0.036 ns); SIGNOFF PASS, 30 passed in release 1.1, also under `--release` (run 18: 29 passed; run 17: +0.096 ns, +0.028 ns) | channel sign-offs of run 18 and release 1.1 |
+| Top routed, `signoff` timing | setup and hold slack 0 | setup +0.030 ns at slow, hold +0.031 ns at fast; SIGNOFF PASS, 32 passed in release 1.1, also under `--release` (run 18: 31 passed; run 17: setup -0.069 ns into `u_channel3`'s `res_ready`, now +0.575 ns) | top sign-offs of run 18 and release 1.1 |
+| Flat timing across the levels | slack 0, both modes, slow and fast | pass: func slow setup +0.001 ns (the top's gate enable `_17687_`), func fast hold +0.031 ns, shift hold +0.116 ns (slow) and +0.031 ns (fast) (`make flat-timing`; run 16: -0.094 ns; run 17 did not run) | run 18, release 1.1 |
 | DRC, LVS | clean | clean at both levels (density not checked) | sign-offs of run 18 |
 | Static IR drop, channel + top | 2.0% + 1.0%, at most 3% | 0.281% + 0.101% = 0.382% (`make ir-sum`) | sign-offs of run 18 |
 | Clock insertion, clk_core / mclk | 2.7 ns / 4.6 ns | 2.561 ns / 2.148 ns (`make clock-insertion`) | run 18 |
@@ -66,7 +70,8 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Idle over full-load power (cells), whole block | at most 15% | 0.99% at slow (0.91% typ, 0.93% fast), final netlists of run 18 (`make block-power`; 1.05% in run 17) | run 18 |
 | Scan shift simulation | every chain | channel 4 of 4, top 20 of 20 (15,609 registers), final netlists | run 18 |
 | Idle over full-load power (cells), channel | at most 15% | 2.65% (`make lpm_channel-idle-power`; 2.67% in run 17); top cells 1.28% (`make intrados_lpm-idle-power`) | run 18 |
-| Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13 |
+| Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13, release 1.1 |
+| Hand-off views read back with their boundary SDCs | every level, mode and corner | 12 of 12 sessions; port slack equals the own SDC's after the reference register's offset, 0.000 ns left in each (`make views-check`) | run 18's views at `ea16626`, release 1.1 |
 
 ## Tools
 
@@ -87,7 +92,7 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 | `make lpm_channel-scan-enable`, `make scan-enable-fails` | every scan flop's enable reaches `scan_en` through buffers only (the proof behind the shift SDCs' exception between clock roots), and its failing cases |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum`, `make level-checks-fail` | flat timing of both routed netlists, clock insertion and skew across the levels, the IR drop sum, and their failing cases |
 | `make lpm_channel-idle-power`, `make idle-power-fails` | the idle over full-load power of the channel's cells, and its failing case (about 9 minutes each) |
-| `make views`, `make views-check`, `make views-check-fails` | hand-off views of both levels (GDS, LEF, netlists, SPEF, Liberty per mode and corner, boundary SDCs) with a manifest, their read-back check and its failing cases |
+| `make views`, `make views-check`, `make views-check-fails` | hand-off views of both levels (GDS, LEF, netlists, SPEF, Liberty per mode and corner, boundary SDCs) with a manifest, their read-back check (the own SDC read in OpenROAD, as sign-off reads it, the boundary SDC in OpenSTA) and its failing cases |
 | `make storm`, `make storm-fails` | the stop, restart and reset storm on RTL and on both levels' final netlists, and its failing case |
 | `make block-power`, `make block-power-fails` | idle over full-load power of the whole block on the final netlists, and its failing case (about 35 minutes) |
 | `make LEVEL-check-routed-floorplan`, `make check-routed-floorplan-fails` | routed utilization within two points of the target, keep-outs, orientations, pins and layers, and its failing case |
@@ -101,23 +106,17 @@ changes. `build/` is not committed.
 
 ## What is open
 
-- The hand-off views' read-back check fails one of its twelve sessions on run 18: the
-  channel's shift mode at the fast corner, where the boundary SDC gives 325 ports 0.083 ns
-  more hold slack than the channel's own SDC, against the 0.074 ns that the check allows. The
-  own SDC counts its port budgets from the one register that `at_mean_arrival` picks, and the
-  boundary SDC from the mean arrival; the uniform offset puts that register 0.08 ns before the
-  mean. The other eleven sessions pass, the top's after its boundary SDCs took run 18's
-  insertion.
-- One `make signoff` from a clean checkout has not run to its end on run 18, so it is not
-  released; release 1.0 (run 15) misses setup by 0.172 ns on four endpoints, and its channel
-  (run 13) fails the shift-mode port skew. A rebuild by `make signoff` from a clean clone of
-  commit `2921ca1` reproduced both levels' final databases and netlists and the channel's
-  views byte for byte, and both GDS files record for record, dates aside, and its sign-offs
-  passed at both levels (30 and 32 passed, with the `record` check against
-  `runs/signoff.csv`); the project checks after them had not ended when run 18 was
-  recorded (run 18 record).
 - Flat timing passes func slow by 0.001 ns, into the top's inferred gate `_17687_` from
-  `u_channel3`'s `res_valid`; the top's own sign-off reads that path at +0.030 ns.
+  `u_channel3`'s `res_valid`; the top's own sign-off reads that path at +0.030 ns. A
+  `sg13g2_nor2_2` drives the gate's enable through 138 fF at 0.90 ns of slew (release 1.1
+  record).
+- In the channel's shift mode the clock reaches the `clk_core` side's registers at 0.38 to
+  0.50 ns and the `mclk` side's at 0.94 to 1.16 ns (fast corner), so the register that the own SDC counts from lies off the
+  mean arrival that the boundary SDC states (0.253 ns late at slow); the views' read-back check
+  compares the two after that offset (review row R62, `doc/integration.rst` section 1).
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
-- `signoff/pending` lists every check that a full sign-off run fails today, with its cause.
+- DRC does not check density, and the top's DRC treats the channels as black boxes.
+- Capture mode has no constraints and is not timed.
+- `signoff/pending` lists every check that a full sign-off run fails today, with its cause;
+  it is empty at release 1.1.
