@@ -266,8 +266,9 @@ Bits     Field            Reset  Function
 8        idle gating      1      1 lets the top's root gate close when idle
 =======  ===============  =====  ==================================================================
 
-The fields of STATUS are given in the following table. Bits 31:20 read 0. The
-states are defined in the Intrados-LPM Specification, section 9.1.
+The fields of STATUS are given in the following table. Bits 31:24 read 0. The
+states are defined in the Intrados-LPM Specification, section 9.1. All fields
+of one read are taken at the same ``clk_core`` edge.
 
 =======  ================  ===========================================================
 Bits     Field             Content
@@ -277,7 +278,15 @@ Bits     Field             Content
 11:8     out of service N  channel N waits for RELEASE after a forced reset
 15:12    running N         ``dispatch`` may send channel N lookups and writes
 19:16    occupancy         number of writes in ``write_buf``, 0 to 8
+23:20    stop request N    the top holds channel N's ``stop_req`` high, from release 1.2
 =======  ================  ===========================================================
+
+Stop request N is there from release 1.2 on. It reads 1 for a draining channel
+whose ``stop_req`` has risen, a channel in reset and one waiting for
+``stop_ack``, and 0 for a restarting one, which release 1.1 shows alike. A
+reset request that waits in a drain or behind a restart shows in CONTROL's
+reset bit alone. Release 1.1's layout reads 0 in bits 23:20. The field is
+read-only, and no other register, port, timing or protocol changes with it.
 
 A write of 1 to RELEASE bit N (data[3:0]) returns an out-of-service channel N to
 service. It is ignored for a channel in service.

@@ -714,17 +714,40 @@ Each channel is in one of the states in the following table, which STATUS shows
 on the ring. A channel is running when ``dispatch`` may send it lookups and
 writes.
 
-=========================  ========  ========  ==============  =======
-State                      stopped   in reset  out of service  running
-=========================  ========  ========  ==============  =======
-running                    0         0         0               1
-draining (steps 1 to 3)    0         0         0               0
-stopped                    1         0         0               0
-in reset                   0         1         0 or 1          0
-waiting for ``stop_ack``   0         0         0 or 1          0
-out of service             1         0         1               0
-restarting (step 5)        0         0         0               0
-=========================  ========  ========  ==============  =======
+=========================  ========  ========  ==============  =======  ============
+State                      stopped   in reset  out of service  running  stop request
+=========================  ========  ========  ==============  =======  ============
+running                    0         0         0               1        0
+draining (steps 1 to 3)    0         0         0               0        0, then 1
+stopped                    1         0         0               0        1
+in reset                   0         1         0 or 1          0        1
+waiting for ``stop_ack``   0         0         0 or 1          0        1
+out of service             1         0         1               0        1
+restarting (step 5)        0         0         0               0        0
+=========================  ========  ========  ==============  =======  ============
+
+The stop request column is STATUS[23:20], one bit for each channel, from
+release 1.2 on. The bit is 1 while the top holds the channel's ``stop_req``
+high: from step 2 of section 9.2, when ``stop_req`` rises, to step 5 of section
+9.3, when it falls, and through a channel reset (section 9.4) and a forced
+reset after the drain time-out (section 9.5). A draining channel reads 0 until
+``stop_req`` rises and 1 after. A stop bit cleared before then returns the
+channel to running with the bit still 0. Once the bit reads 1, clearing the
+stop bit no longer cancels the stop, and the channel is stopped before it
+restarts (section 9.3). The chip reset clears the bit.
+
+Every STATUS field is taken at the ``clk_core`` edge at which the read is
+taken, from the value held in the cycle that ends there, so one read gives a
+consistent state. A read taken at the edge where ``stop_req`` rises returns 0,
+and one taken at the next edge returns 1.
+
+With the field, a draining channel whose ``stop_req`` has risen, a channel in
+reset and one waiting for ``stop_ack`` read 1, and a restarting channel reads 0.
+A reset request that waits in the drain or behind a restart does not show in
+STATUS, and CONTROL's reset bit tells that it is pending. Release 1.1's layout
+has no such field and reads 0 in STATUS[23:20]. There a stopped channel reads
+stopped 1 with stop request 0, which release 1.2 never shows, so software can
+tell the two releases apart by one STATUS read while any channel is stopped.
 
 9.2 Stop
 --------
