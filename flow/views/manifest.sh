@@ -6,7 +6,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 --level LEVEL --views DIR --source DIR --run RUN"
+  echo "usage: $0 --level LEVEL --views DIR --source DIR --run RUN [--stamps DIR]"
   exit 2
 }
 
@@ -17,6 +17,7 @@ while [ $# -gt 0 ]; do
     --views)  views=$2 ;;
     --source) source=$2 ;;
     --run)    run=$2 ;;
+    --stamps) stamps=$2 ;;
     *)        usage ;;
   esac
   shift 2
@@ -42,11 +43,17 @@ done
 # -- Provenance ---------------------------------------------------------------
 
 # Each stage stamp of the source holds the hashes of the stage's inputs.
-# Those that no longer match the checkout are listed.
+# Those that no longer match the checkout are listed. An ECO's stamps lie
+# beside its level folders, so --stamps names their folder.
 commit=$(git rev-parse HEAD)
 changed=$(git status --porcelain --untracked-files=no | wc -l)
 stale=""
-for stamp in "$source/$level"/*.sha; do
+stamp_folder=${stamps:-$source/$level}
+if ! compgen -G "$stamp_folder/*.sha" > /dev/null; then
+  echo "MANIFEST FAIL: $stamp_folder holds no stage stamp"
+  exit 1
+fi
+for stamp in "$stamp_folder"/*.sha; do
   while read -r hash path; do
     case $path in
       build/*) continue ;;

@@ -5,7 +5,8 @@
 
 # Included after flow/flow.mk, whose stamp and FORCE it uses. VIEWS_SOURCE
 # holds a folder for each level with its final database, netlist, SPEF and
-# GDS. VIEWS_RUN_<level> names the run that made them.
+# GDS. VIEWS_RUN_<level> names the run that made them. VIEWS_STAMPS_<level>
+# names the folder of their stage stamps where it is not the level's own.
 VIEWS_SOURCE  ?= $(FLOW_BUILD)
 VIEWS_OUT     ?= $(FLOW_BUILD)/views
 VIEWS_THREADS ?= 2
@@ -61,7 +62,7 @@ $(call view_files,$(1)) &: $(VIEWS_OUT)/$(1).sha
 
 .PHONY: $(1)-views
 $(1)-views: $(call view_files,$(1))
-	flow/views/manifest.sh --level $(1) --views $(VIEWS_OUT) --source $(VIEWS_SOURCE) --run $(VIEWS_RUN_$(1))
+	flow/views/manifest.sh --level $(1) --views $(VIEWS_OUT) --source $(VIEWS_SOURCE) --run $(VIEWS_RUN_$(1))$(if $(VIEWS_STAMPS_$(1)), --stamps $(VIEWS_STAMPS_$(1)))
 endef
 
 $(eval $(call level_views,lpm_channel,))
