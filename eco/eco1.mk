@@ -62,7 +62,7 @@ $(ECO1_TOP)/final.odb: $(ECO1)/eco.sha
 	: > $(ECO1_TOP)/eco_released_nets.txt
 	FLOW_LEVEL=intrados_lpm FLOW_BUILD=$(FLOW_BUILD) ECO_OUT=$(ECO1_TOP) ECO_SYNTH=$(ECO1_TOP)/synth.v \
 	  $(ECO1_OPENROAD) -log $(ECO1_TOP)/eco.log eco/eco1.tcl
-	for round in 1 2 3 4 5 6 7 8; do \
+	for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 	  FLOW_LEVEL=intrados_lpm FLOW_BUILD=$(FLOW_BUILD) ECO_OUT=$(ECO1_TOP) \
 	    $(ECO1_OPENROAD) -log $(ECO1_TOP)/eco_route_round$$round.log eco/eco1_route.tcl; \
 	  status=$$?; [ $$status -eq 3 ] && continue; [ $$status -eq 0 ] || break; \

@@ -101,9 +101,13 @@ proc output_of {net} {
   return [$net getFirstOutput]
 }
 
-# Address decodes, write flag and data of the ring node
+# Address decodes, write flag and data of the ring node. The STATUS
+# decode's two buffers have fanout to spare for the new select gates, one
+# and three. On the decode's own nor2_1 they left 0.037 ns of the 5 ns
+# crossing from clk_ring into read_data[10] in a first layout.
 set read20         {u_ring_node.read_data\[20\]$_SDFF_PP0_}
-set status_select  [net_of place9565 A _11249_]
+set status_select  [net_of place9564 A place9565]
+set status_spread  [net_of _11434_ B2 place9564]
 set id_select      [net_of $read20 D _09415_]
 set read20_q       [net_of _09879_ B $read20]
 set write_buffered [net_of _09903_ S place10165]
@@ -378,14 +382,14 @@ set clock_pin [pin $read20 CLK]
 lassign [take_spares "read_data\[20\] select" {a21oi_1 inv_2} \
   [list $clock_pin [output_of $id_select] [output_of $stop_req(0)] [output_of $status_select]]] aoi20 inv20
 lassign [take_spares "read_data\[22\] select" {a21oi_1 inv_2} \
-  [list $clock_pin [output_of $id_select] [output_of $stop_req(2)] [output_of $status_select]]] aoi22 inv22
+  [list $clock_pin [output_of $id_select] [output_of $stop_req(2)] [output_of $status_spread]]] aoi22 inv22
 
 # read_data[21] and [23]: the stop request in a STATUS read, from a
 # multiplexer whose other input stays on its tie
 set mux_read21 [lindex [take_spares "read_data\[21\] select" {mux2_1} \
-  [list $clock_pin [output_of $stop_req(1)] [output_of $status_select]]] 0]
+  [list $clock_pin [output_of $stop_req(1)] [output_of $status_spread]]] 0]
 set mux_read23 [lindex [take_spares "read_data\[23\] select" {mux2_1} \
-  [list $clock_pin [output_of $stop_req(3)] [output_of $status_select]]] 0]
+  [list $clock_pin [output_of $stop_req(3)] [output_of $status_spread]]] 0]
 
 # The new registers stand between their select gate, the clock leaves and
 # their loads
@@ -432,27 +436,27 @@ rewire [$inv20 findITerm A] $select20
 [pin $read20 D] connect [[$inv20 findITerm Y] getNet]
 
 set select22 [drive $aoi22 Y eco1_read_data_22_select_n]
-rewire [$aoi22 findITerm A1] $status_select
+rewire [$aoi22 findITerm A1] $status_spread
 rewire [$aoi22 findITerm A2] $stop_req(2)
 rewire [$aoi22 findITerm B1] $id_select
 rewire [$inv22 findITerm A] $select22
 [$read22 findITerm D] connect [drive $inv22 Y eco1_read_data_22_select]
 
 rewire [$mux_read21 findITerm A1] $stop_req(1)
-rewire [$mux_read21 findITerm S] $status_select
+rewire [$mux_read21 findITerm S] $status_spread
 [$read21 findITerm D] connect [drive $mux_read21 X eco1_read_data_21_select]
 
 rewire [$mux_read23 findITerm A1] $stop_req(3)
-rewire [$mux_read23 findITerm S] $status_select
+rewire [$mux_read23 findITerm S] $status_spread
 [$read23 findITerm D] connect [drive $mux_read23 X eco1_read_data_23_select]
 
 [$read26 findITerm D] connect $id_select
 
-# Response side. The read-data decode is unbuffered (_11249_) and the
-# write flag comes through place10165, whose buffers have the fanout to
-# spare. The released inverter of bit 21's write-data AND is free once bit
-# 21 takes a multiplexer, and it inverts the write flag for the three new
-# gates that need it, so that the released inverter keeps its fanout.
+# Response side. The write flag comes through place10165, whose buffer has
+# fanout to spare. The released inverter of bit 21's write-data AND is free
+# once bit 21 takes a multiplexer, and it inverts the write flag for the
+# three new gates that need it, so that the released inverter keeps its
+# fanout.
 rewire [$mux21 findITerm A0] $q(21)
 rewire [$mux21 findITerm A1] $data_21
 rewire [$mux21 findITerm S] $write_buffered

@@ -91,9 +91,12 @@ eco1-idle-power: eco1-src
 # The source is named by its absolute path, so that the views' stamps name
 # no file that has a rule and the sub-make rebuilds nothing upstream. The
 # boundary SDCs are the released ones.
-eco1-views:
+# make views writes them too, after ECO 1 has been built
+views: eco1-views
+
+eco1-views: eco1
 	$(MAKE) --no-print-directory VIEWS_SOURCE=$(abspath $(ECO1_SOURCE)) VIEWS_OUT=$(ECO1_VIEWS_OUT) \
-	  VIEWS_RUN_intrados_lpm=$(ECO1_RUN) VIEWS_STAMPS_intrados_lpm=$(ECO1_STAMPS) views
+	  VIEWS_RUN_intrados_lpm=$(ECO1_RUN) VIEWS_STAMPS_intrados_lpm=$(ECO1_STAMPS) lpm_channel-views intrados_lpm-views
 
 eco1-views-check: eco1-views
 	flow/views/check.sh --views $(ECO1_VIEWS_OUT) --out $(ECO1_VIEWS_OUT)/check --threads $(VIEWS_THREADS)

@@ -108,7 +108,7 @@ if {$violations} {
       }
     }
   }
-  if {![llength $names] || $round >= 8} {
+  if {![llength $names] || $round >= 12} {
     error "route round $round ends with $violations violations, listed in $report"
   }
   note "  let go for round [expr {$round + 1}]: [join $names {, }]"

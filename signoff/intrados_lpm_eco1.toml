@@ -92,7 +92,7 @@ reason = "tied 0, because the channel has 128 threads (Intrados-LPM Specificatio
 # Layout held from release 1.1
 #
 # The ECO adds four registers on runs of fill cells (Intrados-LPM ECO 1
-# Plan, section 2) and routes 53 nets again on Metal1 to Metal5 and Via1 to
+# Plan, section 2) and routes 63 nets again on Metal1 to Metal5 and Via1 to
 # Via4, so the base layers change where the registers stand. Every other
 # cell keeps its master and place, and the layers above Metal5 are held.
 
@@ -122,12 +122,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# 36 nets that the change connects, 17 released nets that the route rounds
+# 37 nets that the change connects, 26 released nets that the route rounds
 # let go, and the output net of bit 21's released NAND, removed
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 54
+max    = 64
 
 # Faults
 #
