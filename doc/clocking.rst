@@ -481,7 +481,9 @@ Chains           Level    Root in shift mode                 Clock in func mode 
 ===============  =======  =================================  ====================  =========
 
 The chains hold 15,609 registers, and the longest takes 1,042 shifts, or
-52.1 us at 20 MHz. No chain crosses a root. Each chain is stitched after
+52.1 us at 20 MHz. In release 1.2 chain 2 holds 1,046 registers, so the
+chains hold 15,613 and the longest takes 1,046 shifts (52.3 us): ECO 1's four
+read-data registers follow ``read_data[20]`` in it. No chain crosses a root. Each chain is stitched after
 placement, in bands of twenty rows, and each synchronizer's first stage is
 stitched next to its second stage, so that the chain adds no load between
 them.
@@ -623,6 +625,13 @@ judges them, passes.
 
 9 Open items
 ============
+
+Release 1.2 changes no clock, gate or reset. ECO 1 adds four registers to the
+top's ``clk_core`` tree, one on each leaf of the ring node's read-data gate,
+and the clock insertion check on the ECO'd top gives the figures of release
+1.1 for ``clk_core`` and each ``mclkN``. ``clk_ring``'s insertion is 1.416 ns
+(1.398 ns in release 1.1), because the ECO's route let go of one of its tree's
+nets, and its skew 0.262 ns (ECO 1 record).
 
 The following clocking and reset items are open at release 1.1, the layout of
 run 18 at both levels with the channel's clock plan of sections 2.2 and 2.3,

@@ -17,7 +17,8 @@ changes, and the budgets were computed again. Only faults that could be shown
 with a failing case were kept, and the plan was then fixed. A second reading of
 the fixed plan found five more cases (R15 to R19), writing the specification
 found R20 to R26, and the Murphi model of the stop protocol found R27 to R31.
-Later work that changes the architecture is reviewed the same way.
+Later work that changes the architecture is reviewed the same way, and the
+review of ECO 1 found R63 to R71, and its layouts and bench R72 to R74.
 
 A finding is serious when its case gives a wrong, lost or repeated result, a
 hang, or a missed limit. It is moderate when the case breaks a budget or a test
@@ -28,8 +29,8 @@ The last column names the run that covers each row. A bench run is a run of
 the top-level testbench, selected with ``+test=NAME``, in
 ``signoff run signoff/intrados_lpm.toml --only design,bench``. ``make model``
 runs the Murphi model at both sizes and its seven mutants, each of which must
-fail. Rows that rest on flow or sign-off runs that have not happened yet are
-marked planned.
+fail. Every row names the runs that cover it, and no row rests on a run that
+has not been made.
 
 
 2 Plan review
@@ -1074,3 +1075,152 @@ each was worked through like a plan finding before it was adopted.
        are +0.054 and +0.089 ns (channel func slow, ``clk_core`` and
        ``mclk``), +0.253 ns (channel shift slow) and -0.022 ns (channel
        shift fast).
+
+
+7 Review of ECO 1
+=================
+
+Before the patch of ECO 1 was put together, its changed specification and its
+plan were read by a reviewer who had no part in them, against the released
+RTL, netlist and a trial of the ECO stage. The findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R63
+     - The ECO's sign-off configuration held a placeholder in its frozen
+       exceptions, so ``signoff validate`` stopped with an invalid value and
+       no check of the ECO could run.
+     - moderate
+     - The exceptions name the four new registers. Sign-off counts no fill
+       cells, so the removed fill cells are not listed.
+     - ``signoff validate signoff/intrados_lpm_eco1.toml``; the frozen
+       check of the ECO's sign-off (ECO 1 record).
+   * - R64
+     - The frozen table listed Metal1 to Metal5 and Via1 to Via4 as held
+       layers, which the ECO routes on. The frozen check then failed on
+       every rerouted net (40 to 49 changes a layer).
+     - moderate
+     - The held layers are those above Metal5 (TopVia1 to TopMetal2); the
+       reason names the changed ones, and the rerouted nets are bounded by
+       the ``nets_rerouted`` goal.
+     - The frozen check on the ECO'd top: 11 of 11 items pass (ECO 1
+       record).
+   * - R65
+     - The register sites were chosen against Metal1 alone. Held Metal2
+       wires of unchanged nets covered pins of new registers and spare gates,
+       so a route with every other net held ended with 19 Metal2
+       violations, and the router crashed (``updateDbAccessPoints``) on a
+       database read from the ``.odb``. A route with no net held changed
+       238 nets, clock nets across the die among them.
+     - serious
+     - The route runs from DEF with every other net held as special wires,
+       and lets go of each held net that a round's violations name; the
+       routed nets are spliced into the patched DEF, and the whole die is
+       checked by the router's rule check before the next round. The
+       ``nets_rerouted`` goal is the stage's count of changed, let-go and
+       removed nets.
+     - ``make eco1``: eight rounds, 26 nets let go, the last rule check
+       clean; sign-off's routing, DRC, frozen and goals checks pass (ECO 1
+       record).
+   * - R66
+     - The patch carried the RTL alone, and the released bench masks STATUS
+       so that it never reads bits 23:20; the bench passed whatever the field
+       held, and the fault named in the configuration did not exist.
+     - moderate
+     - The patch adds a model of the stop request to the reference package
+       and checks every STATUS read against it, with directed cases for
+       each state of section 9.1, a withdrawn stop, a forced reset, a reset
+       during a restart, reads at both edges of ``stop_req`` and reads inside
+       the storm; the fault swaps two channels' bits in a copy of the patch.
+     - ``make eco1-bench``; the ECO sign-off's ``faults`` check (ECO 1
+       record).
+   * - R67
+     - ``make signoff`` built and judged release 1.1 alone. No target ran the
+       project's own checks on the ECO'd top, whose chain 2 holds 1,046
+       registers.
+     - moderate
+     - ``make signoff`` builds ECO 1 after release 1.1, runs its sign-off and
+       runs every project check on the ECO'd top, with the ECO's own chain
+       list (``eco/eco1_checks.mk``).
+     - ``make eco1-checks`` (ECO 1 record).
+   * - R68
+     - No timing figure of the ECO existed: the trial's endpoint report
+       crashed in ``get_property`` and the routed trials crashed before
+       timing. The stage reads the func SDC alone.
+     - moderate
+     - The final session reports each changed register's input with
+       ``report_checks``; sign-off and flat timing time both modes at slow
+       and fast on the ECO'd top.
+     - ECO 1 record: endpoint slacks, sign-off's slack check and flat timing.
+   * - R69
+     - With a reset requested and the stop bit 0, a channel in the drain
+       before ``stop_req`` rises and one in a restart both read 0 in every
+       STATUS field, so the text that the field tells these states apart
+       overstated it. "The value at the edge" left open which value a read
+       at the edge where ``stop_req`` rises returns (0).
+     - low
+     - The specification, section 9.1, and the interface, section 5.3, say
+       which states the field separates, that a pending reset shows in
+       CONTROL's reset bit alone, and that a read returns the value held in
+       the cycle that ends at its edge.
+     - The bench's reads at both edges of ``stop_req`` (ECO 1 record).
+   * - R70
+     - Software can't tell release 1.2 from 1.1 by ID, which stays
+       ``4C50_4D01``.
+     - low
+     - None in the layout: the change request leaves every other register
+       as it is. A stopped channel of release 1.1 reads stop request 0, a
+       combination that release 1.2 never shows, and the specification,
+       section 9.1, says so.
+     - Not tested; a rule for software.
+   * - R71
+     - The plan named chain 0 where the script lengthens chain 2, counted 10
+       spare gates for 11, 14 new nets for 15 and 22 changed for 21, said
+       bit 21's write-data AND was kept, and left out the new ``clk_ring``
+       to ``clk_core`` paths through the decodes and the buffer between
+       ``stop_req[1]`` and ``u_channel1``.
+     - low
+     - The plan (Intrados-LPM ECO 1 Plan) gives the figures of the ECO
+       stage's own report.
+     - ``eco_plan.rpt`` of ``make eco1``.
+   * - R72
+     - The first complete ECO layout fed the new pins from the released
+       inverter of the write flag and from the STATUS decode's first buffer,
+       which then drove 10 and 11 pins against the library's limit of
+       eight, and sign-off's electrical check failed.
+     - moderate
+     - Bit 21's released inverter, free once its write-data path takes a
+       multiplexer, inverts the buffered write flag for the new gates, and
+       the new pins go on buffers with fanout to spare.
+     - The ECO's sign-off: electrical passes, worst fanout 6 (ECO 1
+       record).
+   * - R73
+     - The second layout put the four new select pins on the STATUS
+       decode's own ``sg13g2_nor2_1``, whose delay rose to 0.86 ns, and flat
+       timing then left 0.037 ns of the 5 ns crossing from ``clk_ring``'s
+       ``access_address[4]`` into ``read_data[10]`` (0.82 ns in release
+       1.1).
+     - moderate
+     - The decode's two buffers take one and three of the select pins, each
+       within its fanout of eight.
+     - ``make eco1``: the stage reads that crossing at +0.80 ns; flat timing
+       on the ECO'd top (ECO 1 record).
+   * - R74
+     - The released test ``model_cases`` withdraws a stop in its round
+       ``withdrawn_early_round`` expecting ``stop_req`` still low, but a
+       STATUS read placed there by the patched bench showed ``0015e000``:
+       channel 0's stop request was already 1, so the round does not
+       withdraw a stop before ``stop_req`` rises.
+     - low
+     - None yet: no directed round is known to withdraw a stop before
+       ``stop_req`` rises. The round stays as it is in the released bench.
+     - Open (ECO 1 record).
+

@@ -25,8 +25,8 @@ sources. The released RTL, testbench, flow and databases stay as they are, so
 release 1.1 still builds exactly.
 
 The ECO is a scripted stage on the top's routed final database of release 1.1
-(``eco/eco1.tcl``, ``eco/eco1_route.tcl``, ``eco/eco1_splice.py`` and
-``eco/eco1_final.tcl``, run by ``make eco1``). It finds every cell and net by
+(``eco/eco1.tcl``, ``eco/eco1_route.tcl``, ``eco/eco1_splice.py``,
+``eco/eco1_check.tcl`` and ``eco/eco1_final.tcl``, run by ``make eco1``). It finds every cell and net by
 query and checks each one against the driver that it must have before it
 connects anything.
 
@@ -93,12 +93,12 @@ Function                           Spare gates                                 D
 =================================  ==========================================  =============
 ``response[21]`` select            ``spare_0_mux2_1``                          91.9
 ``response[23]`` select            ``spare_0_a21oi_1``, ``spare_0_inv_2``      62.0
-``response[20]`` read data NAND    ``spare_0_nand2_2``                         122.0
-``response[22]`` read data NAND    ``spare_1_nand2_2``                         173.8
+``response[20]`` read data NAND    ``spare_0_nand2_2``                         129.3
+``response[22]`` read data NAND    ``spare_1_nand2_2``                         256.7
 ``read_data[20]`` select           ``spare_1_a21oi_1``, ``spare_1_inv_2``      56.6
-``read_data[22]`` select           ``spare_2_a21oi_1``, ``spare_2_inv_2``      198.4
-``read_data[21]`` select           ``spare_1_mux2_1``                          36.2
-``read_data[23]`` select           ``spare_2_mux2_1``                          155.3
+``read_data[22]`` select           ``spare_2_a21oi_1``, ``spare_2_inv_2``      181.9
+``read_data[21]`` select           ``spare_1_mux2_1``                          66.4
+``read_data[23]`` select           ``spare_2_mux2_1``                          133.3
 =================================  ==========================================  =============
 
 The ID and STATUS decodes can't both be 1, so the AND-OR-invert with an
@@ -113,23 +113,26 @@ kept, and an AND-OR-invert with an inverter adds the read data. Bit 21 takes a
 multiplexer of write data and read data, so its released write-data NAND
 (``_09899_``) is left without a load and its output net is removed. The
 inverter behind it (``_09900_``) then inverts the buffered write flag for the
-three new gates that take the inverted flag. The unbuffered STATUS decode
-(``_11249_``) and the write flag's buffer ``place10165`` take the other new
-pins. So every driver keeps to the library's fanout limit of eight: the
-inverted write flag's own inverter and the decode's buffer would otherwise
-drive 10 and 11 pins, and sign-off's electrical check failed on a first
-layout that did so.
+three new gates that take the inverted flag. The STATUS decode's two
+buffers, ``place9565`` and ``place9564``, take one and three of the new select
+pins, and the write flag's buffer ``place10165`` takes bit 21's multiplexer.
+So every driver keeps to the library's fanout limit of eight. Sign-off's
+electrical check failed on a first layout whose inverted write flag and decode
+buffer drove 10 and 11 pins, and a second one that put the select pins on the
+decode's own ``sg13g2_nor2_1`` left 0.037 ns of the 5 ns crossing from
+``clk_ring`` into ``read_data[10]`` in flat timing (0.80 ns now).
 
 4 Nets and route
 ================
 
-The change connects 36 nets: 15 new ones (the outputs of the four registers
-and of the 11 spare gates) and 21 released nets that gain or lose pins. These
-are the four ``stop_req`` nets, the ID decode and the unbuffered STATUS decode, the
-buffered write flag and the inverter net of bit 21, ``access_data[21]``, the
-write-data AND of bit 23, ``read_data[20]``, the released NAND's output, the
-four leaf nets of the read-data clock gate, the scan-enable net, the tie-high
-net of ``read_data[20]`` and the tie-low nets of spare groups 0, 1 and 2.
+The change connects 37 nets: 15 new ones (the outputs of the four registers
+and of the 11 spare gates) and 22 released nets that gain or lose pins. These
+are the four ``stop_req`` nets, the ID decode and the STATUS decode's two
+buffered nets, the buffered write flag and the inverter net of bit 21,
+``access_data[21]``, the write-data AND of bit 23, ``read_data[20]``, the
+released NAND's output, the four leaf nets of the read-data clock gate, the
+scan-enable net, the tie-high net of ``read_data[20]`` and the tie-low nets of
+spare groups 0, 1 and 2.
 
 The router rips up and moves the wires of nets that it was not asked to route.
 A first trial that let it route the change alone changed 238 nets, mostly
@@ -147,25 +150,25 @@ rule check. A held net that breaks a rule with a routed one is let go, and the
 route starts again in a new session. The rounds of ECO 1 are given in the
 following table.
 
-=======  ==================================  =====================================
-Round    Result                              Nets let go
-=======  ==================================  =====================================
-1        route: 18 violations                9, among them one ``clk_core`` leaf
-                                             net
-2        route: 2 violations                 2
-3        route: 1 violation                  1
-4        route clean, rule check: 4 markers  4: the first net of ``clk_ring``'s
-                                             gated tree, the read-data gate's
-                                             output and one of its nets, and
-                                             the STATUS decode's buffered net
-5        route clean, rule check: 1 marker   1
-6        route clean, rule check clean       none
-=======  ==================================  =====================================
+=======  ======================================  ==================================
+Round    Result                                  Nets let go
+=======  ======================================  ==================================
+1        route: 19 violations                    10
+2        route: 4 violations                     4
+3        route: 1 violation                      1
+4        route clean, rule check: 5 markers      5, among them the first net of
+                                                 ``clk_ring``'s gated tree and the
+                                                 read-data gate's output
+5        route: 1 violation                      1
+6        route: 1 violation                      1
+7        route clean, rule check: 4 markers      4, among them a net of the
+                                                 read-data gate
+8        route clean, rule check clean           none
+=======  ======================================  ==================================
 
-So 53 nets are routed again: the 36 that the change connects and 17 let go.
+So 63 nets are routed again: the 37 that the change connects and 26 let go.
 With the removed output net of bit 21's NAND, sign-off's frozen check may count
-at most 54 nets as rerouted. Wire length grows by 4.8 mm (0.24%), because the
-rerouted nets go round the held ones.
+at most 64 nets as rerouted. The stage allows 12 rounds.
 
 The longest changed net is ``stop_req[1]``, with a half-perimeter of 825 um
 from its register to the multiplexer of group 1 and to the buffer that drives
@@ -184,17 +187,20 @@ extraction, in functional mode, is given in the following table.
 =====================  ==================  ==================  ===================
 Endpoint               Setup at slow (ns)  Crossing at slow    Hold at fast (ns)
 =====================  ==================  ==================  ===================
-``read_data[20]``      +5.814              +1.778              +0.318
-``read_data[21]``      +4.863              +1.672              +0.558
-``read_data[22]``      +5.566              +1.675              +0.373
-``read_data[23]``      +5.580              +1.697              +0.387
-``response[20..23]``   +37.43 or more      +3.770 or more      +0.245 or more
-Whole top              +0.053              none                +0.054
+``read_data[20]``      +5.804              +1.980              +0.320
+``read_data[21]``      +4.856              +1.803              +0.559
+``read_data[22]``      +5.551              +1.793              +0.383
+``read_data[23]``      +5.368              +1.682              +0.442
+``read_data[26]``      none                +2.176              none
+``response[20..23]``   +37.42 or more      +3.749 or more      +0.245 or more
+Whole top              +0.146              +0.80               +0.054
 =====================  ==================  ==================  ===================
 
 ``read_data[21]`` takes ``stop_req[1]`` over the longest wire, and its path
-keeps 4.863 ns at the slow corner and 0.558 ns of hold at the fast one.
-Sign-off and flat timing time both modes at every corner (ECO 1 record).
+keeps 4.856 ns at the slow corner and 0.559 ns of hold at the fast one.
+``read_data[26]`` takes the ID decode alone, which comes from the held access
+address, so its only path is the crossing. Sign-off and flat timing time both
+modes at every corner (ECO 1 record).
 
 6 Frozen
 ========
@@ -203,5 +209,5 @@ The sign-off compares the ECO'd layout with release 1.1's final database and
 holds ports, pin shapes, pin order, outline, placement and the clock tree,
 except the four new registers, which are new sinks of the read-data gate's
 leaves. The layers above Metal5 are held too. The goals are 4 cells added,
-none removed, moved or resized, and at most 54 nets rerouted. Sign-off does
+none removed, moved or resized, and at most 64 nets rerouted. Sign-off does
 not count fill cells.

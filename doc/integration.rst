@@ -56,6 +56,18 @@ Reset Note, section 8.2), so the controller-port figures of section 6.2, taken
 on run 14, were not measured on runs 17 and 18, whose sign-offs pass their
 port budgets. Section 11 lists what is open.
 
+Release 1.2 is release 1.1 with ECO 1 on the top (Intrados-LPM ECO 1 Plan). It
+adds STATUS[23:20], stop request (Intrados-LPM Interface, section 5.3), by four
+new registers and 11 spare gates in the ring node, and the channel is
+release 1.1's. For release 1.2 the integrator receives the ECO'd top's GDS,
+DEF, netlist and power-pin netlist, LEF, SPEF for each corner, SDC for each
+mode and timing views (``make views`` writes them with a manifest, beside
+those of release 1.1), and the same channel views as for release 1.1. Between
+the two releases the top's ports, pins, outline, power grid, clocks, budgets
+and boundary SDCs are the same. The netlist, GDS, DEF, SPEF and timing views
+differ, scan chain 2 holds 1,046 registers instead of 1,042 (section 9), and
+the top's list of spare gates has 79 entries instead of 90 (section 10).
+
 
 2 Clocks and resets
 ===================
@@ -367,7 +379,8 @@ channel. ``test_mode`` holds every reset synchronizer's output inactive and
 each channel's reset input at ``rst_n``, and it holds every root gate open.
 
 The scan shift simulation of the final netlists passes all 20 chains, with
-15,609 registers (run 14). Only shift is constrained, and capture has not been timed. The
+15,609 registers (run 14). In release 1.2 chain 2 holds four more registers,
+the new read-data registers of ECO 1, behind ``read_data[20]``. Only shift is constrained, and capture has not been timed. The
 SRAM wrappers tie the macros' BIST inputs off, so the block gives no access to
 memory BIST.
 
@@ -395,14 +408,18 @@ top             17      85     17         14
 ==============  ======  =====  =========  ======
 
 The four channels carry the same spare gates, since the channel is hardened
-once.
+once. ECO 1 takes 11 of the top's spare gates, in groups 0, 1 and 2 near the
+ring node, and the ECO'd top's ``spares.txt`` lists the 79 that stay free.
 
 
 11 Open items
 =============
 
 The items in the following table are open at release 1.1, the layout of run
-18. Release 1.1 is signed off, and ``signoff/pending`` is empty.
+18, and on the ECO'd top of release 1.2, which keeps its worst paths. Release
+1.1 is signed off, and ``signoff/pending`` is empty. Release 1.2's top signs
+off on the build of the ECO 1 record, and its clean release run has not been
+made.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run

@@ -100,3 +100,9 @@ eco1-bench: eco1-src
 
 eco1-signoff: eco1
 	$(SIGNOFF) run signoff/intrados_lpm_eco1.toml -j $(SIGNOFF_JOBS)
+
+# Picture of the change around the ring node
+.PHONY: eco1-picture
+eco1-picture:
+	FLOW_LEVEL=intrados_lpm FLOW_BUILD=$(ECO1) ECO_OUT=$(ECO1_TOP) $(ECO1_OPENROAD) \
+	  -log $(ECO1_TOP)/eco1_picture.log eco/eco1_picture.tcl

@@ -88,7 +88,12 @@ v1.0    release_1.0                   intrados     after ECO     -0.172    -0.40
 18      run18_ready_budget            intrados     after ECO     +0.030    0           +0.031      0         0 (sign-off)  5,090,000
 v1.1    release_1.1                   lpm_channel  after ECO     +0.084    0           +0.037      0         0 (sign-off)  690,000
 v1.1    release_1.1                   intrados     after ECO     +0.030    0           +0.031      0         0 (sign-off)  5,090,000
+eco1    eco1_stop_request             intrados     ECO 1         +0.030    0           +0.031      0         0 (sign-off)  5,090,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
+
+ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change
+of STATUS[23:20], on the build of commit ``e86983a``; its timing is sign-off's, and its
+routing, unlike the other rows, changed 64 nets of a routed database.
 
 Release 1.0 (``v1.0``) rebuilt the channel of run 13 and the top of run 15 from a clean
 checkout; its rows repeat theirs, since the databases are the same. Release 1.1 (``v1.1``,

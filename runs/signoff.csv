@@ -17,6 +17,24 @@ intrados_lpm,setup_slack_ns,0.029694
 intrados_lpm,synth_cells,12167
 intrados_lpm,timed_endpoints,15938
 intrados_lpm,wire_length_um,1.99849e+06
+intrados_lpm_eco1,bench_idle_end_ns,47196.8
+intrados_lpm_eco1,bench_idle_start_ns,36480.8
+intrados_lpm_eco1,bench_lookups_per_cycle,0.8
+intrados_lpm_eco1,bench_sustained_end_ns,33073.1
+intrados_lpm_eco1,bench_sustained_start_ns,11641.1
+intrados_lpm_eco1,cell_area_um2,438528
+intrados_lpm_eco1,core_area_um2,5.50175e+06
+intrados_lpm_eco1,die_area_um2,5.54311e+06
+intrados_lpm_eco1,excepted_endpoints,848
+intrados_lpm_eco1,exceptions,19
+intrados_lpm_eco1,hold_slack_ns,0.031447
+intrados_lpm_eco1,max_delays_ns,5
+intrados_lpm_eco1,period_ns,7.143
+intrados_lpm_eco1,power_mw,128.618
+intrados_lpm_eco1,setup_slack_ns,0.029695
+intrados_lpm_eco1,synth_cells,12305
+intrados_lpm_eco1,timed_endpoints,15954
+intrados_lpm_eco1,wire_length_um,2.00327e+06
 lpm_channel,bench_idle_end_ns,47196.8
 lpm_channel,bench_idle_start_ns,36480.8
 lpm_channel,bench_lookups_per_cycle,0.8

@@ -31,6 +31,22 @@ still break the antenna rule. The views' read-back check now reads the own SDC a
 does and compares port slack after the offset of the register that it counts from (review
 row R62). Release 1.0 (tag `v1.0`, `runs/release_1.0.rst`, the channel of run 13 and the top
 of run 15) was not signed off.
+**Release 1.2 is built and its top signs off, but it is not yet released.** Release 1.2 is
+release 1.1 with ECO 1 on the top (`doc/eco1.rst`, record `runs/eco1_stop_request.rst`):
+STATUS[23:20] shows each channel's stop request (`doc/interface.rst` section 5.3). The
+spare gates hold no register and the field needs four, so ECO 1 is a functional ECO that
+adds four registers on fill cells and leaves every other cell in place; it connects 11 spare
+gates and routes 63 nets again, with every other wire held. Its sign-off gives **SIGNOFF
+PASS at `intrados_lpm_eco1` (32 passed)**, with the frozen check against release 1.1's
+final database, and the project's checks pass on the ECO'd top (record). The clean
+`make signoff` of release 1.2 and its `signoff run --release` runs have not been made, so
+1.2 has no tag, and release 1.1 stays the signed-off release.
+
+Both releases build from this checkout. `make flow-channel flow-top` builds release 1.1's
+layouts exactly (the `record` check against `runs/signoff.csv` passes at both of its
+configurations), and `make eco1` then builds the ECO'd top of release 1.2 from the top's
+final database; `make signoff` does both and judges all three configurations. The tag
+`v1.1` builds release 1.1 alone.
 The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a channel's output register
 only while it is empty (review row R58); the channel's RTL is unchanged since `59825c6`.
 
@@ -73,6 +89,26 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13, release 1.1 |
 | Hand-off views read back with their boundary SDCs | every level, mode and corner | 12 of 12 sessions; port slack equals the own SDC's after the reference register's offset, 0.000 ns left in each (`make views-check`) | run 18's views at `ea16626`, release 1.1 |
 
+### Release 1.2 (ECO 1), before its release run
+
+The figures of the ECO'd top, measured on the build of commit `e86983a` (record
+`runs/eco1_stop_request.rst`); the channel's are release 1.1's. The clean `make signoff` of
+release 1.2 has not been run.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| ECO'd top, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 32 passed; setup +0.030 ns at slow, hold +0.031 ns at fast, as release 1.1 | ECO 1, `e86983a` |
+| Frozen against release 1.1 (goals) | 4 cells added, none removed, moved or resized, 64 nets rerouted at most | 4, 0, 0, 0, 64; ports, pins, outline, placement and clock tree held, the registers excepted | ECO 1, `e86983a` |
+| Patched bench, mutants, coverage | BENCH PASS; 85% / 70%; 90% / 90% | 12 runs pass at RTL and gate level; 96.7% / 85%; 99.8% / 99.0% | ECO 1, `e86983a` |
+| STATUS reads at `stop_req`'s edges | read at both edges of each channel's bit | `STATUS EDGES PASS` (unit bench), both failing cases fail (`make eco1-status-edges`, `-fails`) | ECO 1, `e86983a` |
+| Flat timing across the levels | slack 0, both modes, slow and fast | pass: func slow +0.001 ns (`_17687_`), crossing into `read_data[10]` +0.796 ns, func fast hold +0.031 ns, shift hold +0.115 ns (slow) and +0.031 ns (fast) | ECO 1, `e86983a` |
+| Clock insertion and skew | 2.7 ns / 4.6 ns; 0.6 ns | clk_core 2.561 ns, skew 0.377 ns; each mclkN 2.148 ns, 0.466 ns; clk_ring 1.416 ns, 0.262 ns | ECO 1, `e86983a` |
+| Static IR drop, channel + top | at most 3% | 0.281% + 0.101% = 0.382% | ECO 1, `e86983a` |
+| Scan shift and enable | every chain | 20 of 20 chains, 15,613 registers; 3,273 enable pins reach `scan_en` through buffers | ECO 1, `e86983a` |
+| Four-state simulation, storm | pass; at least 400 events | pass on the patched RTL; 420 events in 29,752 and 29,957 cycles, zero errors, with zero delays on the ECO'd netlists | ECO 1, `e86983a` |
+| Idle over full-load power (cells) | at most 15% | whole block 0.91% typ, 0.99% slow, 0.93% fast; top cells 1.28%, block cells 2.35% (`make eco1-block-power`, `eco1-idle-power`) | ECO 1, `e86983a` |
+| Hand-off views read back | every level, mode and corner | 12 of 12 sessions with the released boundary SDCs (`make eco1-views-check`) | ECO 1, `e86983a` |
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
@@ -99,7 +135,9 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 | `make model` | the Murphi model of the stop protocol, outside CI |
 | `make lpm_channel-STAGE`, `make intrados_lpm-STAGE` | one stage (synth, floorplan, scan, pdn, place, cts, groute, route, eco, final, gds) |
 | `make flow-channel`, `make flow-top` | a level to GDS, each level's stages at its pinned thread count (`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6); the route stage stops while the global route overflows |
-| `make signoff` | every level to GDS, then `signoff run` at both levels and the project's own checks; fails while any of them fails |
+| `make eco1`, `make eco1-bench` | release 1.2: the patched sources, their synthesis and the ECO stage on the released top to GDS; the patched bench (in CI) |
+| `make eco1-checks`, `make eco1-status-edges`, `make eco1-status-edges-fails` | the project's checks on the ECO'd top (flat timing, clock insertion, IR sum, scan shift and enable, four-state, storm, block and idle power, views and their read-back check); the unit bench of STATUS reads at `stop_req`'s edges, and its failing cases (both in CI) |
+| `make signoff` | release 1.1's levels to GDS, then ECO 1; `signoff run` at the channel, the top and the ECO'd top, and the project's own checks on both tops; fails while any of them fails |
 
 Stages save a database each under `build/LEVEL/` and rerun when the content of their inputs
 changes. `build/` is not committed.
@@ -107,16 +145,41 @@ changes. `build/` is not committed.
 ## What is open
 
 - Flat timing passes func slow by 0.001 ns, into the top's inferred gate `_17687_` from
-  `u_channel3`'s `res_valid`; the top's own sign-off reads that path at +0.030 ns. A
-  `sg13g2_nor2_2` drives the gate's enable through 138 fF at 0.90 ns of slew (release 1.1
-  record).
+  `u_channel3`'s `res_valid`; the top's own sign-off reads that path at +0.030 ns. Read on
+  release 1.1's databases and its flat timing report, with no layout change:
+  - In the channel the driving register, `res_empty`, stands 644 um from the `res_valid` pin
+    (275 um across and 369 um below it), beside the tap of the channel's `clk_core` branch
+    in its interior. The 3.8 ns from the channel's `clk_core` pin to `res_valid` are 0.83 ns
+    of clock insertion, 0.525 ns of it in four `sg13g2_buf_2` that pad the branch, 0.51 ns
+    clock to output, 0.69 ns in a `sg13g2_nand2_1` and a `sg13g2_inv_1` that drives 103 fF
+    of the 520 um wire toward the pin, 1.47 ns in the two `sg13g2_dlygate4sd3_1` that give
+    the port its shift-mode hold, and 0.34 ns in the output buffers.
+  - At the top the pin lies at (3107, 1370) um and gate `_17687_` at (1998, 1610) um, beside
+    the `clk_core` root buffer that clocks it. A `sg13g2_buf_16` carries the signal 1,405 um west to the
+    enable logic at about (1500, 1430) um (0.69 ns), and `_11927_`, a `sg13g2_nor2_2`,
+    drives 670 um back east to the gate: 138 fF, 0.72 ns and 0.90 ns of slew, which also
+    raises the gate's setup time to 0.379 ns.
+  - A later layout would place the enable logic beside `_17687_` or drive the enable through
+    a buffer there, put `res_valid`'s register next to its pin, and give the port's shift
+    hold from the top side rather than by delay cells in the func path.
 - In the channel's shift mode the clock reaches the `clk_core` side's registers at 0.38 to
   0.50 ns and the `mclk` side's at 0.94 to 1.16 ns (fast corner), so the register that the own SDC counts from lies off the
   mean arrival that the boundary SDC states (0.253 ns late at slow); the views' read-back check
   compares the two after that offset (review row R62, `doc/integration.rst` section 1).
+- Release 1.2 has had no clean `make signoff` and no `signoff run --release` at its three
+  configurations, and it has no tag.
+- The top-level bench sees the ports alone, since sign-off forbids a bench that reaches
+  inside the design, so it cannot place a STATUS read at the edge where `stop_req` rises or
+  falls. The unit bench of `ring_node` takes those reads (`make eco1-status-edges`); a copy
+  that shows the field one cycle late passes the top-level bench.
+- The released test `model_cases` does not withdraw a stop before `stop_req` rises, as its
+  round `withdrawn_early_round` means to (review row R74).
+- ECO 1's route let go of 26 released nets besides the 37 that it changed, among them nets
+  of `clk_ring`'s tree and of the read-data gate; `clk_ring`'s insertion rose from 1.398 to
+  1.416 ns.
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
 - Capture mode has no constraints and is not timed.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause;
-  it is empty at release 1.1.
+  it is empty at release 1.1 and with ECO 1.
