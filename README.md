@@ -43,9 +43,10 @@ final database, and the project's checks pass on the ECO'd top (record). The cle
 1.2 has no tag, and release 1.1 stays the signed-off release.
 
 Both releases build from this checkout. `make flow-channel flow-top` builds release 1.1's
-layouts exactly (the `record` check against `runs/signoff.csv` passes at both of its
-configurations), and `make eco1` then builds the ECO'd top of release 1.2 from the top's
-final database; `make signoff` does both and judges all three configurations. The tag
+layouts, whose RTL, constraints and flow stages are unchanged since the release run that
+rebuilt them byte for byte (its `record` check passed at both configurations; the clean run
+of 1.2 has not checked this commit), and `make eco1` then builds the ECO'd top of release
+1.2 from the top's final database; `make signoff` does both and judges all three configurations. The tag
 `v1.1` builds release 1.1 alone.
 The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a channel's output register
 only while it is empty (review row R58); the channel's RTL is unchanged since `59825c6`.
