@@ -631,7 +631,8 @@ top's ``clk_core`` tree, one on each leaf of the ring node's read-data gate,
 and the clock insertion check on the ECO'd top gives the figures of release
 1.1 for ``clk_core`` and each ``mclkN``. ``clk_ring``'s insertion is 1.416 ns
 (1.398 ns in release 1.1), because the ECO's route let go of one of its tree's
-nets, and its skew 0.262 ns (ECO 1 record).
+nets, and its skew 0.262 ns (ECO 1 record, and again in the release run of
+1.2, release 1.2 record).
 
 The following clocking and reset items are open at release 1.1, the layout of
 run 18 at both levels with the channel's clock plan of sections 2.2 and 2.3,

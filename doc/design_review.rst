@@ -1150,7 +1150,8 @@ following table.
      - ``make signoff`` builds ECO 1 after release 1.1, runs its sign-off and
        runs every project check on the ECO'd top, with the ECO's own chain
        list (``eco/eco1_checks.mk``).
-     - ``make eco1-checks`` (ECO 1 record).
+     - ``make eco1-checks`` (ECO 1 record); the ``make signoff`` of release
+       1.2 (release 1.2 record).
    * - R68
      - No timing figure of the ECO existed: the trial's endpoint report
        crashed in ``get_property`` and the routed trials crashed before

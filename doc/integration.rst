@@ -416,10 +416,9 @@ ring node, and the ECO'd top's ``spares.txt`` lists the 79 that stay free.
 =============
 
 The items in the following table are open at release 1.1, the layout of run
-18, and on the ECO'd top of release 1.2, which keeps its worst paths. Release
-1.1 is signed off, and ``signoff/pending`` is empty. Release 1.2's top signs
-off on the build of the ECO 1 record, and its clean release run has not been
-made.
+18, and on the ECO'd top of release 1.2, which keeps its worst paths. Both
+releases are signed off, each by one ``make signoff`` from a clean checkout
+(release 1.1 and release 1.2 records), and ``signoff/pending`` is empty.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run

@@ -180,9 +180,10 @@ cycles where release 1.1's bench took 19,900.
 What failed or went unchecked
 -----------------------------
 
-* Release 1.2 has had no clean ``make signoff`` and no ``signoff run --release``, and it has no
-  tag. Everything above ran on the build of this session, whose release 1.1 databases are
-  those of run 18.
+* Everything above ran on the build of commit ``e86983a``, whose release 1.1 databases are
+  those of run 18. When this record was written, release 1.2 had had no clean ``make
+  signoff``; its release run later rebuilt this layout byte for byte, with the same verdicts
+  and figures (``release_1.2.rst``).
 * The top-level bench sees the ports alone (sign-off forbids a bench that reaches inside the
   design), so it cannot place a read at the ``clk_core`` edge where ``stop_req`` rises or
   falls. Its model accepts either value where the ports can't tell the order, and it checks

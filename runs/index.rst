@@ -89,6 +89,8 @@ v1.0    release_1.0                   intrados     after ECO     -0.172    -0.40
 v1.1    release_1.1                   lpm_channel  after ECO     +0.084    0           +0.037      0         0 (sign-off)  690,000
 v1.1    release_1.1                   intrados     after ECO     +0.030    0           +0.031      0         0 (sign-off)  5,090,000
 eco1    eco1_stop_request             intrados     ECO 1         +0.030    0           +0.031      0         0 (sign-off)  5,090,000
+v1.2    release_1.2                   lpm_channel  after ECO     +0.084    0           +0.037      0         0 (sign-off)  690,000
+v1.2    release_1.2                   intrados     ECO 1         +0.030    0           +0.031      0         0 (sign-off)  5,090,000
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change
@@ -98,11 +100,15 @@ routing, unlike the other rows, changed 64 nets of a routed database.
 Release 1.0 (``v1.0``) rebuilt the channel of run 13 and the top of run 15 from a clean
 checkout; its rows repeat theirs, since the databases are the same. Release 1.1 (``v1.1``,
 record ``release_1.1``) rebuilt both levels of run 18 from a clean checkout with the same
-databases, so its rows are run 18's; it is signed off.
+databases, so its rows are run 18's; it is signed off. Release 1.2 (``v1.2``, record
+``release_1.2``) rebuilt release 1.1 and the ECO'd top of ECO 1 from a clean checkout with
+the same databases, so its rows are those of release 1.1's channel and of ECO 1; it is
+signed off.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its rows come from both levels' passing sign-offs of run 18, and
-the release run's ``record`` checks passed against them at both levels. At the tag ``v1.0``
+``record`` check asks for; its rows come from both levels' passing sign-offs of run 18 and
+from the ECO'd top's passing sign-off of ECO 1, and the release runs' ``record`` checks
+passed against them (releases 1.1 and 1.2). At the tag ``v1.0``
 they were those of runs 14 and 15.
 
 RTL freeze

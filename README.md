@@ -31,23 +31,24 @@ still break the antenna rule. The views' read-back check now reads the own SDC a
 does and compares port slack after the offset of the register that it counts from (review
 row R62). Release 1.0 (tag `v1.0`, `runs/release_1.0.rst`, the channel of run 13 and the top
 of run 15) was not signed off.
-**Release 1.2 is built and its top signs off, but it is not yet released.** Release 1.2 is
-release 1.1 with ECO 1 on the top (`doc/eco1.rst`, record `runs/eco1_stop_request.rst`):
-STATUS[23:20] shows each channel's stop request (`doc/interface.rst` section 5.3). The
-spare gates hold no register and the field needs four, so ECO 1 is a functional ECO that
-adds four registers on fill cells and leaves every other cell in place; it connects 11 spare
-gates and routes 63 nets again, with every other wire held. Its sign-off gives **SIGNOFF
-PASS at `intrados_lpm_eco1` (32 passed)**, with the frozen check against release 1.1's
-final database, and the project's checks pass on the ECO'd top (record). The clean
-`make signoff` of release 1.2 and its `signoff run --release` runs have not been made, so
-1.2 has no tag, and release 1.1 stays the signed-off release.
+**Release 1.2 (tag `v1.2`) is signed off.** It is release 1.1 with ECO 1 on the top
+(`doc/eco1.rst`, record `runs/eco1_stop_request.rst`): STATUS[23:20] shows each channel's stop
+request (`doc/interface.rst` section 5.3). The spare gates hold no register and the field
+needs four, so ECO 1 is a functional ECO that adds four registers on fill cells and leaves
+every other cell in place; it connects 11 spare gates and routes 63 nets again, with every
+other wire held. One `make signoff` from a clean checkout of commit `e969d7e`, at the pinned
+thread counts, rebuilt release 1.1 and the ECO'd top with the recorded databases (byte for
+byte, the GDS and SPEF files apart from their dates) and gave **SIGNOFF PASS at `lpm_channel` (30 passed), `intrados_lpm` (32 passed) and
+`intrados_lpm_eco1` (33 passed)**, with the `record` check passing at all three and the
+frozen check against release 1.1's final database at the third; `signoff run --release`
+passed at all three, and every project check that `make signoff` runs passed on both tops
+(`runs/release_1.2.rst`). The channel of release 1.2 is release 1.1's.
 
 Both releases build from this checkout. `make flow-channel flow-top` builds release 1.1's
-layouts, whose RTL, constraints and flow stages are unchanged since the release run that
-rebuilt them byte for byte (its `record` check passed at both configurations; the clean run
-of 1.2 has not checked this commit), and `make eco1` then builds the ECO'd top of release
-1.2 from the top's final database; `make signoff` does both and judges all three configurations. The tag
-`v1.1` builds release 1.1 alone.
+layouts, and `make eco1` then builds the ECO'd top of release 1.2 from the top's final
+database; `make signoff` does both and judges all three configurations. The release run of
+1.2 built commit `e969d7e`; the tag `v1.2` is on the commit of its record, which changes the
+records and docs alone. The tag `v1.1` builds release 1.1 alone.
 The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a channel's output register
 only while it is empty (review row R58); the channel's RTL is unchanged since `59825c6`.
 
@@ -90,25 +91,26 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13, release 1.1 |
 | Hand-off views read back with their boundary SDCs | every level, mode and corner | 12 of 12 sessions; port slack equals the own SDC's after the reference register's offset, 0.000 ns left in each (`make views-check`) | run 18's views at `ea16626`, release 1.1 |
 
-### Release 1.2 (ECO 1), before its release run
+### Release 1.2 (ECO 1)
 
-The figures of the ECO'd top, measured on the build of commit `e86983a` (record
-`runs/eco1_stop_request.rst`); the channel's are release 1.1's. The clean `make signoff` of
-release 1.2 has not been run.
+The figures of the ECO'd top, from the release run of 1.2 on commit `e969d7e`
+(`runs/release_1.2.rst`), which rebuilt the layout of the ECO 1 record (build of commit
+`e86983a`, `runs/eco1_stop_request.rst`) byte for byte and gave the same figures; the
+channel's figures are release 1.1's, above.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| ECO'd top, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 32 passed; setup +0.030 ns at slow, hold +0.031 ns at fast, as release 1.1 | ECO 1, `e86983a` |
-| Frozen against release 1.1 (goals) | 4 cells added, none removed, moved or resized, 64 nets rerouted at most | 4, 0, 0, 0, 64; ports, pins, outline, placement and clock tree held, the registers excepted | ECO 1, `e86983a` |
-| Patched bench, mutants, coverage | BENCH PASS; 85% / 70%; 90% / 90% | 12 runs pass at RTL and gate level; 96.7% / 85%; 99.8% / 99.0% | ECO 1, `e86983a` |
-| STATUS reads at `stop_req`'s edges | read at both edges of each channel's bit | `STATUS EDGES PASS` (unit bench), both failing cases fail (`make eco1-status-edges`, `-fails`) | ECO 1, `e86983a` |
-| Flat timing across the levels | slack 0, both modes, slow and fast | pass: func slow +0.001 ns (`_17687_`), crossing into `read_data[10]` +0.796 ns, func fast hold +0.031 ns, shift hold +0.115 ns (slow) and +0.031 ns (fast) | ECO 1, `e86983a` |
-| Clock insertion and skew | 2.7 ns / 4.6 ns; 0.6 ns | clk_core 2.561 ns, skew 0.377 ns; each mclkN 2.148 ns, 0.466 ns; clk_ring 1.416 ns, 0.262 ns | ECO 1, `e86983a` |
-| Static IR drop, channel + top | at most 3% | 0.281% + 0.101% = 0.382% | ECO 1, `e86983a` |
-| Scan shift and enable | every chain | 20 of 20 chains, 15,613 registers; 3,273 enable pins reach `scan_en` through buffers | ECO 1, `e86983a` |
-| Four-state simulation, storm | pass; at least 400 events | pass on the patched RTL; 420 events in 29,752 and 29,957 cycles, zero errors, with zero delays on the ECO'd netlists | ECO 1, `e86983a` |
-| Idle over full-load power (cells) | at most 15% | whole block 0.91% typ, 0.99% slow, 0.93% fast; top cells 1.28%, block cells 2.35% (`make eco1-block-power`, `eco1-idle-power`) | ECO 1, `e86983a` |
-| Hand-off views read back | every level, mode and corner | 12 of 12 sessions with the released boundary SDCs (`make eco1-views-check`) | ECO 1, `e86983a` |
+| ECO'd top, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 33 passed (the `record` check against the ECO 1 record's figures included), also under `--release`; setup +0.030 ns at slow, hold +0.031 ns at fast, as release 1.1 | release 1.2, `e969d7e` |
+| Frozen against release 1.1 (goals) | 4 cells added, none removed, moved or resized, 64 nets rerouted at most | 4, 0, 0, 0, 64; ports, pins, outline, placement and clock tree held, the registers excepted | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Patched bench, mutants, coverage | BENCH PASS; 85% / 70%; 90% / 90% | 12 runs pass at RTL and gate level; 96.7% / 85%; 99.8% / 99.0% | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| STATUS reads at `stop_req`'s edges | read at both edges of each channel's bit | `STATUS EDGES PASS` (unit bench), both failing cases fail (`make eco1-status-edges`, `-fails`) | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Flat timing across the levels | slack 0, both modes, slow and fast | pass: func slow +0.001 ns (`_17687_`), crossing into `read_data[10]` +0.796 ns, func fast hold +0.031 ns, shift hold +0.115 ns (slow) and +0.031 ns (fast) | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Clock insertion and skew | 2.7 ns / 4.6 ns; 0.6 ns | clk_core 2.561 ns, skew 0.377 ns; each mclkN 2.148 ns, 0.466 ns; clk_ring 1.416 ns, 0.262 ns | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Static IR drop, channel + top | at most 3% | 0.281% + 0.101% = 0.382% | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Scan shift and enable | every chain | 20 of 20 chains, 15,613 registers; 3,273 enable pins reach `scan_en` through buffers | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Four-state simulation, storm | pass; at least 400 events | pass on the patched RTL; 420 events in 29,752 and 29,957 cycles, zero errors, with zero delays on the ECO'd netlists | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Idle over full-load power (cells) | at most 15% | whole block 0.91% typ, 0.99% slow, 0.93% fast; top cells 1.28%, block cells 2.35% (`make eco1-block-power`, `eco1-idle-power`) | release 1.2, `e969d7e`; ECO 1, `e86983a` |
+| Hand-off views read back | every level, mode and corner | 12 of 12 sessions with the released boundary SDCs (`make eco1-views-check`) | release 1.2, `e969d7e`; ECO 1, `e86983a` |
 
 ## Tools
 
@@ -167,8 +169,6 @@ changes. `build/` is not committed.
   0.50 ns and the `mclk` side's at 0.94 to 1.16 ns (fast corner), so the register that the own SDC counts from lies off the
   mean arrival that the boundary SDC states (0.253 ns late at slow); the views' read-back check
   compares the two after that offset (review row R62, `doc/integration.rst` section 1).
-- Release 1.2 has had no clean `make signoff` and no `signoff run --release` at its three
-  configurations, and it has no tag.
 - The top-level bench sees the ports alone, since sign-off forbids a bench that reaches
   inside the design, so it cannot place a STATUS read at the edge where `stop_req` rises or
   falls. The unit bench of `ring_node` takes those reads (`make eco1-status-edges`); a copy
@@ -183,4 +183,4 @@ changes. `build/` is not committed.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
 - Capture mode has no constraints and is not timed.
 - `signoff/pending` lists every check that a full sign-off run fails today, with its cause;
-  it is empty at release 1.1 and with ECO 1.
+  it is empty at releases 1.1 and 1.2.
