@@ -19,8 +19,8 @@ include flow/views/views.mk
 include scripts/storm/storm.mk
 include scripts/block_power/block_power.mk
 include tests/formal/formal.mk
-include eco/eco1.mk
-include eco/eco1_checks.mk
+include tests/status_edges/status_edges.mk
+include tests/stop_control/stop_control.mk
 
 # -- Function -----------------------------------------------------------------
 
@@ -54,13 +54,12 @@ early: $(FLOW_BUILD)/lpm_channel/place.odb $(FLOW_BUILD)/intrados_lpm/synth.v
 test: ci
 ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_channel-check-floorplan \
     check-floorplan-fails lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early \
-    eco1-bench eco1-status-edges eco1-status-edges-fails
+    status-edges status-edges-fails stop-control stop-control-fails
 
 # -- Sign-off --------------------------------------------------------------------
 
 # Every check runs, and the target fails if any of them failed. Each group
 # runs with -k, so that a failing check does not keep the next from running.
-# Release 1.1's levels and checks come first, then ECO 1 on its top.
 signoff: flow-channel flow-top
 	status=0; \
 	$(SIGNOFF) run signoff/lpm_channel.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -73,9 +72,7 @@ signoff: flow-channel flow-top
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
 	$(MAKE) -k views-check views-check-fails || status=1; \
-	$(MAKE) eco1 || status=1; \
-	$(SIGNOFF) run signoff/intrados_lpm_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k eco1-checks eco1-status-edges eco1-status-edges-fails || status=1; \
+	$(MAKE) -k status-edges status-edges-fails stop-control stop-control-fails || status=1; \
 	exit $$status
 
 clean:

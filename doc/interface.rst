@@ -242,7 +242,8 @@ Address        Name           Access                Content
 =============  =============  ====================  ============================================
 0x00           ID             read                  32'h4C50_4D01
 0x01           CONTROL        read, write           stop, reset and idle-gating control
-0x02           STATUS         read                  channel states and ``write_buf`` occupancy
+0x02           STATUS         read                  channel states, stop requests and
+                                                    ``write_buf`` occupancy
 0x03           RELEASE        write                 returns channels to service
 0x04 to 0x07   LOST0..3       read, write clears    lookups lost by a forced reset of channel N
 0x08 to 0x0B   CORRECTED0..3  read, write clears    results of channel N whose walk corrected a
@@ -278,15 +279,18 @@ Bits     Field             Content
 11:8     out of service N  channel N waits for RELEASE after a forced reset
 15:12    running N         ``dispatch`` may send channel N lookups and writes
 19:16    occupancy         number of writes in ``write_buf``, 0 to 8
-23:20    stop request N    the top holds channel N's ``stop_req`` high, from release 1.2
+23:20    stop request N    the top holds channel N's ``stop_req`` high
 =======  ================  ===========================================================
 
-Stop request N is there from release 1.2 on. It reads 1 for a draining channel
-whose ``stop_req`` has risen, a channel in reset and one waiting for
-``stop_ack``, and 0 for a restarting one, which release 1.1 shows alike. A
-reset request that waits in a drain or behind a restart shows in CONTROL's
-reset bit alone. Release 1.1's layout reads 0 in bits 23:20. The field is
-read-only, and no other register, port, timing or protocol changes with it.
+Stop request N reads 1 for a draining channel whose ``stop_req`` has risen, a
+channel in reset and one waiting for ``stop_ack``, and 0 for a restarting one,
+which release 1.1 shows alike. A reset request that waits in a drain or behind
+a restart shows in CONTROL's reset bit alone. The field is read-only, and no
+other register, port, timing or protocol changes with it.
+
+Release 1.1 reads 0 in bits 23:20, because its layout has no such field.
+Release 1.2 shows stop request N by ECO 1 on release 1.1's layout, and release
+1.3 and later have it in the RTL.
 
 A write of 1 to RELEASE bit N (data[3:0]) returns an out-of-service channel N to
 service. It is ignored for a channel in service.

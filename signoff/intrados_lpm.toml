@@ -113,6 +113,11 @@ fails = "bench:run/test=model_cases"
 patch = "tests/faults/stop_without_ack.patch"
 fails = "bench:run/test=model_cases"
 
+# Stop request bits of channels 1 and 2 swapped in STATUS
+[[fault]]
+patch = "tests/faults/swapped_stop_request.patch"
+fails = "bench:run/test=stop_storm"
+
 # The four-state simulation must see an output register without its reset
 [[fault]]
 name    = "write_flag_reset"

@@ -1016,4 +1016,193 @@ package lpm_ref_pkg;
     endfunction
   endclass
 
+  // -------------------------------------------------------------------------
+  // Channel states and STATUS
+  // -------------------------------------------------------------------------
+
+  localparam int CHANNELS = 4;
+
+  localparam bit [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam bit [7:0] ADDRESS_STATUS  = 8'h02;
+  localparam bit [7:0] ADDRESS_RELEASE = 8'h03;
+
+  // States of the channel table, as counted over the reads
+  localparam int STATE_RUNNING    = 0;
+  localparam int STATE_DRAIN_LOW  = 1;
+  localparam int STATE_DRAIN_HIGH = 2;
+  localparam int STATE_STOPPED    = 3;
+  localparam int STATE_IN_RESET   = 4;
+  localparam int STATE_WAITING    = 5;
+  localparam int STATE_OUT        = 6;
+  localparam int STATE_RESTARTING = 7;
+  localparam int STATES           = 8;
+
+  // Rows of the channel table as {stopped, in reset, out of service, running, stop request}
+  localparam bit [7:0][4:0] TABLE_ROWS = {5'b00010, 5'b00000, 5'b00001, 5'b10001,
+                                          5'b01001, 5'b01101, 5'b00101, 5'b10101};
+
+  // Ring accesses follow one another, so each write has taken effect before
+  // the next read is taken. The ports do not show the cycle at which stop_req
+  // changes, so a channel's stop request bit is predicted as 0 when no stop
+  // or reset has been requested since it last read 0, as 1 when it last read
+  // 1 and its stop bit has stayed set or it has stayed out of service since,
+  // and is left free otherwise.
+  class lpm_status_model;
+    int       errors;
+    int       error_limit;
+
+    // What the ring has written
+    bit [3:0] stop_bit;
+    bit [3:0] reset_asked;
+
+    // What the reads have shown
+    bit [3:0] asked;
+    bit [3:0] asked_since_read;
+    bit [3:0] last_high;
+    bit [3:0] may_fall;
+    bit [3:0] out_of_service;
+    bit [3:0] reset_seen;
+    bit [3:0] restarting;
+    bit [3:0] high_at_reset;
+
+    // Counts
+    int       read_count;
+    int       exact_count;
+    int       state_count [STATES];
+    int       out_reads;
+
+    function new();
+      errors      = 0;
+      error_limit = 30;
+      read_count  = 0;
+      exact_count = 0;
+      out_reads   = 0;
+      foreach (state_count[s])
+        state_count[s] = 0;
+      high_at_reset = '0;
+      clear();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("ERROR %0t STATUS %s", $time, message);
+    endfunction
+
+    function void clear();
+      stop_bit         = '0;
+      reset_asked      = '0;
+      asked            = '0;
+      asked_since_read = '0;
+      last_high        = '0;
+      may_fall         = '0;
+      out_of_service   = '0;
+      reset_seen       = '0;
+      restarting       = '0;
+    endfunction
+
+    function void chip_reset();
+      high_at_reset = last_high;
+      clear();
+    endfunction
+
+    // A fall is allowed while the stop bit is clear and the channel is not
+    // known to be out of service
+    function void note_fall_allowed();
+      may_fall |= ~stop_bit & ~out_of_service;
+    endfunction
+
+    // One answered ring access to this node
+    function void ring_access(bit write, bit [7:0] address, bit [31:0] data, bit [31:0] reply);
+      if (write && address == ADDRESS_CONTROL) begin
+        stop_bit          = data[3:0];
+        reset_asked      |= data[7:4];
+        asked            |= data[3:0] | data[7:4];
+        asked_since_read |= data[3:0] | data[7:4];
+        note_fall_allowed();
+      end else if (write && address == ADDRESS_RELEASE) begin
+        out_of_service &= ~data[3:0];
+        note_fall_allowed();
+      end else if (!write && address == ADDRESS_CONTROL) begin
+        reset_asked &= reply[7:4];
+      end else if (!write && address == ADDRESS_STATUS) begin
+        check_read(reply);
+      end
+    endfunction
+
+    function void check_read(bit [31:0] value);
+      read_count++;
+      note_fall_allowed();
+      if (value[31:24] != 0)
+        fail($sformatf("%h: STATUS[31:24] reads %h, not 0", value, value[31:24]));
+
+      for (int n = 0; n < CHANNELS; n++) begin
+        bit [4:0] row;
+        bit       legal;
+        bit       high;
+        int       state;
+        row  = {value[n], value[4 + n], value[8 + n], value[12 + n], value[20 + n]};
+        high = value[20 + n];
+
+        // Table of channel states
+        legal = 1'b0;
+        for (int r = 0; r < 8; r++)
+          legal |= (TABLE_ROWS[r] == row);
+        if (!legal)
+          fail($sformatf("%h: channel %0d reads stopped %b, in reset %b, out of service %b, running %b and stop request (STATUS[23:20]) %b, which is no state of the channel table",
+                         value, n, row[4], row[3], row[2], row[1], row[0]));
+
+        // Prediction from the requests and the last read
+        if (high && !asked[n])
+          fail($sformatf("%h: STATUS[23:20] shows channel %0d's stop request, but no stop or reset was requested since it last read 0",
+                         value, n));
+        if (!high && last_high[n] && !may_fall[n])
+          fail($sformatf("%h: STATUS[23:20] shows no stop request for channel %0d, but it read 1 before and since then its stop bit has stayed set or it has stayed out of service",
+                         value, n));
+        exact_count += int'(!asked[n] || (last_high[n] && !may_fall[n]) || row[4:1] != 0);
+
+        // State, for the counts
+        if (value[12 + n])
+          state = STATE_RUNNING;
+        else if (value[4 + n])
+          state = STATE_IN_RESET;
+        else if (value[n])
+          state = value[8 + n] ? STATE_OUT : STATE_STOPPED;
+        else if (value[8 + n] || (high && reset_seen[n]))
+          state = STATE_WAITING;
+        else if (high)
+          state = STATE_DRAIN_HIGH;
+        else if (!asked_since_read[n] && (last_high[n] || restarting[n]))
+          state = STATE_RESTARTING;
+        else
+          state = STATE_DRAIN_LOW;
+        state_count[state]++;
+        out_reads += int'(value[8 + n]);
+
+        // What the next read is judged against
+        reset_seen[n]       |= value[4 + n];
+        out_of_service[n]    = value[8 + n];
+        restarting[n]        = (state == STATE_RESTARTING);
+        asked_since_read[n]  = 1'b0;
+        if (high) begin
+          last_high[n] = 1'b1;
+          may_fall[n]  = 1'b0;
+        end else begin
+          last_high[n]  = 1'b0;
+          reset_seen[n] = 1'b0;
+          asked[n]      = stop_bit[n] | reset_asked[n];
+        end
+      end
+    endfunction
+
+    function void report();
+      $display("CHECKED STATUS reads %0d, stop request bits with one allowed value %0d, of channels out of service %0d",
+               read_count, exact_count, out_reads);
+      $display("CHECKED STATUS states: running %0d, draining before stop_req %0d, draining after %0d, stopped %0d, in reset %0d, waiting for stop_ack %0d, out of service %0d, restarting %0d",
+               state_count[STATE_RUNNING], state_count[STATE_DRAIN_LOW], state_count[STATE_DRAIN_HIGH],
+               state_count[STATE_STOPPED], state_count[STATE_IN_RESET], state_count[STATE_WAITING],
+               state_count[STATE_OUT], state_count[STATE_RESTARTING]);
+    endfunction
+  endclass
+
 endpackage

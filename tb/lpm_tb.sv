@@ -312,6 +312,9 @@ module lpm_tb;
   bit [31:0] control_shadow;
   longint    reset_request_cycle [4];
 
+  // Channel states that STATUS must show
+  lpm_status_model status_model;
+
   // Write commands each controller must see
   int        rldram_writes_done;
   bit [3:0]  write_count_exact;
@@ -781,9 +784,12 @@ module lpm_tb;
   int        ring_seen_resets [$];
   bit        ring_busy;
   int        chip_resets;
+  longint    ring_taken_cycle;
 
   always @(posedge clk_ring) begin
     ring_cycle++;
+    if (ring_in_valid)
+      ring_taken_cycle = core_cycle;
     if (!rst_n) begin
       if (ring_out_valid && $realtime > reset_fall_ns)
         fail("ring_out_valid high during rst_n");
@@ -846,6 +852,8 @@ module lpm_tb;
           fail($sformatf("ring answer %h to request at address %h, expected %h", packet, address, expected));
         if (resets_at_arrival != resets_at_send)
           fail($sformatf("ring answer %h after a chip reset that followed its request", packet));
+        else
+          status_model.ring_access(write, address, data, packet[31:0]);
       end else begin
         @(posedge clk_ring);
       end
@@ -1120,6 +1128,7 @@ module lpm_tb;
     reset_fall_ns = $realtime;
     rst_n = 1'b0;
     chip_resets++;
+    status_model.chip_reset();
     flush_pending();
     for (int n = 0; n < 4; n++)
       controllers[n].reset_controller();
@@ -1222,6 +1231,8 @@ module lpm_tb;
     $display("CHECKED depths %0d %0d %0d %0d %0d %0d, hit %0d miss %0d ecc %0d", depth_count[0], depth_count[1],
              depth_count[2], depth_count[3], depth_count[4], depth_count[5], status_count[0], status_count[1],
              status_count[2]);
+    status_model.report();
+    errors += status_model.errors;
     $display("ERRORS %0d", errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1313,7 +1324,8 @@ module lpm_tb;
   endtask
 
   task automatic run_stop_storm();
-    longint start_cycle;
+    longint    start_cycle;
+    bit [31:0] reply;
     make_mixed_prefixes(220, 6);
     set_controllers(8, 32, 10);
     start_up();
@@ -1330,6 +1342,8 @@ module lpm_tb;
     start_cycle = core_cycle;
     while (events < 420 && core_cycle - start_cycle < 38000) begin
       storm_event();
+      if (random.chance(60))
+        ring_read(REG_STATUS, reply);
       wait_cycles(random.range(0, 12));
     end
     storm_running = 1'b0;
@@ -1370,6 +1384,20 @@ module lpm_tb;
       fail($sformatf("ID reads %h after rst_n", reply));
     expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after rst_n");
     expect_register(REG_STATUS, 32'h0000_F000, "STATUS after rst_n");
+  endtask
+
+  // First access after a chip reset that met stop_req high
+  int status_after_reset_reads;
+
+  task automatic status_after_chip_reset();
+    bit [31:0] reply;
+    ring_read(REG_STATUS, reply);
+    if (reply[23:20] != 4'd0)
+      fail($sformatf("STATUS[23:20] reads %b right after a chip reset, expected 0000", reply[23:20]));
+    if (reply != 32'h0000_F000)
+      fail($sformatf("STATUS reads %h right after a chip reset, expected 0000f000", reply));
+    if (status_model.high_at_reset != 0)
+      status_after_reset_reads++;
   endtask
 
   // Controller clock stopped from the next fall of rst_n for a given time
@@ -1462,11 +1490,16 @@ module lpm_tb;
     end
     wait_quiet(4000, "after the resets with a stopped clock");
 
-    // Each channel reset alone in mid-traffic
+    // Each channel reset alone in mid-traffic, with STATUS read through it
     traffic_on = 1'b1;
     for (int n = 0; n < 4; n++) begin
+      longint start;
       wait_cycles(random.range(100, 300));
       request_reset(n);
+      start = core_cycle;
+      do
+        ring_read(REG_STATUS, reply);
+      while (!reply[12 + n] && core_cycle - start < 6000);
       wait_reset_done(n, 6000);
     end
 
@@ -1494,17 +1527,22 @@ module lpm_tb;
     events += 4;
     for (int n = 0; n < 4; n++)
       wait_reset_done(n, 6000);
+
+    // Another channel stopped through each of these chip resets
     for (int offset = 0; offset < 40; offset += 3) begin
       int channel;
       channel = offset % 4;
       traffic_on = 1'b1;
       wait_cycles(random.range(50, 150));
+      set_stop((channel + 2) % 4, 1'b1);
+      ring_read(REG_STATUS, reply);
       request_reset(channel);
       wait_cycles(offset);
       traffic_on = 1'b0;
       chip_reset(RST_MIN_NS);
       events++;
       repeat (4) @(posedge clk_ring);
+      status_after_chip_reset();
       expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after a chip reset during a channel reset");
       expect_every_channel_serves(32, "after a chip reset during a channel reset");
     end
@@ -1517,6 +1555,9 @@ module lpm_tb;
     repeat (4) @(posedge clk_ring);
     expect_every_channel_serves(48, "after back-to-back chip resets");
     expect_counters_zero(REG_LOST, "LOST");
+    $display("CHECKED STATUS first reads after a chip reset that met stop_req high %0d", status_after_reset_reads);
+    if (status_after_reset_reads == 0)
+      fail("no STATUS read followed a chip reset that met stop_req high");
     compare_memories();
   endtask
 
@@ -1768,6 +1809,87 @@ module lpm_tb;
         fail($sformatf("channel %0d served no lookup after RELEASE", n));
   endtask
 
+  // Channel 0 alone, with every thread waiting on a silent controller and
+  // dsp_fifo full, so a lookup waits in dispatch and stop_req stays low until
+  // the drain time-out resets the channel and raises it
+  int forced_low_reads;
+
+  task automatic full_timeout_round();
+    bit [31:0] reply;
+    bit [31:0] lost_count;
+    longint    taken;
+    int        lost;
+    traffic_on = 1'b0;
+    wait_quiet(8000, "before the time-out of a full channel");
+    for (int other = 1; other < 4; other++)
+      set_stop(other, 1'b1);
+    wait_status(32'h0000_000E, 32'h0000_000E, 2000, "channels 1 to 3 stopped");
+    controllers[0].holding = 1'b1;
+    for (int i = 0; i < THREADS + 12; i++)
+      push_lookup(channel_keys[random.below(channel_keys.size())]);
+    wait_cycles(2 * THREADS + 200);
+    request_reset(0);
+    taken = ring_taken_cycle;
+    ring_read(REG_STATUS, reply);
+    if (reply[20])
+      fail("STATUS[23:20] shows channel 0's stop request while a lookup waits in dispatch for its full dsp_fifo");
+    for (int other = 1; other < 4; other++)
+      set_stop(other, 1'b0);
+
+    // Read within the 16 cycles of the forced reset. Reads started 4,093 to
+    // 4,108 cycles after the node took the reset request land there.
+    while (core_cycle < taken + 4100)
+      @(posedge clk_core);
+    ring_read(REG_STATUS, reply);
+    if (!reply[4] || !reply[8])
+      fail($sformatf("STATUS %h: the read missed channel 0's forced reset", reply));
+    else if (!reply[20])
+      fail($sformatf("STATUS %h: STATUS[23:20] shows no stop request for channel 0 in the reset forced by the drain time-out",
+                     reply));
+    else
+      forced_low_reads++;
+    barred_now[0] = 1'b1;
+    write_count_exact[0] = 1'b0;
+    wait_status(32'h0000_0101, 32'h0000_0101, 2000, "channel 0 out of service");
+
+    // Every lookup of channel 0 is lost, the one in dispatch included
+    while (request_queue.size() > 0 || presenting)
+      @(posedge clk_core);
+    while (core_cycle - last_answer_cycle < 600)
+      @(posedge clk_core);
+    lost = 0;
+    for (int t = 0; t < 256; t++)
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP)
+        lost++;
+    ring_read(REG_LOST, lost_count);
+    if (lost_count != 32'(lost))
+      fail($sformatf("LOST0 reads %0d, but %0d lookups are unanswered after the time-out of a full channel", lost_count, lost));
+    if (lost < THREADS)
+      fail($sformatf("only %0d lookups were lost from a full channel", lost));
+    for (int t = 0; t < 256; t++) begin
+      if (pending[t].busy && pending[t].kind == KIND_LOOKUP) begin
+        release_tag(8'(t));
+        lost_declared++;
+      end
+    end
+    ring_write(REG_LOST, 32'd0);
+
+    // Controller reset, RELEASE, and channel 0 serves again
+    controllers[0].reset_controller();
+    controllers[0].holding = 1'b0;
+    restarts[0]++;
+    barred_now[0] = 1'b0;
+    ring_write(REG_RELEASE, 32'h0000_0001);
+    wait_status(32'h0000_1000, 32'h0000_1000, 4000, "channel 0 running after RELEASE");
+    answered_by_channel[0] = 0;
+    traffic_on = 1'b1;
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    wait_quiet(6000, "after the time-out of a full channel");
+    if (answered_by_channel[0] == 0)
+      fail("channel 0 served no lookup after RELEASE");
+  endtask
+
   task automatic run_mute();
     make_mixed_prefixes(160, 5);
     set_controllers(8, 24, 0);
@@ -1776,6 +1898,8 @@ module lpm_tb;
     response_timeout = 30000;
     mute_round(1, 2);
     mute_round(3, 0);
+    full_timeout_round();
+    $display("CHECKED STATUS reads in a reset forced while stop_req was low %0d", forced_low_reads);
     compare_memories();
   endtask
 
@@ -2932,6 +3056,7 @@ module lpm_tb;
     // rst_n may start low with no falling edge, and a register then resets
     // only at its own clock edges. Outputs are judged in reset once two edges
     // of the slowest clock have passed.
+    status_model = new();
     rst_n = 1'b0;
     reset_fall_ns = 3.0 + 2.0 * CLK_RING_PERIOD;
     req_valid = 1'b0;
@@ -2945,6 +3070,7 @@ module lpm_tb;
       seed = 1;
     if (!$value$plusargs("error_limit=%d", error_limit))
       error_limit = 30;
+    status_model.error_limit = error_limit;
     random = new(64'(seed) * 64'd7919 + 64'd17);
     ref_model = new(64'(seed));
     for (int n = 0; n < 4; n++)
@@ -3005,6 +3131,8 @@ module lpm_tb;
     read_armed = '0;
     mclk_held = '0;
     watch_drain = 1'b0;
+    status_after_reset_reads = 0;
+    forced_low_reads = 0;
     for (int t = 0; t < 256; t++) begin
       pending[t].busy = 1'b0;
       free_tags.push_back(8'(t));
@@ -3044,7 +3172,7 @@ module lpm_tb;
   initial begin
     #(2_000_000.0);
     fail("watchdog: the run did not finish within 2 ms");
-    $display("ERRORS %0d", errors);
+    $display("ERRORS %0d", errors + status_model.errors);
     $display("BENCH FAIL");
     $finish;
   end

@@ -392,6 +392,7 @@ module intrados_lpm
     .in_reset        (in_reset),
     .out_of_service  (out_of_service),
     .running         (run),
+    .stop_request    (stop_req),
     .occupancy       (occupancy),
     .lost_valid      (lost_valid),
     .lost_amount     (lost_amount),

@@ -26,6 +26,7 @@ module ring_node
   input  logic [CHANNELS-1:0]       in_reset,
   input  logic [CHANNELS-1:0]       out_of_service,
   input  logic [CHANNELS-1:0]       running,
+  input  logic [CHANNELS-1:0]       stop_request,
   input  logic [3:0]                occupancy,
   input  logic [CHANNELS-1:0]       lost_valid,
   input  logic [CHANNELS-1:0][8:0]  lost_amount,
@@ -226,7 +227,7 @@ module ring_node
     case (access_address)
       ADDR_ID:      selected = ID_VALUE;
       ADDR_CONTROL: selected = {23'd0, gating_enable, reset_request, stop_bit};
-      ADDR_STATUS:  selected = {12'd0, occupancy, running, out_of_service, in_reset, stopped};
+      ADDR_STATUS:  selected = {8'd0, stop_request, occupancy, running, out_of_service, in_reset, stopped};
       default:      selected = 32'd0;
     endcase
     for (int c = 0; c < CHANNELS; c++) begin

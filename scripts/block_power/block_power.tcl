@@ -32,7 +32,7 @@ proc run {log args} {
 # -- Arguments --------------------------------------------------------------
 
 set options {-work {} -top_netlist {} -channel_netlist {} -top_spef {} -channel_spef {} -sdc {}
-  -corners {typ slow fast} -fault none -reuse {} -jobs 3 -threads 3 -design designs/intrados_lpm.json}
+  -corners {typ slow fast} -fault none -reuse {} -jobs 3 -threads 3}
 if {[llength $argv] % 2} {
   stop "arguments come in pairs: $argv"
 }
@@ -88,10 +88,7 @@ foreach corner $corners {
 
 # -- Sources ----------------------------------------------------------------
 
-# An ECO passes the design file of its patched copy, so that its netlist
-# runs with its own bench and packages
-set design_path [dict get $options -design]
-set handle [open [need_file $design_path]]
+set handle [open [need_file designs/intrados_lpm.json]]
 set design [json::json2dict [read $handle]]
 close $handle
 
@@ -335,9 +332,6 @@ foreach corner $corners {
   puts [format "%-18s %s, %s" "SPEF $corner" [dict get $spef $corner top] [dict get $spef $corner channel]]
 }
 puts [format "%-18s %s" constraints $sdc]
-if {$design_path ne "designs/intrados_lpm.json"} {
-  puts [format "%-18s %s" "design file" $design_path]
-}
 puts [format "%-18s %s SRAM macros, their power taken off every figure: %s" excluded $macro_count $macro_names]
 puts [format "%-18s bench workload run on the netlists, %s lookups per clk_core cycle when sustained" activity \
   [dict get $workload lookups_per_cycle]]

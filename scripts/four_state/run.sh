@@ -6,12 +6,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-design=designs/intrados_lpm.json
-if [ "${1:-}" = "--design" ]; then
-  [ $# -ge 2 ] || { echo "usage: $0 [--design FILE] [OUT]"; exit 2; }
-  design=$2
-  shift 2
-fi
 out="${1:-build/four_state}"
 mkdir -p "$out"
 
@@ -25,8 +19,8 @@ command -v vvp >/dev/null || fail "vvp not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
 # RTL as the design file lists it
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
-  || fail "cannot read $design"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/intrados_lpm.json"))["files"]))') \
+  || fail "cannot read designs/intrados_lpm.json"
 
 # Kit models, read where they lie
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"

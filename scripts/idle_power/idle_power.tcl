@@ -33,7 +33,7 @@ proc run {log args} {
 # -- Arguments --------------------------------------------------------------
 
 set options {-level {} -work {} -db {} -netlist {} -spef {} -channel_netlist {} -channel_db {} -channel_spef {}
-  -flow_build build -design designs/intrados_lpm.json}
+  -flow_build build}
 if {[llength $argv] % 2} {
   stop "arguments come in pairs: $argv"
 }
@@ -83,10 +83,7 @@ file mkdir $work
 
 # -- Sources ----------------------------------------------------------------
 
-# An ECO passes the design file of its patched copy, so that its netlist
-# runs with its own bench and RTL
-set design_path [dict get $options -design]
-set handle [open [need_file $design_path]]
+set handle [open [need_file designs/intrados_lpm.json]]
 set design [json::json2dict [read $handle]]
 close $handle
 
@@ -106,7 +103,7 @@ foreach path [dict get $design files] {
     set text [read $handle]
     close $handle
     if {![regexp -line {^\s*package\s} $text]} continue
-  } elseif {[string match $root/*rtl/channel/* $path]} {
+  } elseif {[string match $root/rtl/channel/* $path]} {
     continue
   }
   lappend design_files $path
@@ -294,9 +291,6 @@ foreach {session_level session_db session_spef session_scopes} $sessions {
 
 puts "Idle power of $level, standard cells at the typical corner"
 puts [format "%-18s %s" "simulated netlist" [join [expr {$top_level ? [list $netlist $channel_netlist] : [list $netlist]}] ", "]]
-if {$design_path ne "designs/intrados_lpm.json"} {
-  puts [format "%-18s %s" "design file" $design_path]
-}
 foreach {session_level session_db session_spef session_scopes} $sessions {
   lassign [dict get $results $session_level] parasitics excluded
   puts [format "%-18s %s" "$session_level" $session_db]

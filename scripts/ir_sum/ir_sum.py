@@ -7,7 +7,6 @@
 import argparse
 import json
 import math
-import re
 import sys
 
 # The partition and the top drops add (Intrados-LPM Specification, section 11)
@@ -15,7 +14,7 @@ SUM_LIMIT_PCT = 3.0
 LEVELS = ("lpm_channel", "intrados_lpm")
 
 
-def level_drop(level, path, name):
+def level_drop(level, path):
     """Returns the level's ir_drop_pct and a note, or raises ValueError."""
     try:
         with open(path) as handle:
@@ -23,11 +22,8 @@ def level_drop(level, path, name):
     except (OSError, json.JSONDecodeError) as error:
         raise ValueError(f"cannot read {path}: {error}")
 
-    if report.get("name") != name:
-        raise ValueError(f"{path} is the report of {report.get('name')!r}, not {name}")
-    # An ECO's own configuration must still sign off this level's design
-    if name != level and report.get("top") != level:
-        raise ValueError(f"{path} signs off {report.get('top')!r}, not {level}")
+    if report.get("name") != level:
+        raise ValueError(f"{path} is the report of {report.get('name')!r}, not {level}")
 
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
@@ -57,16 +53,7 @@ def main():
     for level in LEVELS:
         parser.add_argument(f"--{level}", metavar="REPORT",
                             help=f"report.json of {level} (default REPORTS/{level}/report.json)")
-    parser.add_argument("--name", action="append", default=[], metavar="LEVEL=NAME",
-                        help="the level's report comes from the ECO configuration NAME (LEVEL_ecoN)")
     arguments = parser.parse_args()
-
-    names = {level: level for level in LEVELS}
-    for entry in arguments.name:
-        level, _, name = entry.partition("=")
-        if level not in LEVELS or not re.fullmatch(rf"{level}_eco\d+", name):
-            parser.error(f"--name {entry}: expected LEVEL=LEVEL_ecoN with LEVEL one of {', '.join(LEVELS)}")
-        names[level] = name
 
     total = 0.0
     failures = []
@@ -75,7 +62,7 @@ def main():
     for level in LEVELS:
         path = getattr(arguments, level) or f"{arguments.reports}/{level}/report.json"
         try:
-            drop, note = level_drop(level, path, names[level])
+            drop, note = level_drop(level, path)
         except ValueError as error:
             failures.append(str(error))
             print(f"{level:<14} {'missing':>12}   {path}")

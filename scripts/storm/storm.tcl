@@ -34,8 +34,7 @@ proc run {log args} {
 
 # -- Arguments --------------------------------------------------------------
 
-set options {-work {} -top_netlist {} -channel_netlist {} -seeds {1 2} -fault none -jobs 3 -timeout 7200
-  -design designs/intrados_lpm.json}
+set options {-work {} -top_netlist {} -channel_netlist {} -seeds {1 2} -fault none -jobs 3 -timeout 7200}
 if {[llength $argv] % 2} {
   stop "arguments come in pairs: $argv"
 }
@@ -76,10 +75,7 @@ foreach variable {PDK_ROOT} {
 
 # -- Sources ----------------------------------------------------------------
 
-# An ECO passes the design file of its patched copy, so that its netlist
-# runs with its own bench and packages
-set design_path [dict get $options -design]
-set handle [open [need_file $design_path]]
+set handle [open [need_file designs/intrados_lpm.json]]
 set design [json::json2dict [read $handle]]
 close $handle
 
@@ -244,11 +240,8 @@ foreach seed [dict get $options -seeds] {
 puts "Stop, restart and reset storm"
 if {$netlists} {
   puts [format "%-14s %s" netlists "$top_netlist, 4 x $channel_netlist"]
-  if {$design_path ne "designs/intrados_lpm.json"} {
-    puts [format "%-14s %s" bench "packages and bench of $design_path"]
-  }
 } else {
-  puts [format "%-14s %s" design "RTL of $design_path"]
+  puts [format "%-14s %s" design "RTL of designs/intrados_lpm.json"]
 }
 puts [format "%-14s %s" simulator "Verilator, kit cell models, kit SRAM models in their functional form"]
 puts [format "%-14s %s" delays "none: no SDF, gates and wires in zero time, flip-flop outputs change after every clock edge of the same instant"]

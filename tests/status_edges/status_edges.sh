@@ -22,7 +22,7 @@ done
 
 # Options name paths from the caller's folder, defaults from the checkout
 cd "$(dirname "$0")/../.."
-rtl=${rtl:-build/intrados_lpm_eco1/src/rtl}
+rtl=${rtl:-rtl}
 work=${work:-build/status_edges}
 
 fail() {
@@ -37,7 +37,7 @@ sources=(
   "$rtl/common/lpm_sync.sv"
   "$rtl/common/lpm_reset_sync.sv"
   "$rtl/top/ring_node.sv"
-  tests/eco1/status_edges_tb.sv
+  tests/status_edges/status_edges_tb.sv
 )
 for source in "${sources[@]}"; do
   [ -f "$source" ] || fail "missing $source"

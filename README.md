@@ -44,13 +44,15 @@ frozen check against release 1.1's final database at the third; `signoff run --r
 passed at all three, and every project check that `make signoff` runs passed on both tops
 (`runs/release_1.2.rst`). The channel of release 1.2 is release 1.1's.
 
-Both releases build from this checkout. `make flow-channel flow-top` builds release 1.1's
-layouts, and `make eco1` then builds the ECO'd top of release 1.2 from the top's final
-database; `make signoff` does both and judges all three configurations. The release run of
-1.2 built commit `e969d7e`; the tag `v1.2` is on the commit of its record, which changes the
-records and docs alone. The tag `v1.1` builds release 1.1 alone.
-The RTL freeze stands at commit `b8f000e`, in which `dispatch` loads a channel's output register
-only while it is empty (review row R58); the channel's RTL is unchanged since `59825c6`.
+**Release 1.3 is under way on this branch and is not signed off.** Its RTL holds ECO 1's
+field (`rtl/top/ring_node.sv`), and both levels are laid out again with the changes of the
+Intrados-LPM Release 1.3 Plan (`doc/release13.rst`): margin on the paths across the channel
+pins, shift-mode hold at the channel pins met by the stated clock arrivals instead of delay
+cells, and spare registers in every spare group. Until release 1.3 passes, release 1.2 stays
+the signed-off release. Release 1.2 builds from a checkout of the tag `v1.2` by `make signoff`,
+and release 1.1 from a checkout of `v1.1` the same way. The RTL freeze of `b8f000e` was lifted
+for ECO 1's field alone (review rows R63 to R71); the channel's RTL is unchanged since
+`59825c6`.
 
 ## Targets and measured results
 
@@ -138,9 +140,9 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 | `make model` | the Murphi model of the stop protocol, outside CI |
 | `make lpm_channel-STAGE`, `make intrados_lpm-STAGE` | one stage (synth, floorplan, scan, pdn, place, cts, groute, route, eco, final, gds) |
 | `make flow-channel`, `make flow-top` | a level to GDS, each level's stages at its pinned thread count (`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6); the route stage stops while the global route overflows |
-| `make eco1`, `make eco1-bench` | release 1.2: the patched sources, their synthesis and the ECO stage on the released top to GDS; the patched bench (in CI) |
-| `make eco1-checks`, `make eco1-status-edges`, `make eco1-status-edges-fails` | the project's checks on the ECO'd top (flat timing, clock insertion, IR sum, scan shift and enable, four-state, storm, block and idle power, views and their read-back check); the unit bench of STATUS reads at `stop_req`'s edges, and its failing cases (both in CI) |
-| `make signoff` | release 1.1's levels to GDS, then ECO 1; `signoff run` at the channel, the top and the ECO'd top, and the project's own checks on both tops; fails while any of them fails |
+| `make status-edges`, `make status-edges-fails` | the unit bench of `ring_node` that takes STATUS reads at both edges of each channel's `stop_req`, and its failing cases on copies of the RTL with the field one cycle late and with the bits of channels 1 and 2 swapped (both in CI) |
+| `make stop-control`, `make stop-control-fails` | the unit bench of the top's stop control (`clock_reset_ctrl`, `ring_node` and four `chan_ctrl`) that withdraws a stop at every cycle offset before, at and after `stop_req` rises, and its failing cases (both in CI) |
+| `make signoff` | both levels to GDS; `signoff run` at the channel and the top, and the project's own checks; fails while any of them fails |
 
 Stages save a database each under `build/LEVEL/` and rerun when the content of their inputs
 changes. `build/` is not committed.
