@@ -14,6 +14,24 @@ create_clock -name clk_scan -period 50.0 [get_ports {clk_scan clk_core}]
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The top brings clk_scan to the clk_core pin through its clk_core tree and
+# to the clk_scan pin by a shorter feed, so the clk_core pin sees each edge
+# later by the lag below (ns). Flat timing measures it at every channel and
+# fails a channel more than 0.25 ns off. The session's corner comes from
+# sign-off's role or from the flow's corner variables.
+set core_pin_lag {slow 1.10 typ 0.65 fast 0.45}
+set lag_corner ""
+foreach variable {SIGNOFF_ROLE VIEWS_CORNER VIEW_CORNER} {
+  if {[info exists ::env($variable)] && [dict exists $core_pin_lag $::env($variable)]} {
+    set lag_corner $::env($variable)
+    break
+  }
+}
+if {$lag_corner eq ""} {
+  error "lpm_channel shift constraints: no corner is named for the clk_core pin's lag"
+}
+set_clock_latency -source [dict get $core_pin_lag $lag_corner] [get_ports clk_core]
+
 # -- Mode -------------------------------------------------------------------
 
 # The root multiplexer passes clk_scan, every reset is held inactive and

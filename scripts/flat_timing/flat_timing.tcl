@@ -71,6 +71,179 @@ puts ""
 report_tns -max -digits 3
 report_tns -min -digits 3
 
+# -- Boundary paths ---------------------------------------------------------
+
+# The worst clk_core setup path into and out of each channel must keep the
+# boundary margin at the slow corner. The fast corner reports them alone.
+if {$::env(FLAT_MODE) eq "func"} {
+  source scripts/flat_timing/boundary.tcl
+  set boundary_margin [dict get {slow 0.150 fast none} $::env(FLAT_CORNER)]
+
+  set judged [expr {$boundary_margin eq "none" ? "not judged at this corner" : "$boundary_margin ns"}]
+  set table {}
+  lappend table "Boundary paths of clk_core, setup, margin $judged"
+  lappend table [format "%-11s %-16s %10s %12s   %-44s %s" Channel Direction "Slack (ns)" "Through pins" \
+                   Startpoint Endpoint]
+  lappend table [string repeat - 140]
+  set boundary_paths {}
+  foreach channel $channels {
+    foreach {source sink direction} [list top $channel input $channel top output] {
+      set crossing [expr {$source eq "top" ? "top to channel" : "channel to top"}]
+      set found [worst_boundary_path $source $sink]
+      set through [worst_through_pins $channel $direction $source $sink]
+      if {![llength $found]} {
+        lappend table [format "%-11s %-16s %10s" $channel $crossing none]
+        lappend failures "boundary $channel $crossing: no clk_core path, so the margin cannot be judged"
+        continue
+      }
+      lassign $found slack start end
+      set through_slack none
+      if {[llength $through]} {
+        set through_slack [format %.3f [lindex $through 0]]
+      }
+      lappend table [format "%-11s %-16s %10.3f %12s   %-44s %s" $channel $crossing $slack $through_slack \
+                       $start $end]
+      lappend boundary_paths [list $start $end]
+
+      # Both searches must end on the same slack
+      if {![llength $through] || abs([lindex $through 0] - $slack) > 0.0005} {
+        lappend failures "boundary $channel $crossing: [format %.3f $slack] ns from $start to $end,\
+                          but $through_slack ns through the channel pins [lrange $through 1 2]"
+      }
+      if {$boundary_margin ne "none" && $slack < $boundary_margin} {
+        lappend failures "boundary $channel $crossing: setup slack [format %.3f $slack] ns under\
+                          $boundary_margin ns, $start to $end"
+      }
+    }
+  }
+  puts ""
+  puts [join $table "\n"]
+
+  set boundary_report $reports/boundary_paths.rpt
+  set handle [open $boundary_report w]
+  puts $handle [join $table "\n"]
+  puts $handle ""
+  close $handle
+  foreach path $boundary_paths {
+    lassign $path start end
+    report_checks -from [[get_pins $start] instance] -to [get_pins $end] -path_delay max \
+      -fields {slew capacitance fanout} -digits 3 -format full_clock_expanded >> $boundary_report
+  }
+  puts "boundary paths: $boundary_report"
+}
+
+# -- Clock arrival at the channel pins --------------------------------------
+
+# In shift the top brings clk_scan to each channel's clk_core pin through
+# its gated clk_core tree and to the clk_scan pin directly. The channel's
+# shift SDC states how much later the first arrives, per corner. A pin's
+# arrival is the mean over the leaf inputs that its net reaches in the
+# channel, each midway between early and late on the rising edge.
+proc channel_pin_arrival {channel port} {
+  set arrivals {}
+  set connected [[get_pins $channel/$port] connected_pin_iterator]
+  while {[$connected has_next]} {
+    set pin [$connected next]
+    set name [get_full_name $pin]
+    if {![$pin is_leaf] || ![$pin is_load] || [level_of $name] ne $channel} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+      error "$name has no clk_scan arrival"
+    }
+    lappend arrivals $name [expr {($early + $late) / 2}]
+  }
+  $connected finish
+  if {![llength $arrivals]} {
+    error "$channel/$port reaches no leaf input in the channel"
+  }
+  return $arrivals
+}
+
+if {$::env(FLAT_MODE) eq "shift"} {
+  set corner $::env(FLAT_CORNER)
+  set lag_sdc [setting FLAT_CHANNEL_SHIFT_SDC constraints/lpm_channel.shift.sdc]
+  set lag_tolerance 0.25
+
+  # Only the form set core_pin_lag {slow N typ N fast N} is read. Any other
+  # line that sets core_pin_lag fails the session.
+  set form {^\s*set\s+core_pin_lag\s+\{\s*slow\s+(N)\s+typ\s+(N)\s+fast\s+(N)\s*\}\s*$}
+  set form [string map {N {-?[0-9]+(?:\.[0-9]+)?}} $form]
+  set stated none
+  if {![file readable $lag_sdc]} {
+    lappend failures "missing file $lag_sdc, so core_pin_lag is not known"
+  } else {
+    set handle [open $lag_sdc]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set found {}
+    set unread {}
+    foreach line $lines {
+      if {![regexp {^\s*set\s+core_pin_lag\M} $line]} continue
+      if {[regexp $form $line -> slow typ fast]} {
+        lappend found [dict create slow $slow typ $typ fast $fast]
+      } else {
+        lappend unread [string trim $line]
+      }
+    }
+    if {[llength $unread]} {
+      lappend failures "$lag_sdc: cannot read '[lindex $unread 0]',\
+                        expected set core_pin_lag {slow N typ N fast N}"
+    } elseif {[llength $found] > 1} {
+      lappend failures "$lag_sdc sets core_pin_lag [llength $found] times"
+    } elseif {![llength $found]} {
+      lappend failures "$lag_sdc has no core_pin_lag line (set core_pin_lag {slow N typ N fast N}),\
+                        so the clk_scan arrival at the channel pins cannot be judged"
+    } else {
+      set stated [dict get [lindex $found 0] $corner]
+    }
+  }
+
+  set table {}
+  lappend table "clk_scan arrival at the channel pins (ns), $corner corner, tolerance $lag_tolerance ns"
+  lappend table [format "%-11s %14s %14s %12s %12s" Channel "clk_core pin" "clk_scan pin" "Lag" "Stated"]
+  lappend table [string repeat - 67]
+  set leaves {}
+  foreach channel $channels {
+    set means {}
+    foreach port {clk_core clk_scan} {
+      if {[catch {channel_pin_arrival $channel $port} arrivals]} {
+        lappend failures $arrivals
+        break
+      }
+      set sum 0.0
+      foreach {name arrival} $arrivals {
+        set sum [expr {$sum + $arrival}]
+        lappend leaves [format "%-11s %-9s %8.3f   %s" $channel $port $arrival $name]
+      }
+      lappend means [expr {$sum / ([llength $arrivals] / 2)}]
+    }
+    if {[llength $means] != 2} {
+      lappend table [format "%-11s %14s" $channel none]
+      continue
+    }
+    lassign $means core scan
+    set lag [expr {$core - $scan}]
+    lappend table [format "%-11s %14.3f %14.3f %12.3f %12s" $channel $core $scan $lag $stated]
+    if {$stated ne "none" && abs($lag - $stated) > $lag_tolerance} {
+      lappend failures "$channel: clk_scan reaches the clk_core pin [format %.3f $lag] ns after the clk_scan\
+                        pin, $lag_sdc states $stated ns at $corner (more than $lag_tolerance ns apart)"
+    }
+  }
+  puts ""
+  puts [join $table "\n"]
+
+  set arrival_report $reports/shift_arrival.rpt
+  set handle [open $arrival_report w]
+  puts $handle [join $table "\n"]
+  puts $handle ""
+  puts $handle "Leaf inputs, midway between early and late arrival (ns)"
+  puts $handle [join $leaves "\n"]
+  close $handle
+  puts "clk_scan arrival: $arrival_report"
+}
+
 # -- Worst paths --------------------------------------------------------------
 
 set fields {slew capacitance fanout}

@@ -12,22 +12,24 @@ threads=2
 
 usage() {
   echo "usage: $0 [--out DIR] [--views DIR] [--top-netlist FILE] [--channel-netlist FILE]"
-  echo "          [--spef top|channel|u_channelN=FILE]... [--modes LIST] [--corners LIST] [--threads N]"
+  echo "          [--spef top|channel|u_channelN=FILE]... [--channel-shift-sdc FILE]"
+  echo "          [--modes LIST] [--corners LIST] [--threads N]"
   exit 2
 }
 
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage
   case "$1" in
-    --out)             out=$2 ;;
-    --views)           export FLAT_VIEWS=$2 ;;
-    --top-netlist)     export FLAT_TOP_NETLIST=$2 ;;
-    --channel-netlist) export FLAT_CHANNEL_NETLIST=$2 ;;
-    --spef)            export "FLAT_SPEF_${2%%=*}=${2#*=}" ;;
-    --modes)           modes=$2 ;;
-    --corners)         corners=$2 ;;
-    --threads)         threads=$2 ;;
-    *)                 usage ;;
+    --out)               out=$2 ;;
+    --views)             export FLAT_VIEWS=$2 ;;
+    --top-netlist)       export FLAT_TOP_NETLIST=$2 ;;
+    --channel-netlist)   export FLAT_CHANNEL_NETLIST=$2 ;;
+    --spef)              export "FLAT_SPEF_${2%%=*}=${2#*=}" ;;
+    --channel-shift-sdc) export FLAT_CHANNEL_SHIFT_SDC=$2 ;;
+    --modes)             modes=$2 ;;
+    --corners)           corners=$2 ;;
+    --threads)           threads=$2 ;;
+    *)                   usage ;;
   esac
   shift 2
 done
