@@ -7,30 +7,16 @@ source /opt/signoff/sdc.tcl
 
 # -- Clocks -----------------------------------------------------------------
 
-# In shift the top feeds clk_scan through its gated clk_core tree, so the
-# clk_core pin carries the same clock as the clk_scan pin.
-create_clock -name clk_scan -period 50.0 [get_ports {clk_scan clk_core}]
+# In shift the top brings clk_scan to the clk_core pin through its gated
+# clk_core tree and to the clk_scan pin by a feed of its own, so the two
+# pins see the same clock at different times. The clk_core pin's copy is a
+# clock of its own with the same waveform, and the ports of the clk_core
+# side count from the mean of that side's registers.
+create_clock -name clk_scan      -period 50.0 [get_ports clk_scan]
+create_clock -name clk_scan_core -period 50.0 [get_ports clk_core]
 
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
-
-# The top brings clk_scan to the clk_core pin through its clk_core tree and
-# to the clk_scan pin by a shorter feed, so the clk_core pin sees each edge
-# later by the lag below (ns). Flat timing measures it at every channel and
-# fails a channel more than 0.25 ns off. The session's corner comes from
-# sign-off's role or from the flow's corner variables.
-set core_pin_lag {slow 1.10 typ 0.65 fast 0.45}
-set lag_corner ""
-foreach variable {SIGNOFF_ROLE VIEWS_CORNER VIEW_CORNER} {
-  if {[info exists ::env($variable)] && [dict exists $core_pin_lag $::env($variable)]} {
-    set lag_corner $::env($variable)
-    break
-  }
-}
-if {$lag_corner eq ""} {
-  error "lpm_channel shift constraints: no corner is named for the clk_core pin's lag"
-}
-set_clock_latency -source [dict get $core_pin_lag $lag_corner] [get_ports clk_core]
 
 # -- Mode -------------------------------------------------------------------
 
@@ -49,16 +35,30 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# -- Ports, clk_scan_core ---------------------------------------------------
+
+# 30 % of the clk_scan period each way
+set core_arrival [at_mean_arrival clk_scan_core]
+set core_inputs  [get_ports {dsp_valid dsp_data[*] res_ready stop_req scan_in[3]}]
+set core_outputs [get_ports {dsp_ready res_valid res_data[*] stop_ack scan_out[3]}]
+
+set_input_delay  {*}$core_arrival -max 15.0 $core_inputs
+set_input_delay  {*}$core_arrival -min 0.0  $core_inputs
+set_output_delay {*}$core_arrival -max 15.0 $core_outputs
+set_output_delay {*}$core_arrival -min 0.0  $core_outputs
+
 # -- Ports, clk_scan --------------------------------------------------------
 
 set scan_arrival [at_mean_arrival clk_scan]
-set data_inputs  [get_ports {mclk dsp_valid dsp_data[*] res_ready stop_req scan_in[*]
-                             mc_cmd_ready mc_rd_valid mc_rd_tag[*] mc_rd_data[*]}]
+set scan_inputs  [get_ports {mclk scan_in[0] scan_in[1] scan_in[2] mc_cmd_ready mc_rd_valid mc_rd_tag[*]
+                             mc_rd_data[*]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] mc_cmd_valid mc_cmd_write mc_cmd_addr[*]
+                             mc_cmd_tag[*] mc_cmd_wdata[*]}]
 
-set_input_delay  {*}$scan_arrival -max 15.0 $data_inputs
-set_input_delay  {*}$scan_arrival -min 0.0  $data_inputs
-set_output_delay {*}$scan_arrival -max 15.0 [all_outputs]
-set_output_delay {*}$scan_arrival -min 0.0  [all_outputs]
+set_input_delay  {*}$scan_arrival -max 15.0 $scan_inputs
+set_input_delay  {*}$scan_arrival -min 0.0  $scan_inputs
+set_output_delay {*}$scan_arrival -max 15.0 $scan_outputs
+set_output_delay {*}$scan_arrival -min 0.0  $scan_outputs
 
 # -- Asynchronous reset -----------------------------------------------------
 

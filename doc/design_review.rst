@@ -18,7 +18,9 @@ with a failing case were kept, and the plan was then fixed. A second reading of
 the fixed plan found five more cases (R15 to R19), writing the specification
 found R20 to R26, and the Murphi model of the stop protocol found R27 to R31.
 Later work that changes the architecture is reviewed the same way, and the
-review of ECO 1 found R63 to R71, and its layouts and bench R72 to R74.
+review of ECO 1 found R63 to R71, and its layouts and bench R72 to R74. The
+review of the release 1.3 plan (Intrados-LPM Release 1.3 Plan) found R75 to
+R83, and the stop-control unit bench R84.
 
 A finding is serious when its case gives a wrong, lost or repeated result, a
 hang, or a missed limit. It is moderate when the case breaks a budget or a test
@@ -1221,7 +1223,130 @@ following table.
        channel 0's stop request was already 1, so the round does not
        withdraw a stop before ``stop_req`` rises.
      - low
-     - None yet: no directed round is known to withdraw a stop before
-       ``stop_req`` rises. The round stays as it is in the released bench.
-     - Open (ECO 1 record).
+     - The round stays as it is in the locked bench. A unit bench of the
+       top's stop control (``clock_reset_ctrl``, ``ring_node`` and four
+       ``chan_ctrl``) withdraws a stop at every offset from 40 cycles before
+       ``stop_req`` would rise to 16 after it, and its failing cases (a rise
+       that wins over a withdrawal in the same cycle, and the stop_req that
+       drops before ``stop_ack`` of R27) fail it. A top-level round could
+       withdraw in time only with the channel's output register held full
+       for a whole ring write, which was not tried.
+     - ``make stop-control``, ``make stop-control-fails`` (in CI).
+
+
+8 Review of the release 1.3 plan
+================================
+
+The plan of release 1.3 was reviewed against the requirements, the
+architecture and the first trial layout of the channel (run 19 as it stood
+at global route), and its budgets were computed again. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R75
+     - The channel's shift SDCs looked up the lag for a corner named
+       ``typ``, and sign-off names its typical corner ``typical``, so the
+       shift SDC stopped with an error in sign-off's typical session, in the
+       full run and under ``--early``.
+     - serious
+     - The lag is gone (R76). The shift SDCs read no corner name.
+     - ``signoff run signoff/lpm_channel.toml --early`` (sdc 22 of 22) and
+       the channel's sign-off of run 19.
+   * - R76
+     - Clocking the ``res_data`` and ``stop_ack`` registers later by cells
+       ahead of their clock pins, to make up their shift hold, put 26 of
+       the 32 ``res_data`` registers 0.50 to 0.81 ns after the ``clk_core``
+       mean at global route (sign-off allows 0.5 ns) and would have raised
+       the block's ``clk_core`` insertion to about 3.19 ns against 2.7 and
+       its skew to about 1.0 ns against 0.6.
+     - serious
+     - No register's clock is moved. The shift SDC times the ``clk_core``
+       pin as a clock of its own, ``clk_scan_core``, with ``clk_scan``'s
+       waveform, so the ports of the ``clk_core`` side count from that
+       side's own mean. Sign-off's clock limits get an entry for it with
+       ``clk_scan``'s period and uncertainty, and ``related_clocks`` names
+       the two as one source.
+     - The channel's sign-off of run 19 (port skew, slack and clocks),
+       ``make clock-insertion``.
+   * - R77
+     - Moving the registers alone left their logic behind: ``res_empty``
+       stood 28 um from its pin but drove 543 um back to its NAND, and the
+       path from its clock to ``res_valid`` grew from 1.361 to 2.132 ns.
+       ``dsp_full`` moved 500 um from the NOR that drives its D input.
+     - moderate
+     - The move takes the logic cells on the way from each register to its
+       pin along, up to three of them, and no other logic (run 19's final
+       script). The run record gives the boundary paths from flat timing.
+     - Flat timing's boundary table on run 19.
+   * - R78
+     - The spare registers do not serve ECO 1 as stated. Groups 0 to 3 near
+       the ring node take an asynchronous reset, while ECO 1's new registers
+       have none, so connecting D and Q alone fails equivalence; groups 0
+       to 2 have no tie-high cell, and their multiplexers are taken by
+       ECO 1's gates.
+     - moderate
+     - Every group holds a tie-high cell, and the specification says that
+       an ECO may tie a spare register's reset to it by metal. The run
+       record maps ECO 1 onto the routed top's spares with the gated clock
+       and states each distance.
+     - Run 19 record (ECO 1 on the spares).
+   * - R79
+     - The hand-off boundary shift SDC could not be read on its own, since
+       it looked for a corner variable, and it stated run 18's ``clk_scan``
+       insertion, which the lag moved by 0.3 to 0.5 ns.
+     - moderate
+     - The lag is gone (R76). The boundary SDC states each shift clock's
+       insertion from run 19's final channel.
+     - ``make views-check`` on run 19.
+   * - R80
+     - The flat check compared the lag at the first cells inside the
+       channel with the SDC's lag at the pin, which differ by the SDC's
+       driving cell (1.279 against 1.10 ns at slow), and no session
+       measured the typical value.
+     - low
+     - The lag and its check are gone (R76). Flat timing reports the two
+       pins' arrivals in shift for the record and judges them through the
+       hold checks alone.
+     - ``make flat-timing`` on run 19.
+   * - R81
+     - Moving ``stop_ack`` put it 690 um from the first stage of its
+       synchronizer, whose settling time fell from 6.244 to 5.792 ns, and
+       moved ``stop_seen`` 599 um from its crossing.
+     - low
+     - Synchronizer stages are left out of the move.
+     - Run 19's placement log and the crossings check of its sign-off.
+   * - R82
+     - The clock-tree stage added its shift-hold cells after its own hold
+       repair, and ended at -0.393 ns of func hold.
+     - low
+     - No cell goes ahead of a clock pin any more (R76), and the remaining
+       shift-hold cells sit behind port buffers, where they only add hold.
+     - Run 19's clock-tree log.
+   * - R83
+     - Several figures of the plan disagreed with the records: release 1.2
+       had 166 shift-hold cells on 37 ports, not 82; the channel's input
+       budget for ``res_ready`` is 2.4 ns, not 1.5; a spare register is
+       63.5 um2, so the registers add about 5,400 and 4,660 um2; and the
+       ``res_data`` paths into the top end on the same gate enables as
+       ``res_valid``.
+     - low
+     - The plan gives the records' figures.
+     - Intrados-LPM Release 1.3 Plan.
+   * - R84
+     - The stop-control unit bench found that the sequencer acts on a
+       stored stop bit one ``clk_core`` edge after the write takes effect,
+       where the specification said "from that edge" and "at that edge".
+       Nothing at the ports shows the difference.
+     - low
+     - The specification, section 9.2 and 9.3, and the interface, section
+       6.2, say that the next edge is meant. The RTL is unchanged.
+     - ``make stop-control``.
 

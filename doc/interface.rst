@@ -367,6 +367,11 @@ RELEASE 1                          out of service                   Back in serv
 RELEASE 1                          in service                       No effect.
 =================================  ===============================  ==============================================
 
+The channel sequencer acts on the stored bits one ``clk_core`` edge after the
+write takes effect, so "at that edge" in the table means that next edge. The
+ports can't show the difference, because ``dispatch`` chooses a channel freely
+and ``stop_req`` waits for the channel's output register to empty.
+
 A read of STATUS shows the state at the edge where the request is seen.
 
 

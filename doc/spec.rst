@@ -481,14 +481,13 @@ Each root starts with a test multiplexer (``lpm_clock_mux``), which selects
 
 In shift mode ``clk_scan`` reaches the channel's ``mclk`` root across the
 channel, through a run of size-16 buffers from its pin among the pins to the
-top, about 1.0 ns after ``mclk`` reaches it in func mode. The mean arrival that
-the shift-mode port budgets count from follows the ``mclk`` side, and the
-channel's ``clk_core`` registers stand about 1.6 ns before it, over the limit of
-1.5 ns. The ``clk_core`` side can't be made later, because the top's
-``clk_core`` insertion budget of 2.7 ns includes it, and a root next to the
-``clk_scan`` pin put 0.5 ns on ``mclk`` and crowded the route over
-``u_ctx_next``. The ``clk_core`` side's outputs carry delay cells for
-shift-mode hold, counted from a shift-mode timing session.
+top, and the channel's ``clk_core`` side through the top's gated ``clk_core``
+tree. The two sides therefore see clk_scan at different times, and each
+side's ports face registers of the top on the same tree as their own. The
+channel's shift SDC times the ``clk_core`` pin as a clock of its own,
+``clk_scan_core``, with clk_scan's waveform, and the ports of each side count
+from the mean arrival of that side's registers. No delay cell serves shift
+hold in a func path across a channel pin.
 
 A register on the ungated branch that meets a port, such as the one that samples
 ``req_valid``, is balanced to the gated tree's insertion. Port registers must sit
@@ -560,6 +559,12 @@ that shows the FIFO's write side. CONTROL[8] reaches only the top's gate, since
 the channel has no port for it. A channel's gate therefore closes when the
 channel is idle, whatever the value of CONTROL[8].
 
+At the top every inferred gate stands in the rows below the root of the
+``clk_core`` column tree, far from the logic that computes its enable. Each
+enable whose driver lies more than 60 um away is therefore driven from
+beside the gate: by the driver itself where it loads nothing else and is not
+a register, and otherwise through a ``sg13g2_buf_4`` placed there.
+
 7.4 Modes and scan
 ------------------
 
@@ -592,14 +597,16 @@ Chains          Level           Clocks in func
 4N+4 to 4N+7    channel N       three on ``mclk``, one on the ``clk_core`` side
 ==============  ==============  ==============================================
 
-In shift every root carries ``clk_scan``, so a port budget counts from the mean
-arrival over all registers of the level. A port that func times from an earlier
-clock's registers then misses hold in shift by the difference of the two means.
-Such ports get delay cells next to their port buffer, by their func hold slack
-less that difference at each corner: in the channel the ``clk_core``-side ports
-and the ``mclk`` chains' scan inputs, with a margin of 0.08 ns, and in the top the
-host, ring and scan ports, with a margin of 0.25 ns, because flat timing counts
-the channels' registers into the mean and the top's views do not.
+In shift every root carries ``clk_scan``. At the top a port budget counts
+from the mean arrival over all of the level's registers, so a port that func
+times from an earlier clock's registers misses hold in shift by the
+difference of the two means. Such top ports (host, ring and scan) get delay
+cells next to their port buffer, by their func hold slack less that
+difference at each corner, with a margin of 0.25 ns, because flat timing
+counts the channels' registers into the mean and the top's views do not.
+In the channel each side's ports count from their own side's mean (section
+7.2), and a port that still misses shift hold after the tree gets cells
+behind its port buffer, counted in a shift-mode session at each corner.
 
 The chains are stitched after synthesis. In the RTL the top ties its own
 ``scan_out[3:0]`` low and connects ``scan_in[4N+7:4N+4]`` and
@@ -726,15 +733,15 @@ out of service             1         0         1               0        1
 restarting (step 5)        0         0         0               0        0
 =========================  ========  ========  ==============  =======  ============
 
-The stop request column is STATUS[23:20], one bit for each channel, from
-release 1.2 on. The bit is 1 while the top holds the channel's ``stop_req``
-high: from step 2 of section 9.2, when ``stop_req`` rises, to step 5 of section
-9.3, when it falls, and through a channel reset (section 9.4) and a forced
-reset after the drain time-out (section 9.5). A draining channel reads 0 until
-``stop_req`` rises and 1 after. A stop bit cleared before then returns the
-channel to running with the bit still 0. Once the bit reads 1, clearing the
-stop bit no longer cancels the stop, and the channel is stopped before it
-restarts (section 9.3). The chip reset clears the bit.
+The stop request column is STATUS[23:20], one bit for each channel. The bit is 1
+while the top holds the channel's ``stop_req`` high: from step 2 of section 9.2,
+when ``stop_req`` rises, to step 5 of section 9.3, when it falls, and through a
+channel reset (section 9.4) and a forced reset after the drain time-out (section
+9.5). A draining channel reads 0 until ``stop_req`` rises and 1 after. A stop
+bit cleared before then returns the channel to running with the bit still 0.
+Once the bit reads 1, clearing the stop bit no longer cancels the stop, and the
+channel is stopped before it restarts (section 9.3). The chip reset clears the
+bit.
 
 Every STATUS field is taken at the ``clk_core`` edge at which the read is
 taken, from the value held in the cycle that ends there, so one read gives a
@@ -744,10 +751,21 @@ and one taken at the next edge returns 1.
 With the field, a draining channel whose ``stop_req`` has risen, a channel in
 reset and one waiting for ``stop_ack`` read 1, and a restarting channel reads 0.
 A reset request that waits in the drain or behind a restart does not show in
-STATUS, and CONTROL's reset bit tells that it is pending. Release 1.1's layout
-has no such field and reads 0 in STATUS[23:20]. There a stopped channel reads
-stopped 1 with stop request 0, which release 1.2 never shows, so software can
-tell the two releases apart by one STATUS read while any channel is stopped.
+STATUS, and CONTROL's reset bit tells that it is pending.
+
+The releases that show the field are given in the following table.
+
+=============  ===========================================================
+Release        STATUS[23:20]
+=============  ===========================================================
+1.1            reads 0, because the layout has no such field
+1.2            stop request, added by ECO 1 to release 1.1's layout
+1.3 and later  stop request, built from the RTL
+=============  ===========================================================
+
+On release 1.1 a stopped channel reads stopped 1 with stop request 0, which no
+later release shows, so software can tell release 1.1 from the later ones by
+one STATUS read while any channel is stopped.
 
 9.2 Stop
 --------
@@ -756,7 +774,8 @@ A ring write that sets a channel's stop bit (CONTROL[3:0]) starts a four-phase
 handshake between ``clock_reset_ctrl`` and the channel's ``chan_ctrl``. The
 steps are the following.
 
-1. From that edge ``dispatch`` sends the channel no new lookup or write. Writes
+1. From the next ``clk_core`` edge ``dispatch`` sends the channel no new lookup
+   or write, since the sequencer acts on the stored bit one edge later. Writes
    for it are held in ``write_buf`` and still go to the running channels. The
    stopped channel gets them later by replay.
 2. The top raises ``stop_req`` once no transfer to the channel is pending, and
@@ -809,7 +828,7 @@ needs every channel to have completed the write and so to have been sent it.
 No send pointer can therefore rest on a freed entry.
 
 A stop bit cleared before ``stop_req`` has risen returns the channel to running
-at that edge, and sending continues from the channel's pointer. Once
+at the next ``clk_core`` edge, and sending continues from the channel's pointer. Once
 ``stop_req`` has risen, the top keeps it high until the channel is stopped as in
 step 4, and only then restarts it by step 5. A withdrawn stop thus completes
 the whole handshake, and a ``stop_ack`` that is still on its way cannot close a
@@ -1126,13 +1145,54 @@ output of ``u_ctx_key`` or ``u_ctx_walk`` whose furthest load lies more than
 120 um away gets a buffer at the pin, because an SRAM output can't be sized and
 one such wire reached 82 fF against the pin's 64 fF (run 10).
 
-About 0.5% spare cells stand at both levels for later metal-only changes. After
-global placement groups of five gates (``inv_2``, ``nand2_2``, ``nor2_2``,
-``a21oi_1``, ``mux2_1``), each with a tie-low cell on all its inputs, are placed
-next to logic cells taken at an even step through the cells sorted by column,
-so that they follow the logic's spread. Their outputs are open. They are named
-``spare_G_KIND`` and listed in each level's ``spares.txt``, and they are counted
-apart from the design's cells.
+The registers behind the pins to the top stand near those pins, because the
+wire to them counts against the 1.5 ns boundary budgets and flat timing asks
++0.15 ns on every path between the top and a channel. After global placement
+every register within three cells of logic of one of these pins, and the
+cells on the way, move straight towards the pin until they lie within 40 um
+of it, and legalization then finds them sites. The input FIFO's 736 storage
+registers stay in their bank about 200 um from the pin field, and the stages
+of the ``stop_ack`` and ``stop_req`` synchronizers stay beside their
+partners.
+
+Spare cells stand at both levels for later metal-only changes. Their gates make
+about 0.5% of the placed cells, in groups of five (21 groups in the channel and
+18 in the top). After global placement, and before the scan chains are
+stitched, each group is placed next to a logic cell taken at an even step
+through the cells sorted by column, so that the groups follow the logic's
+spread. A group holds the cells in the following table.
+
+===========================  =========  ====================================================
+Cells                        Per group  Connections
+===========================  =========  ====================================================
+tie-low (``tielo``)          1          every gate input and every register's D
+gates                        5          ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_1`` and
+                                        ``mux2_1``, inputs tied low, outputs open
+registers (``sdfrbpq_1``)    4          clock, reset and scan as below, D tied low
+tie-high (``tiehi``)         0 or 1     RESET_B of the registers, where they take no reset
+===========================  =========  ====================================================
+
+The registers of a group take their clock and reset from the functional
+register nearest to the group, leaving out the stages of reset synchronizers.
+CLK is on that register's clock net ahead of any inferred clock gate but behind
+the root gate, so a spare register is a sink of its domain's tree, runs in both
+modes and stops with its domain. RESET_B is on that register's reset, which is
+the domain's synchronized reset, or on the group's tie-high cell where that
+register has no reset. SCE is on ``scan_en``. The scan stitcher takes the spare
+registers into the chains of their clock like every other register, and Q
+drives only the next register of its chain.
+
+The gates are named ``spare_G_KIND`` and the registers ``spare_G_sdfrbpq_1_I``
+(I from 0 to 3). Each level lists them in its ``spares.txt``, and they are
+counted apart from the design's cells.
+
+An ECO that uses a spare register connects only its D and Q, in metal. Clock,
+reset and scan enable stay as they are, so the clock tree and the chains are
+unchanged, because the register already is a sink and a chain member. A
+register that must load only on an enable takes a spare ``mux2_1`` ahead of D
+that holds Q, since the spare's clock runs ahead of the inferred gates. The
+register's place in the chain then captures the ECO's logic instead of 0, so
+test patterns made before the ECO must be made again or must mask that place.
 
 10.4 Utilization
 ----------------

@@ -260,6 +260,41 @@ if {[info exists cts_column_clock]} {
     }
   }
 
+  # A gate's enable logic stays where global placement put it, up to
+  # 1,400 um from the root (release 1.2: _11927_, a sg13g2_nor2_2, drove
+  # 138 fF over 670 um into _17687_). An enable driver that loads nothing
+  # else moves beside its gate. Any other, and a register, drives the gate
+  # through a buffer beside it, which timing repair can size.
+  set enables_moved    0
+  set enables_buffered 0
+  proc enable_at_gate {gate x y} {
+    set pin [$gate findITerm GATE]
+    set net [$pin getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      error "clock gate [$gate getName] has no driven enable"
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= [ord::microns_to_dbu $::cts_enable_length]} return
+    set width [[$inst getMaster] getWidth]
+    if {[llength [$net getITerms]] == 2 && ![[$inst getMaster] isSequential] && ![$inst isFixed]} {
+      $inst setLocation [expr {$x - $width - 960}] $y
+      incr ::enables_moved
+      return
+    }
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_enable_buffer] [$gate getName]_enable]
+    set driven [odb::dbNet_create $block [$gate getName]_enable_net]
+    $pin disconnect
+    $pin connect $driven
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] - 960}] $y
+    $buffer setPlacementStatus PLACED
+    incr ::enables_buffered
+  }
+
   # Clock gates in the rows below the root, four to a row, each with a
   # strong buffer beside it that starts its branch
   set index 0
@@ -267,12 +302,19 @@ if {[info exists cts_column_clock]} {
     set x [expr {$root_x + (($index % 4) - 2) * 30000}]
     set y [expr {$root_y - (1 + $index / 4) * $row_pitch}]
     $gate setLocation $x $y
+    if {[info exists cts_enable_buffer]} {
+      enable_at_gate $gate $x $y
+    }
     set output [$gate findITerm GCLK]
     set sinks  [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
     set net    [clock_cell sg13g2_buf_16 [$gate getName]_gated [$output getNet] \
                   [expr {$x + [[$gate getMaster] getWidth] + 960}] $y]
     build_branch [$gate getName] $net $sinks
     incr index
+  }
+
+  if {[info exists cts_enable_buffer]} {
+    puts "clock gate enables: $enables_moved drivers moved beside their gates, $enables_buffered buffered there"
   }
 
   set net [clock_cell sg13g2_buf_16 ${cts_column_clock}_direct $root_net $root_x [expr {$root_y - $row_pitch}]]
@@ -1228,38 +1270,77 @@ proc insert_delay_chain {iterm count name {masters {}}} {
 }
 
 # A level that sets shift_hold_measured has its ports' shift-mode hold
-# slack measured in a session of its own that reads the shift SDC (see
-# flow/shift_hold.tcl), in rounds, since the func estimate above missed by
-# the difference between the clk_scan path to each root and the func one.
+# slack measured in sessions of their own that read the shift SDC, one for
+# each corner (see flow/shift_hold.tcl), in rounds, since the func estimate
+# above missed by the difference between the clk_scan path to each root and
+# the func one. A port that misses gets delay cells behind its port buffer
+# unless shift_hold_insert is 0.
+proc shift_hold_session {odb corner round} {
+  set counts $::build/cts_shift_round_$corner.txt
+  file delete $counts
+  if {[catch {
+    exec env SHIFT_HOLD_DB=$odb SHIFT_HOLD_COUNTS=$counts VIEW_CORNER=$corner FLOW_LEVEL=$::level \
+      FLOW_BUILD=$::env(FLOW_BUILD) [info nameofexecutable] -no_init -exit -threads [ord::thread_count] \
+      -log $::build/cts_shift_round${round}_$corner.log flow/shift_hold.tcl >/dev/null 2>@1
+  } message] || ![file exists $counts]} {
+    error "shift-mode hold session failed ($message), see $::build/cts_shift_round${round}_$corner.log"
+  }
+  set file [open $counts]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set result [dict create]
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name slack deficit
+    dict set result $name [list $slack $deficit]
+  }
+  return $result
+}
+
+# Delay cells and small buffers, chosen for the least delay at the slow
+# corner that covers a deficit at both corners
+proc shift_hold_cells {deficit_slow deficit_fast} {
+  lassign $::shift_hold_fine fine_cell fine_step
+  set best {}
+  for {set coarse 0} {$coarse <= 8} {incr coarse} {
+    set fine 0
+    foreach corner {slow fast} deficit [list $deficit_slow $deficit_fast] {
+      set left [expr {$deficit - $coarse * [dict get $::shift_hold_step $corner]}]
+      set fine [expr {max($fine, int(ceil($left / [dict get $fine_step $corner])))}]
+    }
+    if {$fine > 4} continue
+    set delay [expr {$coarse * [dict get $::shift_hold_step slow] + $fine * [dict get $fine_step slow]}]
+    if {![llength $best] || $delay < [lindex $best 2]} {
+      set best [list $coarse $fine $delay]
+    }
+  }
+  lassign $best coarse fine
+  return [concat [lrepeat $coarse $::shift_hold_cell] [lrepeat $fine $fine_cell]]
+}
+
 proc shift_hold_rounds {} {
   set block [ord::get_db_block]
+  set insert [expr {![info exists ::shift_hold_insert] || $::shift_hold_insert}]
   set added 0
   for {set round 1} {$round <= 3} {incr round} {
-    set odb    $::build/cts_shift_round.odb
-    set counts $::build/cts_shift_round.txt
+    set odb $::build/cts_shift_round.odb
     set_placement_padding -global -left 1 -right 1
     join_regions
     detailed_placement
     write_db $odb
-    file delete $counts
-    if {[catch {
-      exec env SHIFT_HOLD_DB=$odb SHIFT_HOLD_COUNTS=$counts FLOW_LEVEL=$::level FLOW_BUILD=$::env(FLOW_BUILD) \
-        [info nameofexecutable] -no_init -exit -threads [ord::thread_count] \
-        -log $::build/cts_shift_round$round.log flow/shift_hold.tcl >/dev/null 2>@1
-    } message] || ![file exists $counts]} {
-      error "shift-mode hold session failed ($message), see $::build/cts_shift_round$round.log"
+    foreach corner {slow fast} {
+      set measured($corner) [shift_hold_session $odb $corner $round]
     }
-    set file [open $counts]
-    set lines [split [string trim [read $file]] \n]
-    close $file
     set inserted 0
-    foreach line $lines {
-      if {$line eq ""} continue
-      lassign $line name coarse fine slow fast
-      puts [format "shift round %d: %s slack %.3f ns (slow) %.3f ns (fast), %d delay cells, %d buffers" \
-              $round $name $slow $fast $coarse $fine]
-      set count [expr {$coarse + $fine}]
-      if {!$count} continue
+    set worst 1e9
+    dict for {name values} $measured(slow) {
+      lassign $values slow deficit_slow
+      lassign [dict get $measured(fast) $name] fast deficit_fast
+      set worst [expr {min($worst, $slow, $fast)}]
+      set masters [shift_hold_cells $deficit_slow $deficit_fast]
+      puts [format "shift round %d: %s slack %.3f ns (slow) %.3f ns (fast), %d cells" \
+              $round $name $slow $fast [llength $masters]]
+      if {![llength $masters] || !$insert} continue
       set output [expr {[[$block findBTerm $name] getIoType] eq "OUTPUT"}]
       set bterm  [$block findBTerm $name]
       set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
@@ -1267,12 +1348,11 @@ proc shift_hold_rounds {} {
       if {$pin eq "NULL" || [llength [[$bterm getNet] getITerms]] != 1} {
         error "$name has no port buffer of its own"
       }
-      set masters [concat [lrepeat $coarse $::shift_hold_cell] [lrepeat $fine [lindex $::shift_hold_fine 0]]]
-      insert_delay_chain $pin $count [$buffer getName]_r$round $masters
-      incr inserted $count
+      insert_delay_chain $pin [llength $masters] [$buffer getName]_r$round $masters
+      incr inserted [llength $masters]
     }
+    puts [format "shift round %d: worst port hold slack %.3f ns, %d hold cells" $round $worst $inserted]
     incr added $inserted
-    puts "shift round $round: $inserted hold cells"
     if {!$inserted} break
   }
   file delete $::build/cts_shift_round.odb

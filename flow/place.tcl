@@ -71,13 +71,19 @@ if {[info exists place_port_strip]} {
   puts "cells moved from the port strip to the band: $spilled"
 }
 
-# -- Scan chains ------------------------------------------------------------
+# -- Boundary registers -------------------------------------------------------
 
-source flow/stitch.tcl
+if {[info exists port_register_ports]} {
+  source flow/port_registers.tcl
+}
 
 # -- Spare cells --------------------------------------------------------------
 
 source flow/spares.tcl
+
+# -- Scan chains ------------------------------------------------------------
+
+source flow/stitch.tcl
 
 # -- SRAM outputs -------------------------------------------------------------
 

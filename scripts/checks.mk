@@ -144,17 +144,15 @@ check-routed-floorplan-fails: $(CHANNEL)/final.odb
 # Flat timing, clock insertion and skew, and the sum of both levels' static
 # IR drop, on the routed levels. Each session reads the SPEF of its own
 # corner (final_slow.spef, final_fast.spef). Each -fails target feeds its
-# check a bad input and must see it fail for that input. Flat timing's
-# shift sessions take the clk_core pin's lag from CHANNEL_SHIFT_SDC.
+# check a bad input and must see it fail for that input.
 CHECKS = $(FLOW_BUILD)/checks
 VIEWS  = --views $(FLOW_BUILD)
-CHANNEL_SHIFT_SDC ?= constraints/lpm_channel.shift.sdc
 
 .PHONY: level-checks flat-timing clock-insertion ir-sum
 level-checks: flat-timing clock-insertion ir-sum
 
 flat-timing:
-	scripts/flat_timing/run_flat_timing.sh $(VIEWS) --channel-shift-sdc $(CHANNEL_SHIFT_SDC) --out $(CHECKS)/flat_timing
+	scripts/flat_timing/run_flat_timing.sh $(VIEWS) --out $(CHECKS)/flat_timing
 
 clock-insertion:
 	scripts/clock_tree/run_clock_insertion.sh $(VIEWS) --out $(CHECKS)/clock_insertion
@@ -185,17 +183,6 @@ flat-timing-fails:
 	grep "^FAIL  boundary .* under 0.150 ns" $(CHECKS)/flat_slow_port/func_slow/session.log \
 	  | grep -qF -f $(CHECKS)/slow_port.v.path
 	grep -qF -f $(CHECKS)/slow_port.v.pin $(CHECKS)/flat_slow_port/func_slow/boundary_paths.rpt
-	grep -v "^ *set \+core_pin_lag " $(CHANNEL_SHIFT_SDC) > $(CHECKS)/lag_missing.sdc
-	if scripts/flat_timing/run_flat_timing.sh $(VIEWS) --channel-shift-sdc $(CHECKS)/lag_missing.sdc \
-	  --modes shift --corners fast --out $(CHECKS)/flat_lag_missing; then \
-	  echo "flat timing passed a channel shift SDC without core_pin_lag"; exit 1; fi
-	grep -q "^FAIL  .*lag_missing.sdc has no core_pin_lag line" $(CHECKS)/flat_lag_missing/shift_fast/session.log
-	tclsh scripts/flat_timing/offset_lag.tcl $(CHANNEL_SHIFT_SDC) $(CHECKS)/lag_offset.sdc 0.5
-	if scripts/flat_timing/run_flat_timing.sh $(VIEWS) --channel-shift-sdc $(CHECKS)/lag_offset.sdc \
-	  --modes shift --corners slow --out $(CHECKS)/flat_lag_offset; then \
-	  echo "flat timing passed a channel shift SDC with core_pin_lag 0.5 ns off"; exit 1; fi
-	grep -q "^FAIL  u_channel[0-3]: clk_scan reaches the clk_core pin .* ns after .*/lag_offset.sdc states .* at slow" \
-	  $(CHECKS)/flat_lag_offset/shift_slow/session.log
 
 clock-insertion-fails:
 	mkdir -p $(CHECKS)

@@ -6,6 +6,9 @@
 include = "signoff/lpm_channel.limits.toml"
 design  = "designs/lpm_channel.json"
 
+# Both shift clocks come from the top's clk_scan
+related_clocks = [["clk_scan", "clk_scan_core"]]
+
 [files]
 synth = "build/lpm_channel/synth.v"
 odb   = "build/lpm_channel/final.odb"
@@ -25,6 +28,15 @@ sdc  = ["constraints/lpm_channel.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lpm_channel.shift.sdc"]
+
+# In shift the clk_core pin carries clk_scan through the top's clk_core
+# tree, named clk_scan_core in the shift SDC, with clk_scan's period and
+# uncertainty.
+[[timing.clock]]
+name = ["clk_scan_core"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
 
 # Port budgets, from the top's floorplan
 #

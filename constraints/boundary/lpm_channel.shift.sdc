@@ -5,42 +5,27 @@
 
 # -- Clocks -----------------------------------------------------------------
 
-# In shift the top feeds clk_scan through its gated clk_core tree, so the
-# clk_core pin carries the same clock as the clk_scan pin
-create_clock -name clk_scan -period 50.0 [get_ports {clk_scan clk_core}]
+# In shift the top brings clk_scan to the clk_core pin through its gated
+# clk_core tree and to the clk_scan pin by a feed of its own. The clk_core
+# pin's copy is a clock of its own with the same waveform.
+create_clock -name clk_scan      -period 50.0 [get_ports clk_scan]
+create_clock -name clk_scan_core -period 50.0 [get_ports clk_core]
 
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-# The top brings clk_scan to the clk_core pin through its clk_core tree and
-# to the clk_scan pin by a shorter feed, so the clk_core pin sees each edge
-# later by the lag below (ns). Flat timing measures it at every channel and
-# fails a channel more than 0.25 ns off. The session's corner comes from
-# sign-off's role or from the flow's corner variables.
-set core_pin_lag {slow 1.10 typ 0.65 fast 0.45}
-set lag_corner ""
-foreach variable {SIGNOFF_ROLE VIEWS_CORNER VIEW_CORNER} {
-  if {[info exists ::env($variable)] && [dict exists $core_pin_lag $::env($variable)]} {
-    set lag_corner $::env($variable)
-    break
-  }
-}
-if {$lag_corner eq ""} {
-  error "lpm_channel shift constraints: no corner is named for the clk_core pin's lag"
-}
-set_clock_latency -source [dict get $core_pin_lag $lag_corner] [get_ports clk_core]
-
-# Every delay below counts from the clock's edge at the pin, and the
+# Every delay below counts from the clock's edge at its pin, and the
 # partition's own trees are timed as built
 set_propagated_clock [all_clocks]
 
 # -- Insertion --------------------------------------------------------------
 
-# Mean arrival of clk_scan at the partition's registers after its pins
-# (ns), at the slow corner, where setup is judged, and at the fast corner,
-# where hold is judged. Final layout of run 18 (the channel's sign-off).
+# Mean arrival of each clock at its registers after its pin (ns), at the
+# slow corner, where setup is judged, and at the fast corner, where hold is
+# judged. Final layout of run 19 (the channel's sign-off).
 set insertion {
-  clk_scan {slow 2.01 fast 0.88}
+  clk_scan      {slow 2.01 fast 0.88}
+  clk_scan_core {slow 1.12 fast 0.47}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.
@@ -76,14 +61,20 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# -- Ports, clk_scan --------------------------------------------------------
+# -- Ports ------------------------------------------------------------------
 
 # 30 % of the clk_scan period each way
-set data_inputs [get_ports {mclk dsp_valid dsp_data[*] res_ready stop_req scan_in[*]
-                            mc_cmd_ready mc_rd_valid mc_rd_tag[*] mc_rd_data[*]}]
+set core_inputs  [get_ports {dsp_valid dsp_data[*] res_ready stop_req scan_in[3]}]
+set core_outputs [get_ports {dsp_ready res_valid res_data[*] stop_ack scan_out[3]}]
+set scan_inputs  [get_ports {mclk scan_in[0] scan_in[1] scan_in[2] mc_cmd_ready mc_rd_valid mc_rd_tag[*]
+                             mc_rd_data[*]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] mc_cmd_valid mc_cmd_write mc_cmd_addr[*]
+                             mc_cmd_tag[*] mc_cmd_wdata[*]}]
 
-set_mean_budget input  clk_scan 15.0 0.0 $data_inputs
-set_mean_budget output clk_scan 15.0 0.0 [all_outputs]
+set_mean_budget input  clk_scan_core 15.0 0.0 $core_inputs
+set_mean_budget output clk_scan_core 15.0 0.0 $core_outputs
+set_mean_budget input  clk_scan      15.0 0.0 $scan_inputs
+set_mean_budget output clk_scan      15.0 0.0 $scan_outputs
 
 # -- Asynchronous reset -----------------------------------------------------
 

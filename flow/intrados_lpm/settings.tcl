@@ -118,11 +118,20 @@ set cts_column_spacing   430
 set cts_balance_window   0.25
 set cts_balance_cells    {sg13g2_dlygate4sd3_1 0.65 sg13g2_buf_2 0.15}
 
+# Each clock gate's enable is driven from beside the gate, by its driver
+# where that loads nothing else and by this buffer otherwise, wherever its
+# driver lies beyond the length (um)
+set cts_enable_buffer    sg13g2_buf_4
+set cts_enable_length    60
+
 # -- Placement and routing --------------------------------------------------
 
-# Spare gates, 0.5 % of the placed cells, in groups with a tie cell each
-set spare_group    {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1}
-set spare_fraction 0.005
+# Spare gates, 0.5 % of the placed cells, in groups with a tie cell each,
+# and four scan registers in each group
+set spare_group     {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1}
+set spare_fraction  0.005
+set spare_register  sg13g2_sdfrbpq_1
+set spare_registers 4
 
 # SRAM outputs whose furthest load lies beyond this many microns get a
 # buffer at the pin, as in the channel. u_tbm_table's A_DOUT[12] drove a

@@ -113,8 +113,13 @@ set cts_hoist_drive_length     60
 # and its read enable had 1.06 ns to spare
 set cts_clock_lead             {u_ctx_next.u_macro/B_CLK 0.5}
 
-# Ports held to the shift-mode mean arrival of both clocks, by the clock
-# whose mean they count from in func, and the delay cell's delay by corner
+# Shift-mode hold of the ports, measured after the tree at each corner. In
+# release 1.2 the shift SDC counted every port from the mean over both
+# sides, which the mclk side's deeper tree and 1.3 mm clk_scan feed set, and
+# 166 delay cells and buffers on the outputs to the top made up the hold
+# (1.60 ns of res_valid's func path). The SDC now times the clk_core pin as
+# a clock of its own, each side's ports count from their own side's mean,
+# and a port gets cells only where it still misses.
 set shift_hold_clocks    {clk_core mclk}
 set shift_hold_ports {
   clk_core {dsp_ready res_valid res_data[*] stop_ack scan_out[3] dsp_valid dsp_data[*] res_ready stop_req scan_in[3]}
@@ -123,13 +128,9 @@ set shift_hold_ports {
 set shift_hold_cell      sg13g2_dlygate4sd3_1
 set shift_hold_step      {slow 0.65 fast 0.35}
 set shift_hold_fine      {sg13g2_buf_2 {slow 0.12 fast 0.04}}
-set shift_hold_margin    0.10
-
-# The cells are counted from hold slack measured in a shift-mode session.
-# Counted from the func slack less the difference of the clocks' means,
-# they fell short by 0.60 ns (run 12): in shift, clk_scan reaches the mclk
-# root across the channel and sets a later mean than estimated.
+set shift_hold_margin    0.0
 set shift_hold_measured  1
+set shift_hold_insert    1
 
 # -- Views for the top --------------------------------------------------------
 
@@ -138,9 +139,21 @@ set abstract_source final
 
 # -- Placement and routing --------------------------------------------------
 
-# Spare gates, 0.5 % of the placed cells, in groups with a tie cell each
-set spare_group    {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1}
-set spare_fraction 0.005
+# Registers within three cells of logic of the top's pins, and the cells
+# on the way, stand within 40 um of them. The input FIFO's 736 storage
+# registers stay in their bank about 200 um from the pin field, and the
+# synchronizer stages of stop_ack and stop_req stay beside their partners.
+set port_register_ports   {dsp_* res_* stop_req stop_ack}
+set port_register_depth   3
+set port_register_reach   40
+set port_register_exclude {u_dsp_fifo.storage* stop_ack* u_chan_ctrl.stop_seen*}
+
+# Spare gates, 0.5 % of the placed cells, in groups with a tie cell each,
+# and four scan registers in each group
+set spare_group     {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1}
+set spare_fraction  0.005
+set spare_register  sg13g2_sdfrbpq_1
+set spare_registers 4
 
 # SRAM outputs whose furthest load lies beyond this many microns get a
 # buffer at the pin

@@ -135,9 +135,10 @@ if {$::env(FLAT_MODE) eq "func"} {
 # -- Clock arrival at the channel pins --------------------------------------
 
 # In shift the top brings clk_scan to each channel's clk_core pin through
-# its gated clk_core tree and to the clk_scan pin directly. The channel's
-# shift SDC states how much later the first arrives, per corner. A pin's
-# arrival is the mean over the leaf inputs that its net reaches in the
+# its gated clk_core tree and to the clk_scan pin directly, and the
+# channel's shift SDC times the two as clocks of their own. The session
+# reports both arrivals for the record and judges them through the hold
+# checks alone. A pin's arrival is the mean over the leaf inputs that its net reaches in the
 # channel, each midway between early and late on the rising edge.
 proc channel_pin_arrival {channel port} {
   set arrivals {}
@@ -163,47 +164,10 @@ proc channel_pin_arrival {channel port} {
 
 if {$::env(FLAT_MODE) eq "shift"} {
   set corner $::env(FLAT_CORNER)
-  set lag_sdc [setting FLAT_CHANNEL_SHIFT_SDC constraints/lpm_channel.shift.sdc]
-  set lag_tolerance 0.25
-
-  # Only the form set core_pin_lag {slow N typ N fast N} is read. Any other
-  # line that sets core_pin_lag fails the session.
-  set form {^\s*set\s+core_pin_lag\s+\{\s*slow\s+(N)\s+typ\s+(N)\s+fast\s+(N)\s*\}\s*$}
-  set form [string map {N {-?[0-9]+(?:\.[0-9]+)?}} $form]
-  set stated none
-  if {![file readable $lag_sdc]} {
-    lappend failures "missing file $lag_sdc, so core_pin_lag is not known"
-  } else {
-    set handle [open $lag_sdc]
-    set lines [split [read $handle] "\n"]
-    close $handle
-    set found {}
-    set unread {}
-    foreach line $lines {
-      if {![regexp {^\s*set\s+core_pin_lag\M} $line]} continue
-      if {[regexp $form $line -> slow typ fast]} {
-        lappend found [dict create slow $slow typ $typ fast $fast]
-      } else {
-        lappend unread [string trim $line]
-      }
-    }
-    if {[llength $unread]} {
-      lappend failures "$lag_sdc: cannot read '[lindex $unread 0]',\
-                        expected set core_pin_lag {slow N typ N fast N}"
-    } elseif {[llength $found] > 1} {
-      lappend failures "$lag_sdc sets core_pin_lag [llength $found] times"
-    } elseif {![llength $found]} {
-      lappend failures "$lag_sdc has no core_pin_lag line (set core_pin_lag {slow N typ N fast N}),\
-                        so the clk_scan arrival at the channel pins cannot be judged"
-    } else {
-      set stated [dict get [lindex $found 0] $corner]
-    }
-  }
-
   set table {}
-  lappend table "clk_scan arrival at the channel pins (ns), $corner corner, tolerance $lag_tolerance ns"
-  lappend table [format "%-11s %14s %14s %12s %12s" Channel "clk_core pin" "clk_scan pin" "Lag" "Stated"]
-  lappend table [string repeat - 67]
+  lappend table "clk_scan arrival at the channel pins (ns), $corner corner"
+  lappend table [format "%-11s %14s %14s %12s" Channel "clk_core pin" "clk_scan pin" "Difference"]
+  lappend table [string repeat - 54]
   set leaves {}
   foreach channel $channels {
     set means {}
@@ -225,11 +189,7 @@ if {$::env(FLAT_MODE) eq "shift"} {
     }
     lassign $means core scan
     set lag [expr {$core - $scan}]
-    lappend table [format "%-11s %14.3f %14.3f %12.3f %12s" $channel $core $scan $lag $stated]
-    if {$stated ne "none" && abs($lag - $stated) > $lag_tolerance} {
-      lappend failures "$channel: clk_scan reaches the clk_core pin [format %.3f $lag] ns after the clk_scan\
-                        pin, $lag_sdc states $stated ns at $corner (more than $lag_tolerance ns apart)"
-    }
+    lappend table [format "%-11s %14.3f %14.3f %12.3f" $channel $core $scan $lag]
   }
   puts ""
   puts [join $table "\n"]

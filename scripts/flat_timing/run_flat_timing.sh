@@ -12,7 +12,7 @@ threads=2
 
 usage() {
   echo "usage: $0 [--out DIR] [--views DIR] [--top-netlist FILE] [--channel-netlist FILE]"
-  echo "          [--spef top|channel|u_channelN=FILE]... [--channel-shift-sdc FILE]"
+  echo "          [--spef top|channel|u_channelN=FILE]..."
   echo "          [--modes LIST] [--corners LIST] [--threads N]"
   exit 2
 }
@@ -25,7 +25,6 @@ while [ $# -gt 0 ]; do
     --top-netlist)       export FLAT_TOP_NETLIST=$2 ;;
     --channel-netlist)   export FLAT_CHANNEL_NETLIST=$2 ;;
     --spef)              export "FLAT_SPEF_${2%%=*}=${2#*=}" ;;
-    --channel-shift-sdc) export FLAT_CHANNEL_SHIFT_SDC=$2 ;;
     --modes)             modes=$2 ;;
     --corners)           corners=$2 ;;
     --threads)           threads=$2 ;;
