@@ -388,28 +388,34 @@ memory BIST.
 10 Spare cells
 ==============
 
-Each level carries about 0.5% spare gates for later metal-only changes. After
-global placement they are placed in groups of five (``sg13g2_inv_2``,
-``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and
-``sg13g2_mux2_1``) next to logic cells taken at an even step through the
-placed cells, so that they follow the logic's spread. Each group has a
-``sg13g2_tielo`` of its own on every input, and the outputs are open. A spare
-gate is named ``spare_G_KIND``, with G the group and KIND the gate
-(``spare_3_nand2_2``), and its tie cell ``spare_G_tie``. The placement stage of
-each level lists the spare gates in ``spares.txt`` in that level's build folder,
-which is delivered with the level's views. The counts are given in the
-following table.
+Each level carries spare cells for later metal-only changes, in groups
+placed after global placement next to logic cells taken at an even step
+through the placed cells, so that they follow the logic's spread. A group
+holds five gates (``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_a21oi_1`` and ``sg13g2_mux2_1``) with their inputs on the group's
+``sg13g2_tielo`` and their outputs open, a ``sg13g2_tiehi``, and four
+``sg13g2_sdfrbpq_1`` registers. A register's clock is the net of the nearest
+functional register's domain ahead of any inferred clock gate, its reset is
+that register's reset or the group's tie-high, its scan enable that
+register's, and its D the tie-low. The registers are stitched into the scan
+chains of their clock, so an ECO connects their D and Q only and leaves the
+clock tree and the chains as they are (Intrados-LPM Specification, section
+10.3). A spare cell is named ``spare_G_KIND`` (``spare_3_nand2_2``), a spare
+register ``spare_G_sdfrbpq_1_I``, and the tie cells ``spare_G_tie`` and
+``spare_G_tiehi``. The placement stage of each level lists the spare gates
+and registers in ``spares.txt`` in that level's build folder, which is
+delivered with the level's views. The counts are given in the following
+table.
 
-==============  ======  =====  =========  ======
-Level           Groups  Gates  Tie cells  Run
-==============  ======  =====  =========  ======
-each channel    20      100    20         13
-top             17      85     17         14
-==============  ======  =====  =========  ======
+==============  ======  =====  =========  =========  ======
+Level           Groups  Gates  Registers  Tie cells  Run
+==============  ======  =====  =========  =========  ======
+each channel    21      105    84         42         19
+top             18      90     72         36         19
+==============  ======  =====  =========  =========  ======
 
-The four channels carry the same spare gates, since the channel is hardened
-once. ECO 1 takes 11 of the top's spare gates, in groups 0, 1 and 2 near the
-ring node, and the ECO'd top's ``spares.txt`` lists the 79 that stay free.
+The four channels carry the same spare cells, since the channel is hardened
+once. Release 1.2's top had gates only, and its ECO 1 took 11 of them.
 
 
 11 Open items

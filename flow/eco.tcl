@@ -474,6 +474,30 @@ for {set round 1} {$round <= 3} {incr round} {
   route_detailed
 }
 
+# The net behind a new antenna buffer can miss its guide when the repair's
+# own global route runs after the buffer is placed, and the detailed route
+# then leaves it open (channel of run 19). Such nets are made dirty by
+# connecting one pin again, and routed once more.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $net
+  }
+}
+if {[llength $unrouted]} {
+  puts "nets without a route after the antenna rounds: [lmap net $unrouted {$net getName}]"
+  global_route -start_incremental
+  foreach net $unrouted {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -verbose
+  route_detailed
+}
+
 # Routed checks
 puts "antenna: [check_antennas] nets over the ratio after the rounds"
 check_antennas -report_file $build/eco_antenna.rpt

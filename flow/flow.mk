@@ -84,7 +84,8 @@ $(eval $(call stage,lpm_channel,place,flow/place.tcl,$(CHANNEL)/pdn.odb flow/sti
 $(eval $(call stage,lpm_channel,cts,flow/cts.tcl,$(CHANNEL)/place.odb flow/shift_hold.tcl constraints/lpm_channel.shift.sdc))
 $(eval $(call stage,lpm_channel,groute,flow/groute.tcl,$(CHANNEL)/cts.odb flow/picture.tcl))
 $(eval $(call stage,lpm_channel,route,flow/route.tcl,$(CHANNEL)/groute.odb))
-$(eval $(call stage,lpm_channel,eco,flow/eco.tcl,$(CHANNEL)/route.odb flow/lpm_channel/eco_settings.tcl))
+# The channel's ECO runs in rounds too, as the top's does
+$(eval $(call stage,lpm_channel,eco,flow/intrados_lpm/eco.tcl,$(CHANNEL)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/lpm_channel/eco_settings.tcl))
 $(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/eco.odb))
 
 $(eval $(call stage,intrados_lpm,floorplan,flow/intrados_lpm/floorplan.tcl,$(TOP)/synth.v $(CHANNEL_VIEWS)))

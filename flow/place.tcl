@@ -88,7 +88,11 @@ source flow/stitch.tcl
 # -- SRAM outputs -------------------------------------------------------------
 
 # An SRAM output can't be sized, and one that drives a long wire broke its
-# pin's capacitance limit once routed. A buffer at the pin takes such a wire.
+# pin's capacitance limit once routed. A buffer at the pin takes such a wire. It
+# goes just outside the macro's halo on the pin's edge: placed on
+# the pin, legalization moved six of u_ctx_next's south-facing buffers to
+# the rows north of the macro, 147 um away, since the port strip's region
+# takes no cell from outside (run 19, -0.20 ns after the ECO stage).
 if {[info exists sram_output_buffer_length]} {
   set buffered 0
   set length [ord::microns_to_dbu $sram_output_buffer_length]
@@ -112,7 +116,16 @@ if {[info exists sram_output_buffer_length]} {
       $iterm connect $driven
       [$buffer findITerm A] connect $driven
       [$buffer findITerm X] connect $net
-      $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+      set box [$macro getBBox]
+      set edges [list [expr {$pin_x - [$box xMin]}] west [expr {[$box xMax] - $pin_x}] east \
+                      [expr {$pin_y - [$box yMin]}] south [expr {[$box yMax] - $pin_y}] north]
+      switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+        west  { lassign [list [expr {[$box xMin] - 15000}] $pin_y] x y }
+        east  { lassign [list [expr {[$box xMax] + 11000}] $pin_y] x y }
+        south { lassign [list $pin_x [expr {[$box yMin] - 15000}]] x y }
+        north { lassign [list $pin_x [expr {[$box yMax] + 11000}]] x y }
+      }
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
       $buffer setPlacementStatus PLACED
       incr buffered
     }

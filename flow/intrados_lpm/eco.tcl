@@ -7,9 +7,11 @@
 # wires and -0.371 ns once those nets were routed again; a second round on
 # that result read -0.172 ns. Each round here is a session of flow/eco.tcl in
 # a folder of its own, whose routed database is the one before it. Rounds
-# stop when setup passes, when a round gains less than min_gain, or after
-# max_rounds. The last round that gained, with hold no worse than 0 ns, is
-# the stage's result. Nets that its extraction then reads in parts are
+# stop when setup and hold pass, when a round gains less than min_gain, or
+# after max_rounds. A round that left hold below 0 is followed by another,
+# kept where it improves hold without losing setup below 0: on the channel
+# of run 19 the antenna rounds' buffer on u_ctx_next's A_ADDR[3] came after
+# the hold repair and left -0.039 ns. The last round kept is the result. Nets that its extraction then reads in parts are
 # routed again (flow/intrados_lpm/eco_nets.tcl).
 # ---------------------------------------------------------------------------
 
@@ -40,6 +42,7 @@ file delete -force $rounds
 set input $build/route.odb
 set kept  ""
 set best  ""
+set best_hold 0.0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set folder $rounds/round$round
   file mkdir $folder/$level
@@ -58,14 +61,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   lassign [round_figures $log] setup hold
   puts [format "ECO round %d: setup %.3f ns at slow, hold %.3f ns at fast" $round $setup $hold]
-  if {$best ne "" && ($setup < $best + $min_gain || $hold < 0)} {
+  if {$best ne "" && $best_hold >= 0 && ($setup < $best + $min_gain || $hold < 0)} {
     puts "ECO round $round kept out: no gain of $min_gain ns, or hold below 0"
+    break
+  }
+  if {$best ne "" && $best_hold < 0 && ($hold <= $best_hold || $setup < min(0.0, $best))} {
+    puts "ECO round $round kept out: hold no better, or setup lost"
     break
   }
   set kept $folder/$level
   set best $setup
+  set best_hold $hold
   set input $kept/eco.odb
-  if {$setup >= 0} break
+  if {$setup >= 0 && $hold >= 0} break
 }
 
 foreach output $outputs {
