@@ -500,15 +500,19 @@ input, so those paths carry nothing that a chain shifts. ``make lpm_channel-scan
 enable reaches ``scan_en`` through buffers only (Intrados-LPM Design Review,
 row R36). The scan paths and every setup check stay timed.
 
-In shift the port budgets count from the mean ``clk_scan`` arrival over all of a
-level's registers, and in func from the mean of one clock's registers. A port
-that func times from an early clock therefore misses hold in shift by about
-the difference of the two means. The clock-tree stage gives such ports delay
-cells (``sg13g2_dlygate4sd3_1``, and ``sg13g2_buf_2`` for the last part of a
-deficit) next to their port buffers. In the channel they are counted from the
-hold slack that a session with the shift SDC measures, in up to three rounds,
-and at the top from the func slack less the difference of the means, with the
-margins in the following table.
+At the top the shift port budgets count from the mean ``clk_scan`` arrival
+over all of the level's registers, and in func from the mean of one clock's
+registers. A port that func times from an early clock therefore misses hold in
+shift by about the difference of the two means, and the clock-tree stage gives
+such ports delay cells (``sg13g2_dlygate4sd3_1``, and ``sg13g2_buf_2`` for the
+last part of a deficit) next to their port buffers, counted from the func slack
+less the difference of the means. From release 1.3 the channel's shift SDC
+names the ``clk_core`` pin's copy of ``clk_scan`` as a clock of its own,
+``clk_scan_core``, so that the ports of each side count from the mean of their
+own side's registers. The channel's ports then meet shift hold without cells:
+its clock-tree stage measures them at slow and fast in a shift-mode session
+for each corner and found none missing in run 19. The cells and margins are
+given in the following table.
 
 =======  ===========================================  ==========  ==============================  ======
 Level    Ports                                        Margin      Cells                           Run
@@ -516,6 +520,7 @@ Level    Ports                                        Margin      Cells         
 channel  ``clk_core`` side (``dsp_*``, ``res_*``,     0.10 ns     180, measured in shift mode     13
          ``stop_*``, chain 3), scan ports of the
          ``mclk`` chains
+channel  every port, each side from its own mean      0 ns        0                               19
 top      host, ring and scan ports                    0.25 ns     227 on 178 ports                12
 =======  ===========================================  ==========  ==============================  ======
 

@@ -20,7 +20,7 @@ found R20 to R26, and the Murphi model of the stop protocol found R27 to R31.
 Later work that changes the architecture is reviewed the same way, and the
 review of ECO 1 found R63 to R71, and its layouts and bench R72 to R74. The
 review of the release 1.3 plan (Intrados-LPM Release 1.3 Plan) found R75 to
-R83, and the stop-control unit bench R84.
+R83, the stop-control unit bench R84, and the first layout of the plan R85.
 
 A finding is serious when its case gives a wrong, lost or repeated result, a
 hang, or a missed limit. It is moderate when the case breaks a budget or a test
@@ -1349,4 +1349,16 @@ listed in the following table.
      - The specification, section 9.2 and 9.3, and the interface, section
        6.2, say that the next edge is meant. The RTL is unchanged.
      - ``make stop-control``.
+   * - R85
+     - Drawing the result FIFO's read register ``res_data`` to its pins
+       left its read multiplexer by the storage, so the path from the top's
+       reset controller through ``res_ready`` into ``res_data`` lost its
+       margin: flat timing of run 19 read -0.058 ns into ``u_channel2`` and
+       +0.056 ns into ``u_channel3``, against +0.683 and +0.474 ns in
+       release 1.2 and the +0.15 ns asked.
+     - serious
+     - Open. The next layout leaves ``res_data`` out of the move, since its
+       output paths into the top had margin where it stood (+0.224 ns into
+       ``_17687_`` in release 1.2), or draws its read multiplexer along.
+     - Flat timing's boundary table (run 19 record).
 

@@ -39,20 +39,20 @@ through ``res_valid`` into the top's clock gate ``_17687_`` and passes by
 +0.001 ns. The following table splits it, from the flat session of the
 release run (func, slow).
 
-=====================================================  ==========  ===========
-Part                                                   Release 1.2 Release 1.3
-=====================================================  ==========  ===========
-Launch clock at ``res_empty`` (top tree 1.462, pads)   2.290       2.290
-Clock-to-output                                        0.510       0.510
-NAND and ``sg13g2_inv_1`` over 644 um to the pin       0.692       0.40
-Shift-hold cells (two ``dlygate4sd3_1``, one buffer)   1.604       0
-Port buffer                                            0.207       0.207
-Top wire and logic to ``_11926_``                      1.470       1.470
-``_11927_`` (``nor2_2``, 138 fF over 670 um)           0.762       0.25
-Arrival at ``GATE``                                    7.534       5.13
-Required (gate clock 0.895, setup 0.379, 0.2, CRPR)    7.535       7.535
-Slack                                                  +0.001      about +2.4
-=====================================================  ==========  ===========
+=====================================================  ===========  ===========
+Part                                                   Release 1.2  Plan
+=====================================================  ===========  ===========
+Launch clock at ``res_empty`` (top tree 1.462, pads)   2.290        2.290
+Clock-to-output                                        0.510        0.510
+NAND and ``sg13g2_inv_1`` over 644 um to the pin       0.692        0.40
+Shift-hold cells (two ``dlygate4sd3_1``, one buffer)   1.604        0
+Port buffer                                            0.207        0.207
+Top wire and logic to ``_11926_``                      1.470        1.470
+``_11927_`` (``nor2_2``, 138 fF over 670 um)           0.762        0.25
+Arrival at ``GATE``                                    7.534        5.13
+Required (gate clock 0.895, setup 0.379, 0.2, CRPR)    7.535        7.535
+Slack                                                  +0.001       about +2.4
+=====================================================  ===========  ===========
 
 The clock gate sits at the root of the top's column tree, so its clock comes
 1.395 ns before the launch clock and the path keeps 5.245 ns from the launch
@@ -222,3 +222,13 @@ partitions, clock insertion and skew, the IR drop sum, scan shift through
 every chain, the port budgets and the thread counts (8 and 6) stay as in
 release 1.2. The spare registers add about 5,400 um2 of cells to the
 channel (1.3% of its cell area) and 4,600 um2 to the top.
+
+7 First layout
+==============
+
+Run 19 laid both levels out with this plan (the run 19 record). The channel's
+sign-off passes with no shift-hold cell on any port, and every channel-to-top path holds at
+least +0.335 ns in flat timing. Two top-to-channel paths into the drawn read register
+``res_data`` miss the +0.15 ns margin (review row R85), and the top misses setup by
+0.106 ns inside the top, so the plan's section 2.3 changes for the next layout: the read
+register stays by its read multiplexer.

@@ -91,6 +91,13 @@ v1.1    release_1.1                   intrados     after ECO     +0.030    0    
 eco1    eco1_stop_request             intrados     ECO 1         +0.030    0           +0.031      0         0 (sign-off)  5,090,000
 v1.2    release_1.2                   lpm_channel  after ECO     +0.084    0           +0.037      0         0 (sign-off)  690,000
 v1.2    release_1.2                   intrados     ECO 1         +0.030    0           +0.031      0         0 (sign-off)  5,090,000
+19      run19_release13_layout        lpm_channel  placement     -0.250    -0.250      -0.224      n/a       not run       640,298
+19      run19_release13_layout        lpm_channel  clock tree    +0.096    0           +0.028      n/a       not run       690,087
+19      run19_release13_layout        lpm_channel  global route  -0.158    -4.344      -0.056      0         not run       n/a
+19      run19_release13_layout        lpm_channel  after ECO     +0.113    0           +0.032      0         0 (sign-off)  n/a
+19      run19_release13_layout        intrados     clock tree    -1.035    n/a         +0.027      n/a       not run       n/a
+19      run19_release13_layout        intrados     global route  -0.023    n/a         -0.132      0         not run       n/a
+19      run19_release13_layout        intrados     after ECO     -0.106    -0.644      +0.028      0         see record    n/a
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change

@@ -46,13 +46,19 @@ passed at all three, and every project check that `make signoff` runs passed on 
 
 **Release 1.3 is under way on this branch and is not signed off.** Its RTL holds ECO 1's
 field (`rtl/top/ring_node.sv`), and both levels are laid out again with the changes of the
-Intrados-LPM Release 1.3 Plan (`doc/release13.rst`): margin on the paths across the channel
-pins, shift-mode hold at the channel pins met by the stated clock arrivals instead of delay
-cells, and spare registers in every spare group. Until release 1.3 passes, release 1.2 stays
-the signed-off release. Release 1.2 builds from a checkout of the tag `v1.2` by `make signoff`,
-and release 1.1 from a checkout of `v1.1` the same way. The RTL freeze of `b8f000e` was lifted
-for ECO 1's field alone (review rows R63 to R71); the channel's RTL is unchanged since
-`59825c6`.
+Intrados-LPM Release 1.3 Plan (`doc/release13.rst`): the channel's shift SDCs time its
+`clk_core` pin as a clock of its own, so that no delay cell serves shift hold in a func path
+across a channel pin; the registers behind the channel's pins to the top stand within 40 um
+of them; the top's clock-gate enables are driven from beside their gates; and every spare
+group holds four registers and a tie-high. Run 19 (`runs/run19_release13_layout.rst`) is the
+first layout of both levels with them: the channel passes its sign-off with setup +0.113 ns
+and no shift-hold cell on any port, and the four channel-to-top paths hold +0.335 to +0.625 ns
+in flat timing, but the top misses setup by 0.106 ns inside the top, and two top-to-channel
+paths into the drawn read register `res_data` miss the +0.15 ns margin (below). Until release
+1.3 passes, release 1.2 stays the signed-off release. Release 1.2 builds from a checkout of
+the tag `v1.2` by `make signoff`, and release 1.1 from a checkout of `v1.1` the same way. The
+RTL freeze of `b8f000e` was lifted for ECO 1's field alone (review rows R63 to R71); the
+channel's RTL is unchanged since `59825c6`.
 
 ## Targets and measured results
 
@@ -149,37 +155,35 @@ changes. `build/` is not committed.
 
 ## What is open
 
-- Flat timing passes func slow by 0.001 ns, into the top's inferred gate `_17687_` from
-  `u_channel3`'s `res_valid`; the top's own sign-off reads that path at +0.030 ns. Read on
-  release 1.1's databases and its flat timing report, with no layout change:
-  - In the channel the driving register, `res_empty`, stands 644 um from the `res_valid` pin
-    (275 um across and 369 um below it), beside the tap of the channel's `clk_core` branch
-    in its interior. The 3.8 ns from the channel's `clk_core` pin to `res_valid` are 0.83 ns
-    of clock insertion, 0.525 ns of it in four `sg13g2_buf_2` that pad the branch, 0.51 ns
-    clock to output, 0.69 ns in a `sg13g2_nand2_1` and a `sg13g2_inv_1` that drives 103 fF
-    of the 520 um wire toward the pin, 1.47 ns in the two `sg13g2_dlygate4sd3_1` that give
-    the port its shift-mode hold, and 0.34 ns in the output buffers.
-  - At the top the pin lies at (3107, 1370) um and gate `_17687_` at (1998, 1610) um, beside
-    the `clk_core` root buffer that clocks it. A `sg13g2_buf_16` carries the signal 1,405 um west to the
-    enable logic at about (1500, 1430) um (0.69 ns), and `_11927_`, a `sg13g2_nor2_2`,
-    drives 670 um back east to the gate: 138 fF, 0.72 ns and 0.90 ns of slew, which also
-    raises the gate's setup time to 0.379 ns.
-  - A later layout would place the enable logic beside `_17687_` or drive the enable through
-    a buffer there, put `res_valid`'s register next to its pin, and give the port's shift
-    hold from the top side rather than by delay cells in the func path.
-- In the channel's shift mode the clock reaches the `clk_core` side's registers at 0.38 to
-  0.50 ns and the `mclk` side's at 0.94 to 1.16 ns (fast corner), so the register that the own SDC counts from lies off the
-  mean arrival that the boundary SDC states (0.253 ns late at slow); the views' read-back check
-  compares the two after that offset (review row R62, `doc/integration.rst` section 1).
-- The top-level bench sees the ports alone, since sign-off forbids a bench that reaches
-  inside the design, so it cannot place a STATUS read at the edge where `stop_req` rises or
-  falls. The unit bench of `ring_node` takes those reads (`make eco1-status-edges`); a copy
-  that shows the field one cycle late passes the top-level bench.
+Release 1.2 (tag `v1.2`) is the signed-off release. Release 1.1's and 1.2's items (the
++0.001 ns flat margin into `_17687_`, and the 166 shift-hold cells on the channel's outputs)
+are the ones that release 1.3 works on; their diagnosis is in the release 1.2 record and in
+the Intrados-LPM Release 1.3 Plan. On run 19 (`runs/run19_release13_layout.rst`):
+
+- **Top setup -0.106 ns** inside the top, from `u_write_buf.entry_node[5]` into
+  `dispatch`'s `dsp_data[178]`, whose clock arrives 0.50 ns before the launch clock; 19
+  endpoints miss. The top's sign-off fails its slack check on it. Release 1.2's top had
+  +0.030 ns on the same flow without the enable and spare changes, and the cause in the
+  clock tree has not been found yet.
+- **Top-to-channel margin.** Flat timing's boundary table passes all four channel-to-top
+  paths (+0.335 to +0.625 ns, +0.001 and +0.094 ns in release 1.2), and the top-to-channel
+  paths into `u_channel0` and `u_channel1` (+1.176 and +0.543 ns), but those into
+  `u_channel2` (-0.058 ns) and `u_channel3` (+0.056 ns) miss the +0.15 ns margin. Both run
+  from the top's reset controller through `res_ready` into the result FIFO's read register
+  `res_data`, which the placement now draws to its pin, away from the read multiplexer
+  that feeds it (+0.683 and +0.474 ns in release 1.2).
+- The channel's own sign-off passes (SIGNOFF PASS, 29 passed, setup +0.113 ns).
+- The top was laid out on the views of the channel's first ECO, and the checks read the
+  channel of the second (the record says how they differ).
+- The top-level bench sees the ports alone, so it cannot place a STATUS read at the edge
+  where `stop_req` rises or falls. The unit bench of `ring_node` takes those reads
+  (`make status-edges`); a copy that shows the field one cycle late passes the top-level
+  bench.
 - The released test `model_cases` does not withdraw a stop before `stop_req` rises, as its
-  round `withdrawn_early_round` means to (review row R74).
-- ECO 1's route let go of 26 released nets besides the 37 that it changed, among them nets
-  of `clk_ring`'s tree and of the read-data gate; `clk_ring`'s insertion rose from 1.398 to
-  1.416 ns.
+  round `withdrawn_early_round` means to. The unit bench of the stop control does
+  (`make stop-control`, review row R74).
+- The specification's "at that edge" for a stop write was one edge early against the RTL
+  (review row R84); the text now says the next edge, and the RTL is unchanged.
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
