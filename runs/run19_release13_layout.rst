@@ -257,7 +257,20 @@ What failed or went unchecked
   channel's sign-off read the second. ``make`` rebuilt the channel's ECO database in the
   build folder byte for byte as the trial folder's, and the top's stamps were written again
   on the swapped views without laying the top out again.
-* Not run on run 19 by the time of this record: the routed floorplan checks, scan shift and
-  scan enable on the final netlists, idle and block power, the storm, the views and their
-  read-back check, and the failing cases of flat timing on these layouts. The top's
-  sign-off past its slack check is recorded in the README when it has ended.
+* ``make clock-insertion`` fails each ``mclkN``'s skew at 0.672 ns against 0.6 ns
+  (``u_mc_if.pending_addr[18]`` at 2.277 ns against a picker register at 1.605 ns; 0.466 ns
+  in release 1.2). ``clk_core`` passes: insertion 2.624 ns against 2.7 ns, skew 0.474 ns.
+  The channel's own sign-off, which judges port-register skew alone, passes.
+* ``make intrados_lpm-check-routed-floorplan`` fails: the top's routed utilization is
+  56.73%, above the floorplan check's 56% (55.18% in release 1.2). The spare registers,
+  the enable buffers and the repair of the -0.106 ns path share the increase, which has not
+  been split. The channel's is 52.73%, within 50% to 54%.
+* The channel's scan shift simulation on its final netlist passes (4 chains, 3,170
+  registers). Not run on run 19 by the time of this record: the top's scan shift, scan
+  enable at both levels, idle and block power, the storm, the views and their read-back
+  check, and the failing cases of flat timing on these layouts.
+* The top's sign-off had passed 16 checks and failed only ``slack`` when this record was
+  written; its remaining checks (DRC, gate-level simulation, mutants, faults) had not
+  ended. ``runs/signoff.csv`` keeps release 1.2's rows: run 19's sign-offs ran with
+  ``--record`` in the build and are not the figures that a release's ``record`` check will
+  compare against.

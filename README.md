@@ -172,6 +172,9 @@ the Intrados-LPM Release 1.3 Plan. On run 19 (`runs/run19_release13_layout.rst`)
   from the top's reset controller through `res_ready` into the result FIFO's read register
   `res_data`, which the placement now draws to its pin, away from the read multiplexer
   that feeds it (+0.683 and +0.474 ns in release 1.2).
+- `make clock-insertion` fails each `mclkN`'s skew at 0.672 ns against 0.6 ns (0.466 ns in
+  release 1.2), and the top's routed utilization is 56.73%, above the floorplan check's
+  56%.
 - The channel's own sign-off passes (SIGNOFF PASS, 29 passed, setup +0.113 ns).
 - The top was laid out on the views of the channel's first ECO, and the checks read the
   channel of the second (the record says how they differ).
