@@ -44,6 +44,13 @@ frozen check against release 1.1's final database at the third; `signoff run --r
 passed at all three, and every project check that `make signoff` runs passed on both tops
 (`runs/release_1.2.rst`). The channel of release 1.2 is release 1.1's.
 
+ECO 1's stage, checks, patch, configuration and planted fault stand in this tree outside
+the build and CI: `eco/`, `designs/intrados_lpm_eco1.json`,
+`signoff/intrados_lpm_eco1.toml` with its limits, and
+`tests/faults/eco1_swapped_stop_request.patch`. They run on a checkout of release 1.2
+(commit `e969d7e`, tag `v1.2`), whose Makefile includes `eco/eco1.mk`. On this branch the RTL
+holds ECO 1's field, and the release 1.3 layout needs no ECO or metal-change script.
+
 **Release 1.3 is under way on this branch and is not signed off.** Its RTL holds ECO 1's
 field (`rtl/top/ring_node.sv`), and both levels are laid out again with the changes of the
 Intrados-LPM Release 1.3 Plan (`doc/release13.rst`): the channel's shift SDCs time its
