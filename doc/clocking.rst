@@ -306,8 +306,7 @@ the ports open in the following order after ``rst_n`` rises.
 3. ``req_ready`` rises once the top's gated ``clk_core`` logic has left reset.
 4. A channel's ``dsp_ready`` and ``res_valid`` can rise only after its gated
    ``mclk`` side has left reset and that news has crossed to its ``clk_core``
-   side (two more ``clk_core`` edges), so ``dispatch`` uses a channel only
-   once both of its sides run.
+   side (two more ``clk_core`` edges).
 5. A ring packet is taken when its valid is sampled at the fourth
    ``clk_ring`` edge after ``rst_n`` rises or later. A ring request waits in
    its handshake until the top's ``clk_core`` logic has left reset.
@@ -327,8 +326,9 @@ the sequence when its synchronizer shows the new ``stop_ack``.
 The chip must supply the functional clocks as the following table shows. Host
 and ring budgets count from the mean arrival of the clock at the top's port
 registers, so the chip's clock tree must treat the ``clk_core`` and
-``clk_ring`` pins as sinks with the latencies of section 8.1. Controller
-budgets count from the ``mclkN`` pin itself.
+``clk_ring`` pins as sinks with the insertion that the top's delivered
+boundary SDC states for each clock and corner. Controller budgets count from
+the ``mclkN`` pin itself.
 
 ==============  ==========  ===================================  ================================================
 Clock           Frequency   Budgets in the func SDC              Reference point
@@ -376,6 +376,9 @@ The rules on stopping clocks are the following.
 
 * ``mclkN`` must run while its channel is out of chip reset. It may stop
   during ``rst_n``, and the channel then leaves reset when the clock returns.
+  A lookup or write that ``dispatch`` gives a channel before its ``mclkN``
+  runs waits for that clock, so every ``mclkN`` must run before the host
+  sends requests.
   A stop, reset or restart of a channel whose ``mclkN`` has stopped does not
   finish until the clock returns (Intrados-LPM Integration Notes, section 2).
 * ``clk_core`` and ``clk_ring`` must run for the block to leave reset and to
@@ -546,7 +549,9 @@ corner with OCV, measured from the block's pins across both levels, with the
 channel's final netlist and parasitics, on the top of run 14 and the channel of
 run 13. The others come from the top's sign-off of the run that each row names,
 in which each channel is its timing view. A mean arrival is taken over every
-register of the top on the clock.
+register of the top on the clock. The mean arrivals that the host and ring
+budgets count from are stated, for each clock and corner, in the top's
+delivered boundary SDC alone.
 
 ====================================================  ========  ==================  =========  ======
 Figure                                                Corner    Measured            Limit      Run
@@ -562,19 +567,9 @@ register
 ``mclkN`` skew (registers behind inferred gates       slow      1.427 ns            0.6 ns     14
 against the picker registers), fails
 ``mclkN`` arrival, registers                          slow      2.145 to 3.573 ns              14
-``clk_core`` mean arrival over the top's registers    slow      2.235 ns                       14
-``clk_core`` mean arrival over the top's registers    typ       1.441 ns                       14
-``clk_core`` mean arrival over the top's registers    fast      0.984 ns                       14
 ``clk_core`` arrival, top registers, sign-off         slow      2.193 to 2.534 ns              12
 ``clk_core`` port-register skew                       slow      0.191 ns            0.5 ns     12
-``clk_ring`` mean arrival over its registers          slow      1.248 ns                       14
-``clk_ring`` mean arrival over its registers          typ       0.787 ns                       14
-``clk_ring`` mean arrival over its registers          fast      0.521 ns                       14
 ``clk_ring`` port-register skew                       slow      0.053 ns            1.2 ns     12
-``clk_scan`` mean arrival over the top's registers,   slow      2.565 ns                       14
-shift
-``clk_scan`` mean arrival, shift                      typ       1.636 ns                       14
-``clk_scan`` mean arrival, shift                      fast      1.115 ns                       14
 ``clk_scan`` port-register skew, shift                slow      0.722 ns            1.5 ns     12
 clock slew, worst register clock pin                  typ       49.2 ps             150 ps     14
 fanout, worst pin, clock nets included                slow      3                   8          12

@@ -82,7 +82,9 @@ there). The following rules bind the chip.
   block's pins.
 * An ``mclkN`` must keep running while its channel is out of chip reset. It may
   stop while ``rst_n`` is low. A stop or a reset of a channel whose ``mclkN``
-  has stopped does not finish until the clock returns.
+  has stopped does not finish until the clock returns. A lookup or write that
+  ``dispatch`` gives a channel before its ``mclkN`` runs waits for that clock,
+  so every ``mclkN`` must run before the host sends requests.
 * ``test_mode`` changes only while ``rst_n`` is low or every clock is stopped,
   because the root multiplexers can glitch while they switch.
 * ``rst_n`` is the only reset pin. It is active low, may assert and release at
@@ -310,12 +312,11 @@ block. The host must then write that channel's nodes again after RELEASE.
 ----------
 
 The request and response ports are timed to 3.6 ns in and out, from the mean
-arrival of ``clk_core`` over the top's registers, which is 2.235 ns after the
-pin's edge at the slow corner (top sign-off of run 14). The host's inputs must reach the
-pins within 3.6 ns of that arrival, and the block's outputs are valid
+arrival of ``clk_core`` over the top's registers. The host's inputs must reach
+the pins within 3.6 ns of that arrival, and the block's outputs are valid
 7.143 - 3.6 - 0.2 = 3.343 ns after it. The chip's clock tree must therefore
-treat the ``clk_core`` pin as a sink with the latencies of the Intrados-LPM
-Clocking and Reset Note, section 8.1.
+treat the ``clk_core`` pin as a sink with the insertion that the top's
+delivered boundary SDC states.
 
 In the routed top of run 14 the host outputs pass setup with at least
 1.742 ns and output hold with 0.298 ns (fast corner). Every host input passes
@@ -353,8 +354,9 @@ they arrive. The ring master keeps one request outstanding at a time, and the
 block answers each request within 16 ``clk_ring`` cycles.
 
 The ring ports are timed to 16 ns in and out of the 40 ns period, from the mean
-arrival of ``clk_ring`` over its registers, which is 1.248 ns after the pin's
-edge at the slow corner (top sign-off of run 14). In the routed top of run 14
+arrival of ``clk_ring`` over its registers, and the chip's clock tree must treat
+the ``clk_ring`` pin as a sink with the insertion that the top's delivered
+boundary SDC states. In the routed top of run 14
 the ring paths pass setup with 18.16 ns of slack and hold with 0.341 ns. For hold in shift mode each of
 the 98 ring data and valid ports has a delay cell (``sg13g2_dlygate4sd3_1``)
 beside its port buffer, and each of the 49 ring outputs has two more, which the

@@ -251,8 +251,9 @@ Address        Name           Access                Content
 0x0C to 0x0F   ECCERR0..3     read, write clears    results of channel N with status ECC error
 =============  =============  ====================  ============================================
 
-The counters are 16 bits wide, read in data[15:0], and stop at 65,535. A write
-of any value clears a counter. A result with both a correction and an ECC error
+The counters are 16 bits wide, read in data[15:0] with data[31:16] reading 0,
+and stop at 65,535. ``rst_n`` clears them to 0, and a write of any value clears
+a counter. A result with both a correction and an ECC error
 counts in both counters. When a clear and an event meet in one cycle, the event
 may or may not be counted.
 
@@ -281,6 +282,9 @@ Bits     Field             Content
 19:16    occupancy         number of writes in ``write_buf``, 0 to 8
 23:20    stop request N    the top holds channel N's ``stop_req`` high
 =======  ================  ===========================================================
+
+Accepted writes still in ``req_in``, at most two, are not counted in the
+occupancy.
 
 Stop request N reads 1 for a draining channel whose ``stop_req`` has risen, a
 channel in reset and one waiting for ``stop_ack``, and 0 for a restarting one,
@@ -358,6 +362,8 @@ stop bit 0                         in a reset sequence              The channel 
                                                                     unless it is out of service.
 reset bit 1                        running or draining              Drain with the time-out, then the reset.
 reset bit 1                        stopped or out of service        The reset starts at that edge.
+reset bit 1 and stop bit 0 in one  stopped                          The reset starts at that edge, and the channel
+write                                                               restarts when the sequence ends.
 reset bit 1                        in a reset sequence              No effect.
 reset bit 1                        restarting                       The restart finishes, then the channel is
                                                                     drained and reset.
@@ -453,7 +459,8 @@ Port               Dir  Width  Clock                         Function
 ``res_ready``      in   1      ``clk_core``                  result ready
 ``res_data``       out  32     ``clk_core``                  result word (section 8.3)
 ``stop_req``       in   1      ``clk_core``                  a register in the top
-``stop_ack``       out  1      ``mclk``                      a register on the ungated branch
+``stop_ack``       out  1      ``clk_core``                  output of the ``clk_core`` synchronizer of the
+                                                             acknowledge
 ``mc_cmd_*``                   ``mclk``                      as ``mcN_cmd_*``
 ``mc_rd_*``                    ``mclk``                      as ``mcN_rd_*``
 =================  ===  =====  ============================  ==================================================

@@ -206,10 +206,10 @@ by writing the node again.
 
 A node write replaces one 64-bit word of the direct table, the TBM table or the
 RLDRAM, and each write is atomic, so a walk reads either the old or the new word.
-All node writes pass through ``write_buf``, which holds eight. A write takes
-an entry when it is accepted and frees it when it completes. A write that finds
-``write_buf`` full is accepted, is not performed and is answered with status
-write retry. The request port therefore never stalls on writes.
+All node writes pass through ``write_buf``, which holds eight. A write takes an
+entry when it leaves ``req_in`` for ``top_walk``, in request order, and frees it
+when it completes. A write that finds ``write_buf`` full there is answered write
+retry and is not performed. The request port therefore never stalls on writes.
 
 A top-table write is performed by ``top_walk`` in request order and takes one
 cycle of its SRAM from the lookup stream. An RLDRAM write is encoded and sent to
@@ -1222,11 +1222,12 @@ more than the port buffers, so the top band runs denser than the top's mean.
 11 Power grid
 =============
 
-The channel has Metal1 rails, Metal5 straps over the SRAMs and the logic, and
-TopMetal1 straps, which are its supply pins. The Metal5 straps cross the
-vertical Metal4 supply pins of ``u_ctx_next``. The turned SRAMs have their
-Metal4 supply pins running east to west, parallel to Metal5, so they are joined
-from the TopMetal1 straps instead.
+The channel has Metal1 rails and TopMetal1 straps, which are its supply pins,
+and Metal5 straps over ``u_ctx_next`` alone, across its vertical Metal4 supply
+pins. The turned SRAMs and the logic are fed from the TopMetal1 straps through
+stacked vias to the SRAMs' Metal4 pins and to the Metal1 rails, because Metal5
+runs parallel to those pins and rails, with no strap layer between to join the
+two.
 
 The top routes up to TopMetal1. Its grid has Metal1 rails, Metal5 straps across
 the vertical Metal4 supply pins of its SRAMs, TopMetal1 straps, and TopMetal2
