@@ -62,8 +62,9 @@ The three changes are:
 * The shift-hold cells go (section 3).
 * The registers within three cells of logic of the top's pins, and the
   logic cells on the way to the pin, are drawn to within 40 um of their
-  pins after global placement (``flow/port_registers.tcl``). Synchronizer
-  stages and the input FIFO's storage bank stay where placement puts them. ``res_empty`` stood
+  pins after global placement (``flow/port_registers.tcl``). The input
+  FIFO's storage bank and the result FIFO's read register stay where
+  placement puts them, and the two stages of a synchronizer move together. ``res_empty`` stood
   644 um from ``res_valid``, ``core_ready`` 568 um, ``dsp_full`` 501 um,
   ``stop_ack`` 732 um and ``res_data[31]`` 607 um.
 * The top's clock-gate enables are driven from beside the gate: an enable
@@ -83,8 +84,9 @@ reach the input FIFO's write side and its 736 storage registers, the result
 FIFO's read side and the stop synchronizer. The write and read control
 registers within three cells of their pins, with the cells on the way, are
 drawn to within 40 um of them. The storage bank stays about 200 um from the
-pin field, and ``stop_seen``, the first stage of the stop synchronizer,
-stays beside its second stage. The top side of these paths is unchanged.
+pin field. ``stop_seen`` is the ``clk_core`` register ahead of the stop
+synchronizer, not one of its stages, and is drawn to ``stop_req`` like the
+other registers. The top side of these paths is unchanged.
 The worst paths of release 1.2 in this direction are given in section 2.4.
 
 2.4 Release 1.2 boundary paths
