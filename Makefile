@@ -21,6 +21,7 @@ include scripts/block_power/block_power.mk
 include tests/formal/formal.mk
 include tests/status_edges/status_edges.mk
 include tests/stop_control/stop_control.mk
+include tests/park_drain/park_drain.mk
 
 # -- Function -----------------------------------------------------------------
 
@@ -54,7 +55,7 @@ early: $(FLOW_BUILD)/lpm_channel/place.odb $(FLOW_BUILD)/intrados_lpm/synth.v
 test: ci
 ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_channel-check-floorplan \
     check-floorplan-fails lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early \
-    status-edges status-edges-fails stop-control stop-control-fails
+    status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails
 
 # -- Sign-off --------------------------------------------------------------------
 
@@ -72,7 +73,7 @@ signoff: flow-channel flow-top
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
 	$(MAKE) -k views-check views-check-fails || status=1; \
-	$(MAKE) -k status-edges status-edges-fails stop-control stop-control-fails || status=1; \
+	$(MAKE) -k status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails || status=1; \
 	exit $$status
 
 clean:

@@ -20,7 +20,9 @@ found R20 to R26, and the Murphi model of the stop protocol found R27 to R31.
 Later work that changes the architecture is reviewed the same way, and the
 review of ECO 1 found R63 to R71, and its layouts and bench R72 to R74. The
 review of the release 1.3 plan (Intrados-LPM Release 1.3 Plan) found R75 to
-R83, the stop-control unit bench R84, and the first layout of the plan R85.
+R83, the stop-control unit bench R84, the first layout of the plan R85, and a
+sustained load with a stall of the response port and the boundary move's
+synchronizers R86 and R87, and the review of R86's change R88.
 
 A finding is serious when its case gives a wrong, lost or repeated result, a
 hang, or a missed limit. It is moderate when the case breaks a budget or a test
@@ -1357,8 +1359,54 @@ listed in the following table.
        +0.056 ns into ``u_channel3``, against +0.683 and +0.474 ns in
        release 1.2 and the +0.15 ns asked.
      - serious
-     - Open. The next layout leaves ``res_data`` out of the move, since its
-       output paths into the top had margin where it stood (+0.224 ns into
-       ``_17687_`` in release 1.2), or draws its read multiplexer along.
-     - Flat timing's boundary table (run 19 record).
+     - The placement leaves the read register out of the move, so it stays
+       by its read multiplexer and the storage.
+     - Flat timing's boundary table (run 20 record).
+   * - R86
+     - At the read peak of a busy channel, one read return per ``mclk``
+       cycle, a parked result never got the context read port, which it
+       took only in a cycle without a return, and results that finished
+       later went straight into ``res_fifo``. With ``rsp_ready`` low for
+       1,000 to 3,000 cycles under a sustained load, 41 to 93 lookups were
+       still unanswered 20,000 cycles after it rose, and a write waited on
+       their epoch as long.
+     - serious
+     - A finishing thread parks while any result is parked, so that space
+       in ``res_fifo`` goes to the oldest results, and ``issue`` grants no
+       read while a result is parked and ``res_fifo`` has space, so that the
+       returns stop and the drain gets the port. The specification,
+       section 5.2, derives the longest answer time, and the interface,
+       section 3.2, gives it to the host as its time-out.
+     - ``make park-drain`` and its failing case on the former drain
+       (``make park-drain-fails``); the workload run of the bench (0.80
+       lookups per cycle).
+   * - R87
+     - The boundary move drew ``core_ready``, the second stage of the
+       ``mclk``-up synchronizer, to within 53 and 76 um of ``dsp_ready`` and
+       ``res_valid`` and left its first stage about 500 um away, and the
+       exclusions were a list of names.
+     - moderate
+     - The flow finds every synchronizer from the netlist (a register fed
+       straight from a register on its own clock, whose input comes straight
+       from another clock's register or a tie cell), and a stage drawn to a
+       pin takes its partner along by the same displacement.
+     - Run 20's placement log (23 synchronizers, the two reached from the
+       pins moved with their partners) and the crossings check of its
+       sign-off.
+   * - R88
+     - With ``rsp_ready`` high in one ``clk_core`` cycle of every 8 (also 3,
+       4, 16 and 64) after a sustained load, two drains in flight shared the
+       one space that each pop freed. The second parked again after the
+       round-robin picker had passed it, so the same threads were passed
+       over on every sweep, and 81 lookups were still open after 125,000
+       cycles with ``rsp_ready`` high, beyond the answer bound of the
+       specification, section 5.2. The fault predates R86's change.
+     - serious
+     - One drain is in flight at a time, and a drained result that parks
+       again is launched next, ahead of the picker. Section 5.2 counts the
+       space that a write done or a new result can take, and the node
+       writes' cycles on the command port.
+     - ``make park-drain`` (its run with ``rsp_ready`` high one cycle in
+       eight) and its failing case without the retry
+       (``make park-drain-fails``).
 

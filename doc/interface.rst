@@ -151,6 +151,14 @@ two. A write done means that the write is in all tables and that each lookup
 accepted before it took effect in all channels has been answered
 (Intrados-LPM Specification, section 3.2).
 
+A lookup is answered within 136,000 ``clk_core`` cycles in which ``rsp_ready``
+is high, counted from the cycle in which it is accepted. The bound holds while
+every ``mclkN`` runs and every controller holds ``mcN_cmd_ready`` high, and
+cycles in which a controller holds it low add to it. A host can use it as the
+time-out for lookups counted in LOST0 to LOST3 (section 5.4), and can reuse a
+timed-out tag without risk of a late answer. The Intrados-LPM Specification,
+section 5.2, derives the bound for the channel's 128 threads.
+
 
 4 Controller ports
 ==================
@@ -304,7 +312,7 @@ service. It is ignored for a channel in service.
 
 A forced channel reset (Intrados-LPM Specification, section 9.5) adds the number
 of lookups then outstanding in the channel to its LOST counter. These lookups get
-no response, and the host must time them out.
+no response, and the host must time them out after the bound of section 3.2.
 
 
 6 Collisions and order

@@ -363,15 +363,33 @@ stall for good whenever only one group has work, for example after a burst of
 new lookups that all wait for L0.
 
 The read port has no ready, so the loop never stalls. A thread that finishes
-pushes its result into ``res_fifo`` when there is space. Otherwise it parks the
-result in ``u_ctx_walk`` and sets its bit in the finished vector, and a drain
-picks parked threads in cycles without a read return. A thread returns to the
-free list only after its result is in ``res_fifo``. Read data whose tag names a
-thread that is not waiting for a read is dropped.
+pushes its result into ``res_fifo`` when there is space and no other result is
+parked. Otherwise it parks the result in ``u_ctx_walk`` and sets its bit in the
+finished vector, so that space in ``res_fifo`` goes to parked results first. The
+finished vector's picker registers its candidate, so a result that finishes
+within two cycles after another parks may still pass it. A thread returns to
+the free list only after its result is in ``res_fifo``.
+
+A drain reads a parked result back through the context read port, which read
+returns take in every cycle at the read peak. While a result is parked and
+``res_fifo`` has space, ``issue`` therefore grants no read. With ``cmd_ready``
+high the returns stop at most 35 cycles later (32 cycles of read latency, the
+command register and two skid entries), and a drain needs only one cycle
+without a return. Issue resumes once the last parked result has launched, or
+while ``res_fifo`` is full. One drain is in flight at a time, picked
+round-robin over the finished vector. A drained result that finds ``res_fifo``
+full again, because a write done or a new result took the space, parks again
+and is launched next, ahead of the picker, which has already passed it.
+Otherwise a steady trickle of space could park the same results again on every
+sweep. Read data whose tag names a thread that is not waiting for a read is
+dropped.
 
 
 5 Rate
 ======
+
+5.1 Sustained rate
+------------------
 
 The sustained rate is 0.6 lookups per ``clk_core`` cycle (three per five
 cycles). It is shown at the worst case, with all reads returned after 32
@@ -407,6 +425,82 @@ per cycle per channel with five-level walks. Holding 0.6 would take 1.0 read per
 cycle in each running channel, the bare peak, which leaves no cycle for node
 writes and no slack for the bank-group spacing. The request port applies the
 back-pressure through ``req_ready``.
+
+5.2 Answer time
+---------------
+
+A lookup is answered within a bounded time of its acceptance under any load,
+read latency and clock ratio that the Intrados-LPM Interface allows, so that a
+host can time out the lookups that a forced reset loses (Interface, section
+5.4). The bound is derived below for a lookup X, in cycles in which
+``rsp_ready`` is high. It holds while every ``mclkN`` runs, no slower than
+``clk_core`` (Intrados-LPM Clocking and Reset Note, section 5.1), and every
+controller holds ``mcN_cmd_ready`` high. Cycles in which a controller holds it
+low add to the bound.
+
+A step of X that goes on whatever ``rsp_ready`` does is bounded in all cycles,
+and a step that waits for ``rsp_merge`` to take a result is bounded in cycles
+with ``rsp_ready`` high. Their sum therefore bounds the count of cycles with
+``rsp_ready`` high, because no step is counted in fewer cycles than it takes.
+``mclkN`` is no slower than ``clk_core``, so a count of ``mclk`` cycles also
+bounds the ``clk_core`` cycles. The terms use T for ``THREADS``, R = 35 for the
+longest time from a grant to its read return (command register, two skid
+entries and 32 cycles of latency), and M = 6 for the longest wait of a source
+for ``rsp_merge``, which grants its six sources round-robin.
+
+The number of grants that X's channel issues from X's allocation to X's last
+read return is at most G = 5 (5T + R + 8). At each level X's bank group takes at
+least one grant in five while X's ready bit is set, since the selector searches
+from the group after the last one issued, and at most T - 1 threads are ahead
+of X in its picker. At most R + 8 more grants follow while X's read and its loop
+run.
+
+In that time each ``mclk`` cycle is one of the following: a grant (at most G),
+a cycle after a grant in which only the granted group had work (at most G), a
+cycle with nothing to issue while X's read is in flight (at most 5 (R + 8)), a
+cycle in which a node write holds the command port (about 6 cycles for each of
+at most 16 writes, the 8 held in ``write_buf`` when X is accepted and 8 that
+cannot complete before X), or a cycle in which ``issue`` holds for a parked
+result. A hold cycle carries a read return (at most G + R), a drain launch or
+one of the three cycles while that drain is in flight. A launch either frees a
+parked result, at most T + G of them, or parks it again because a push from
+elsewhere filled ``res_fifo``, a new result (at most G) or a write done (at most
+16). The walk therefore takes at most W = 11 G + 4 T + 6 R + 200 cycles.
+
+The terms of the bound are given in the following table, with the values for
+T = 128 (cycles marked h are cycles with ``rsp_ready`` high).
+
+=====================================  ===================================  ==================
+Step of X                              Bound                                T = 128
+=====================================  ===================================  ==================
+Walk, allocation to last read return   W = 279 T + 2,775                    38,487
+Parked, until in ``res_fifo``          P = (T + 18) (M h + R + 5)           876 h + 5,840
+Requests ahead in the top and words    2 (W + P) + 20                       1,752 h + 88,674
+ahead in the channel, until allocated
+``res_fifo`` and ``rsp_merge`` to the   10 M h + 6                           60 h + 6
+response port
+Total                                  975 T + 10,895                       135,695
+=====================================  ===================================  ==================
+
+The third row rests on the first two. Every thread that is busy at a given
+moment is free within W + P of it. At most 11 requests are ahead of X in
+``req_in``, ``top_walk`` and ``dispatch``, and at most 10 words ahead of it in
+its channel (the output register, ``dsp_fifo`` and the entry register), against
+at least 64 threads in each channel. X is therefore dispatched within W + P and
+allocated within another W + P. A parked X has ahead of it at most the retried
+result and T - 1 results in the round-robin drain. Each space in ``res_fifo``
+that ``rsp_merge`` frees by a pop, at most M cycles with ``rsp_ready`` high
+apart, lets one of them leave, unless a write done (at most 16) or a new result
+that finished within two cycles of X's park (at most 2) takes it. Each drain
+waits at most R cycles for the returns in flight and 5 for its launch and push.
+
+With T = 128 a lookup is thus answered within 136,000 ``clk_core`` cycles in
+which ``rsp_ready`` is high. The bound is 73,295 cycles for T = 64 and
+198,095 for T = 192. It is far above the times seen in the testbench (section
+13), because it takes every wait at its worst at once. A write has a
+``write_buf`` entry ahead of it for each earlier write that has not completed,
+and each of those completes once the lookups of one epoch have been answered,
+so a write with n writes ahead of it completes within (n + 2) times the bound.
 
 
 6 Memories
@@ -1151,9 +1245,13 @@ wire to them counts against the 1.5 ns boundary budgets and flat timing asks
 every register within three cells of logic of one of these pins, and the
 cells on the way, move straight towards the pin until they lie within 40 um
 of it, and legalization then finds them sites. The input FIFO's 736 storage
-registers stay in their bank about 200 um from the pin field, and the stages
-of the ``stop_ack`` and ``stop_req`` synchronizers stay beside their
-partners.
+registers stay in their bank about 200 um from the pin field, and the result
+FIFO's read register stays with its read multiplexer beside the storage. The
+two stages of a synchronizer move together, because the wire between them takes
+time from settling: a stage that is drawn to a pin takes its partner along by
+the same displacement. The flow finds the synchronizers in the netlist, as a
+register fed straight from a register on its own clock whose input comes
+straight from a register on another clock or from a tie cell.
 
 Spare cells stand at both levels for later metal-only changes. Their gates make
 about 0.5% of the placed cells, in groups of five (21 groups in the channel and

@@ -134,5 +134,7 @@ views, review row R40), and two top modules change for R45 and R46, with the ben
 channel's mutants and coverage passing again in run 12. Commit ``b8f000e`` changes one top
 module, ``dispatch``, for review row R58 (the top's sign-off of run 12 failed by 1.417 ns on
 the channels' ``dsp_ready``), with the bench, the top's mutants and coverage passing again
-in the top's sign-off of run 14. The freeze now stands at ``b8f000e``; the channel's RTL is
-unchanged since ``59825c6``.
+in the top's sign-off of run 14. Release 1.3 changes the RTL twice: ``ring_node`` takes ECO
+1's STATUS field (``195d606``), and ``walk_pipe`` and ``issue`` in the channel drain parked
+results under a sustained load (review rows R86 and R88), with the bench at both levels, the
+channel's coverage and mutants, and ``make park-drain`` passing again before run 20.

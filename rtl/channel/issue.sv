@@ -18,8 +18,11 @@ module issue #(
   input  logic       park_valid,
   input  logic [7:0] park_thread,
   input  logic       drain_launch,
+  input  logic       drain_repark,
+  input  logic       res_full,
   output logic       drain_valid,
   output logic [7:0] drain_thread,
+  output logic       drain_pending,
 
   input  logic       rd_valid,
   input  logic [7:0] rd_tag,
@@ -51,7 +54,12 @@ module issue #(
   logic [2:0]                     select_group;
 
   logic                           finish_cand_valid;
+  logic                           picker_valid;
+  logic [7:0]                     picker_thread;
+  logic                           retry_valid;
+  logic [7:0]                     retry_thread;
   logic                           drain_recent;
+  logic                           drain_hold;
 
   // -------------------------------------------------------------------------
   // Ready vectors and pickers
@@ -98,13 +106,33 @@ module issue #(
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (finished),
-    .advance    (drain_launch),
-    .cand_valid (finish_cand_valid),
-    .cand_index (drain_thread)
+    .advance    (drain_launch & ~retry_valid),
+    .cand_valid (picker_valid),
+    .cand_index (picker_thread)
   );
 
+  // A drained result that finds res_fifo full parks again and is launched
+  // next, ahead of the picker, which has already passed it. Otherwise the
+  // results that a steady trickle of space keeps parking again could be
+  // passed over on every sweep.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_valid  <= 1'b0;
+      retry_thread <= 8'd0;
+    end else if (drain_repark) begin
+      retry_valid  <= 1'b1;
+      retry_thread <= park_thread;
+    end else if (drain_launch) begin
+      retry_valid  <= 1'b0;
+    end
+  end
+
+  assign finish_cand_valid = picker_valid | retry_valid;
+  assign drain_thread      = retry_valid ? retry_thread : picker_thread;
+
   // The candidate loaded with a launch is stale for one cycle
-  assign drain_valid = finish_cand_valid & ~drain_recent;
+  assign drain_valid   = finish_cand_valid & ~drain_recent;
+  assign drain_pending = finish_cand_valid;
 
   // -------------------------------------------------------------------------
   // Bank-group selector
@@ -146,7 +174,11 @@ module issue #(
     end
   end
 
-  assign grant        = pick & {GROUPS{credit}};
+  // While a parked result waits and res_fifo has space, no read is issued.
+  // The read returns then stop once those in flight are back, and the drain
+  // gets the context read port.
+  assign drain_hold   = finish_cand_valid & ~res_full;
+  assign grant        = pick & {GROUPS{credit & ~drain_hold}};
   assign issue_now    = |grant;
   assign next_renable = issue_now;
   assign next_raddr   = select_thread;

@@ -238,6 +238,8 @@ module lpm_channel
   logic        drain_valid;
   logic [7:0]  drain_thread;
   logic        drain_launch;
+  logic        drain_pending;
+  logic        drain_repark;
   logic        set_valid;
   logic [2:0]  set_group;
   logic [7:0]  set_thread;
@@ -257,7 +259,9 @@ module lpm_channel
     .rd_data          (rd_data),
     .drain_valid      (drain_valid),
     .drain_thread     (drain_thread),
+    .drain_pending    (drain_pending),
     .drain_launch     (drain_launch),
+    .drain_repark     (drain_repark),
     .res_full         (res_full),
     .ctx_renable      (ctx_renable),
     .ctx_raddr        (ctx_raddr),
@@ -294,27 +298,30 @@ module lpm_channel
   );
 
   issue #(.THREADS(THREADS)) u_issue (
-    .clk          (mclk_gated),
-    .rst_n        (rst_mclk_n),
-    .set_valid    (set_valid),
-    .set_group    (set_group),
-    .set_thread   (set_thread),
-    .alloc_valid  (alloc_valid),
-    .alloc_thread (alloc_thread),
-    .park_valid   (park_valid),
-    .park_thread  (park_thread),
-    .drain_launch (drain_launch),
-    .drain_valid  (drain_valid),
-    .drain_thread (drain_thread),
-    .rd_valid     (rd_valid),
-    .rd_tag       (rd_tag),
-    .return_valid (return_valid),
-    .credit       (credit),
-    .next_renable (next_renable),
-    .next_raddr   (next_raddr),
-    .issue_valid  (issue_valid),
-    .issue_thread (issue_thread),
-    .issue_group  (issue_group)
+    .clk           (mclk_gated),
+    .rst_n         (rst_mclk_n),
+    .set_valid     (set_valid),
+    .set_group     (set_group),
+    .set_thread    (set_thread),
+    .alloc_valid   (alloc_valid),
+    .alloc_thread  (alloc_thread),
+    .park_valid    (park_valid),
+    .park_thread   (park_thread),
+    .drain_launch  (drain_launch),
+    .drain_repark  (drain_repark),
+    .res_full      (res_full),
+    .drain_valid   (drain_valid),
+    .drain_thread  (drain_thread),
+    .drain_pending (drain_pending),
+    .rd_valid      (rd_valid),
+    .rd_tag        (rd_tag),
+    .return_valid  (return_valid),
+    .credit        (credit),
+    .next_renable  (next_renable),
+    .next_raddr    (next_raddr),
+    .issue_valid   (issue_valid),
+    .issue_thread  (issue_thread),
+    .issue_group   (issue_group)
   );
 
   mc_if u_mc_if (

@@ -16,7 +16,9 @@ module walk_pipe
 
   input  logic        drain_valid,
   input  logic [7:0]  drain_thread,
+  input  logic        drain_pending,
   output logic        drain_launch,
+  output logic        drain_repark,
   input  logic        res_full,
 
   output logic        ctx_renable,
@@ -77,8 +79,13 @@ module walk_pipe
   logic       s2_drain;
   logic [7:0] s2_thread;
 
-  // A parked result uses the context read port in a cycle without a return
-  assign drain_launch = ~rd_valid & drain_valid & ~res_full;
+  logic       s3_drain;
+  logic       s4_drain;
+
+  // A parked result uses the context read port in a cycle without a return.
+  // One drain at a time is in flight, so that only a push from elsewhere can
+  // fill res_fifo ahead of it.
+  assign drain_launch = ~rd_valid & drain_valid & ~res_full & ~s2_drain & ~s3_drain & ~s4_drain;
   assign ctx_renable  = rd_valid | drain_launch;
   assign ctx_raddr    = rd_valid ? rd_tag : drain_thread;
 
@@ -99,7 +106,6 @@ module walk_pipe
   // -------------------------------------------------------------------------
 
   logic        s3_valid;
-  logic        s3_drain;
   logic [7:0]  s3_thread;
   logic [31:0] s3_key;
   logic [31:0] s3_walk;
@@ -219,7 +225,6 @@ module walk_pipe
   end
 
   logic        s4_valid;
-  logic        s4_drain;
   logic        s4_done;
   logic [7:0]  s4_thread;
   logic [31:0] s4_walk;
@@ -253,14 +258,20 @@ module walk_pipe
   // -------------------------------------------------------------------------
 
   logic        finish;
+  logic        finish_held;
+  logic        finish_push;
   logic        loop_walk_write;
   logic        loop_next_write;
   logic        hit;
   logic [31:0] result_word;
   logic [31:0] done_word;
 
+  // A new result parks behind the parked ones, so that the space that the
+  // host frees in res_fifo goes to the oldest results first
   assign finish          = (s4_valid & s4_done) | s4_drain;
-  assign loop_walk_write = s4_valid & (~s4_done | res_full);
+  assign finish_held     = res_full | (drain_pending & ~s4_drain);
+  assign finish_push     = finish & ~finish_held;
+  assign loop_walk_write = s4_valid & (~s4_done | finish_held);
   assign loop_next_write = s4_valid & ~s4_done;
   assign alloc_allowed   = ~loop_walk_write;
 
@@ -269,10 +280,11 @@ module walk_pipe
   assign set_thread = s4_thread;
 
   // A finished thread is freed once its result is in res_fifo, else parked
-  assign free_valid  = finish & ~res_full;
+  assign free_valid  = finish_push;
   assign free_thread = s4_thread;
-  assign park_valid  = finish & res_full;
-  assign park_thread = s4_thread;
+  assign park_valid   = finish & finish_held;
+  assign park_thread  = s4_thread;
+  assign drain_repark = s4_drain & finish_held;
 
   assign hit         = s4_walk[WALK_NIBBLE_LSB-1:WALK_STATUS_LSB] == ST_HIT;
   assign result_word = {s4_walk[WALK_NIBBLE_LSB-1:WALK_STATUS_LSB], s4_epoch,
@@ -280,9 +292,9 @@ module walk_pipe
                         s4_tag, hit ? s4_walk[WALK_VALID_BIT-1:WALK_BEST_LSB] : 16'd0};
   assign done_word   = {ST_WRITE_DONE, 1'b0, 1'b0, 3'd0, 5'd0, done_slot, 16'd0};
 
-  assign done_taken = ~finish & done_valid & ~res_full;
-  assign res_push   = (finish | done_valid) & ~res_full;
-  assign res_data   = finish ? result_word : done_word;
+  assign done_taken = ~finish_push & done_valid & ~res_full;
+  assign res_push   = finish_push | done_taken;
+  assign res_data   = finish_push ? result_word : done_word;
 
   // -------------------------------------------------------------------------
   // Context write ports, loop ahead of allocation
