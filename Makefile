@@ -22,6 +22,7 @@ include tests/formal/formal.mk
 include tests/status_edges/status_edges.mk
 include tests/stop_control/stop_control.mk
 include tests/park_drain/park_drain.mk
+include tests/drain_order/drain_order.mk
 
 # -- Function -----------------------------------------------------------------
 
@@ -55,7 +56,8 @@ early: $(FLOW_BUILD)/lpm_channel/place.odb $(FLOW_BUILD)/intrados_lpm/synth.v
 test: ci
 ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_channel-check-floorplan \
     check-floorplan-fails lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early \
-    status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails
+    status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails \
+    drain-order drain-order-fails
 
 # -- Sign-off --------------------------------------------------------------------
 
@@ -73,7 +75,8 @@ signoff: flow-channel flow-top
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-idle-power intrados_lpm-idle-power || status=1; \
 	$(MAKE) -k views-check views-check-fails || status=1; \
-	$(MAKE) -k status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails || status=1; \
+	$(MAKE) -k status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails \
+	  drain-order drain-order-fails || status=1; \
 	exit $$status
 
 clean:
