@@ -98,6 +98,13 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 19      run19_release13_layout        intrados     clock tree    -1.035    n/a         +0.027      n/a       not run       n/a
 19      run19_release13_layout        intrados     global route  -0.023    n/a         -0.132      0         not run       n/a
 19      run19_release13_layout        intrados     after ECO     -0.106    -0.644      +0.028      0         see record    n/a
+20      run20_drain_sync_layout       lpm_channel  placement     -0.04     n/a         -0.08       n/a       not run       n/a
+20      run20_drain_sync_layout       lpm_channel  clock tree    +0.11     0           +0.03       n/a       not run       n/a
+20      run20_drain_sync_layout       lpm_channel  global route  -0.22     n/a         -0.15       0         not run       n/a
+20      run20_drain_sync_layout       lpm_channel  after ECO     +0.031    0           +0.031      0         0 (sign-off)  408,106
+20      run20_drain_sync_layout       intrados     clock tree    -1.21     n/a         +0.03       n/a       not run       n/a
+20      run20_drain_sync_layout       intrados     global route  -0.15     n/a         -0.08       0         not run       n/a
+20      run20_drain_sync_layout       intrados     after ECO     +0.017    0           +0.031      0         0 (sign-off)  450,898
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change

@@ -52,20 +52,24 @@ the build and CI: `eco/`, `designs/intrados_lpm_eco1.json`,
 holds ECO 1's field, and the release 1.3 layout needs no ECO or metal-change script.
 
 **Release 1.3 is under way on this branch and is not signed off.** Its RTL holds ECO 1's
-field (`rtl/top/ring_node.sv`), and both levels are laid out again with the changes of the
-Intrados-LPM Release 1.3 Plan (`doc/release13.rst`): the channel's shift SDCs time its
-`clk_core` pin as a clock of its own, so that no delay cell serves shift hold in a func path
-across a channel pin; the registers behind the channel's pins to the top stand within 40 um
-of them; the top's clock-gate enables are driven from beside their gates; and every spare
-group holds four registers and a tie-high. Run 19 (`runs/run19_release13_layout.rst`) is the
-first layout of both levels with them: the channel passes its sign-off with setup +0.113 ns
-and no shift-hold cell on any port, and the four channel-to-top paths hold +0.335 to +0.625 ns
-in flat timing, but the top misses setup by 0.106 ns inside the top, and two top-to-channel
-paths into the drawn read register `res_data` miss the +0.15 ns margin (below). Until release
-1.3 passes, release 1.2 stays the signed-off release. Release 1.2 builds from a checkout of
-the tag `v1.2` by `make signoff`, and release 1.1 from a checkout of `v1.1` the same way. The
-RTL freeze of `b8f000e` was lifted for ECO 1's field alone (review rows R63 to R71); the
-channel's RTL is unchanged since `59825c6`.
+field (`rtl/top/ring_node.sv`) and a channel drain that lets a parked result leave within a
+bound under any load (`rtl/channel/walk_pipe.sv`, `issue.sv`; review rows R86 and R88):
+the specification, section 5.2, derives the longest answer time, and the interface, section
+3.2, gives it to the host as its time-out (136,000 `clk_core` cycles with `rsp_ready` high).
+Both levels are laid out with the changes of the Intrados-LPM Release 1.3 Plan
+(`doc/release13.rst`): the channel's shift SDCs time its `clk_core` pin as a clock of its
+own, so that no delay cell serves shift hold in a func path across a channel pin; the
+registers behind the channel's pins to the top stand within 40 um of them, and a
+synchronizer's two stages move together; the top's clock-gate enables are driven from
+beside their gates; and every spare group holds four registers and a tie-high. Run 20
+(`runs/run20_drain_sync_layout.rst`) is the layout of both levels on the RTL and flow of
+`f45febf`. The channel signs off (SIGNOFF PASS, 29 passed). The top's sign-off passes 30
+of its 31 checks and fails on the slew of one channel input, flat timing misses on two
+top-to-channel paths into the result FIFO's read register `res_data`, and the top's routed
+utilization is above its band (`signoff/pending`, below). Until
+release 1.3 passes, release 1.2 stays the signed-off release. Release 1.2 builds from a
+checkout of the tag `v1.2` by `make signoff`, and release 1.1 from a checkout of `v1.1` the
+same way.
 
 ## Targets and measured results
 
@@ -106,6 +110,30 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13, release 1.1 |
 | Hand-off views read back with their boundary SDCs | every level, mode and corner | 12 of 12 sessions; port slack equals the own SDC's after the reference register's offset, 0.000 ns left in each (`make views-check`) | run 18's views at `ea16626`, release 1.1 |
 
+### Run 20 (release 1.3 layout, not signed off)
+
+The figures of run 20 (`runs/run20_drain_sync_layout.rst`), both levels laid out on the RTL
+and flow of `f45febf` (channel at 8 threads, top at 6), from the sign-offs and project
+checks on its final databases.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 20 |
+| Parked results at the read peak | every lookup answered within the interface's bound | worst 497 cycles with `rsp_ready` high after a 1,000 to 3,000 cycle stall, 489 with `rsp_ready` high one cycle in eight; write done in 331 and 258 (`make park-drain`) | `f45febf` |
+| Longest answer time (derived) | stated for the host | 136,000 clk_core cycles with `rsp_ready` high (specification, section 5.2) | `f45febf` |
+| Channel `signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed; setup +0.031 ns, hold +0.031 ns, IR drop 0.233%, 24.66 mW | run 20 |
+| Top `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, electrical fails (`u_channel3`'s `res_ready` at 0.269 ns of slew, 0.25 ns allowed); setup +0.017 ns, hold +0.031 ns, IR drop 0.124% | run 20 |
+| Mutants, channel / top | 85% / 70% | 90% / 90%; top 96.7% / 85% | run 20 |
+| Coverage, lines / branches | 90% / 90% | channel 100% / 100%; top 99.8% / 99.0% | run 20 |
+| Flat timing across the levels | slack 0 and +0.15 ns at each boundary | fails func at slow: top to `u_channel3` -0.024 ns, to `u_channel2` -0.008 ns; channel to top +0.730 to +1.035 ns; func fast hold +0.031 ns, shift hold +0.182 / +0.031 ns | run 20 |
+| Clock insertion, clk_core / mclk; skew | 2.7 / 4.6 ns; 0.6 ns | 2.656 / 2.067 ns; skew clk_core 0.431, each mclkN 0.342, clk_ring 0.144 ns | run 20 |
+| Static IR drop, channel + top | at most 3% | 0.233% + 0.124% = 0.356% | run 20 |
+| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.91% / 56.77% (fails) | run 20 |
+| Scan shift, scan enable | every chain | channel 4 chains, 3,179 registers; top 20 chains, 16,057 registers; enables through buffers | run 20 |
+| Idle over full-load power | at most 15% | channel cells 3.26%; whole block 1.01% typ, 1.08% slow, 1.03% fast | run 20 |
+| Storm | at least 400 events, no error | 420 events in 30,521 and 30,122 cycles, zero errors, RTL and final netlists | run 20 |
+| Hand-off views read back | every level, mode and corner | 12 of 12 sessions | run 20 |
+
 ### Release 1.2 (ECO 1)
 
 The figures of the ECO'd top, from the release run of 1.2 on commit `e969d7e`
@@ -138,7 +166,7 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the formal proof and its failing case, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels) |
+| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the formal proof and its failing case, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels, and the unit and top-level benches below with their failing cases) |
 | `make bench`, `make mutants`, `make coverage`, `make faults` | `signoff run --only` those checks |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make formal`, `make formal-fails` | the SymbiYosys proof of `lpm_async_fifo`'s read register (`sby`, `yosys-smtbmc`, Yices), and its failing case on a copy without the load enable |
@@ -155,6 +183,8 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 | `make flow-channel`, `make flow-top` | a level to GDS, each level's stages at its pinned thread count (`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6); the route stage stops while the global route overflows |
 | `make status-edges`, `make status-edges-fails` | the unit bench of `ring_node` that takes STATUS reads at both edges of each channel's `stop_req`, and its failing cases on copies of the RTL with the field one cycle late and with the bits of channels 1 and 2 swapped (both in CI) |
 | `make stop-control`, `make stop-control-fails` | the unit bench of the top's stop control (`clock_reset_ctrl`, `ring_node` and four `chan_ctrl`) that withdraws a stop at every cycle offset before, at and after `stop_req` rises, and its failing cases (both in CI) |
+| `make park-drain`, `make park-drain-fails` | the top-level bench of parked results at the read peak: a sustained five-level load, `rsp_ready` low for 1,000 to 3,000 cycles and then high or high one cycle in eight, a direct-table write after the rise; every answer checked and timed in cycles with `rsp_ready` high; its failing cases are the drain of release 1.2 and the drain without its retry (both in CI) |
+| `make drain-order`, `make drain-order-fails` | the unit bench of `issue`'s drain order (round robin, a re-parked result next, the picker keeping its place), and its failing case, the picker advancing on a retry launch (both in CI) |
 | `make signoff` | both levels to GDS; `signoff run` at the channel and the top, and the project's own checks; fails while any of them fails |
 
 Stages save a database each under `build/LEVEL/` and rerun when the content of their inputs
@@ -162,29 +192,22 @@ changes. `build/` is not committed.
 
 ## What is open
 
-Release 1.2 (tag `v1.2`) is the signed-off release. Release 1.1's and 1.2's items (the
-+0.001 ns flat margin into `_17687_`, and the 166 shift-hold cells on the channel's outputs)
-are the ones that release 1.3 works on; their diagnosis is in the release 1.2 record and in
-the Intrados-LPM Release 1.3 Plan. On run 19 (`runs/run19_release13_layout.rst`):
+Release 1.2 (tag `v1.2`) is the signed-off release. On run 20
+(`runs/run20_drain_sync_layout.rst`), the layout of both levels at `f45febf`,
+`signoff/pending` lists what fails:
 
-- **Top setup -0.106 ns** inside the top, from `u_write_buf.entry_node[5]` into
-  `dispatch`'s `dsp_data[178]`, whose clock arrives 0.50 ns before the launch clock; 19
-  endpoints miss. The top's sign-off fails its slack check on it. Release 1.2's top had
-  +0.030 ns on the same flow without the enable and spare changes, and the cause in the
-  clock tree has not been found yet.
-- **Top-to-channel margin.** Flat timing's boundary table passes all four channel-to-top
-  paths (+0.335 to +0.625 ns, +0.001 and +0.094 ns in release 1.2), and the top-to-channel
-  paths into `u_channel0` and `u_channel1` (+1.176 and +0.543 ns), but those into
-  `u_channel2` (-0.058 ns) and `u_channel3` (+0.056 ns) miss the +0.15 ns margin. Both run
-  from the top's reset controller through `res_ready` into the result FIFO's read register
-  `res_data`, which the placement now draws to its pin, away from the read multiplexer
-  that feeds it (+0.683 and +0.474 ns in release 1.2).
-- `make clock-insertion` fails each `mclkN`'s skew at 0.672 ns against 0.6 ns (0.466 ns in
-  release 1.2), and the top's routed utilization is 56.73%, above the floorplan check's
-  56%.
-- The channel's own sign-off passes (SIGNOFF PASS, 29 passed, setup +0.113 ns).
-- The top was laid out on the views of the channel's first ECO, and the checks read the
-  channel of the second (the record says how they differ).
+- **Flat timing, top to channel.** Func at slow misses on two paths from the top's reset
+  controller through `res_ready` into the channel's result FIFO read register `res_data`:
+  -0.024 ns into `u_channel3` and -0.008 ns into `u_channel2`, against the +0.15 ns boundary
+  margin. The exclusion meant to keep that register by its read multiplexer named it
+  `u_res_fifo.*word*`, while the netlist calls it `res_data[N]`, so the boundary move still
+  drew it to its pins (review row R85). The four channel-to-top paths hold +0.730 to
+  +1.035 ns with each synchronizer's stages together.
+- **The top's sign-off fails its electrical check** on one pin: `u_channel3`'s `res_ready`
+  at 0.269 ns of slew against the channel view's 0.25 ns. Its 870 um net carries an antenna
+  diode, and the ECO stage keeps every net with a diode from `repair_design`. Every other
+  check of the top's sign-off passes (30 of 31), setup +0.017 ns and hold +0.031 ns.
+- **The top's routed utilization** is 56.77%, above the floorplan check's 56%.
 - The top-level bench sees the ports alone, so it cannot place a STATUS read at the edge
   where `stop_req` rises or falls. The unit bench of `ring_node` takes those reads
   (`make status-edges`); a copy that shows the field one cycle late passes the top-level
@@ -192,8 +215,12 @@ the Intrados-LPM Release 1.3 Plan. On run 19 (`runs/run19_release13_layout.rst`)
 - The released test `model_cases` does not withdraw a stop before `stop_req` rises, as its
   round `withdrawn_early_round` means to. The unit bench of the stop control does
   (`make stop-control`, review row R74).
-- The specification's "at that edge" for a stop write was one edge early against the RTL
-  (review row R84); the text now says the next edge, and the RTL is unchanged.
+- The answer-time bound of the specification, section 5.2, is derived by hand and not
+  proven. The benches measure worst answers near 500 cycles with `rsp_ready` high and cannot
+  reach it.
+- Four mutants survive the top's sign-off bench, registers without a reset whose clock runs
+  while their domain is held in reset (`gate_enable`, `s3_drain`, the finish picker's
+  `cand_valid`) and the skid term `skid1_from_read` stuck at 1 (review row R51's class).
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
