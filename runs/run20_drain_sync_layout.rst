@@ -192,7 +192,8 @@ LEVEL-scan-shift``, ``-scan-enable``       pass: channel 4 chains, 3,179 registe
                                            chains, 16,057 registers; 3,179 and 3,345
                                            enable pins through buffers
 ``make NETLIST_STAGE=final
-LEVEL-idle-power``                         channel 3.26% (15%), pass; top below
+LEVEL-idle-power``                         pass: channel cells 3.26%, top cells 1.19%,
+                                           block cells 2.78% (15%)
 ``make views``, ``views-check``,           12 of 12 read-back sessions pass with the
 ``views-check-fails``                      boundary SDCs stating run 20's insertion; the
                                            failing cases fail

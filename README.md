@@ -130,7 +130,7 @@ checks on its final databases.
 | Static IR drop, channel + top | at most 3% | 0.233% + 0.124% = 0.356% | run 20 |
 | Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.91% / 56.77% (fails) | run 20 |
 | Scan shift, scan enable | every chain | channel 4 chains, 3,179 registers; top 20 chains, 16,057 registers; enables through buffers | run 20 |
-| Idle over full-load power | at most 15% | channel cells 3.26%; whole block 1.01% typ, 1.08% slow, 1.03% fast | run 20 |
+| Idle over full-load power | at most 15% | channel cells 3.26%, top cells 1.19%; whole block 1.01% typ, 1.08% slow, 1.03% fast | run 20 |
 | Storm | at least 400 events, no error | 420 events in 30,521 and 30,122 cycles, zero errors, RTL and final netlists | run 20 |
 | Hand-off views read back | every level, mode and corner | 12 of 12 sessions | run 20 |
 
