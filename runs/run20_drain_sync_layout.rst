@@ -187,12 +187,10 @@ Check                                      Result
 ``make storm``                             pass, RTL and final netlists, 420 events in
                                            30,521 and 30,122 cycles, zero errors
 ``make block-power``                       pass: 1.01% typ, 1.08% slow, 1.03% fast
-``make NETLIST_STAGE=final
-LEVEL-scan-shift``, ``-scan-enable``       pass: channel 4 chains, 3,179 registers; top 20
-                                           chains, 16,057 registers; 3,179 and 3,345
+``LEVEL-scan-shift``, ``-scan-enable``,    pass: channel 4 chains, 3,179 registers; top 20
+final netlists                             chains, 16,057 registers; 3,179 and 3,345
                                            enable pins through buffers
-``make NETLIST_STAGE=final
-LEVEL-idle-power``                         pass: channel cells 3.26%, top cells 1.19%,
+``LEVEL-idle-power``, final netlists       pass: channel cells 3.26%, top cells 1.19%,
                                            block cells 2.78% (15%)
 ``make views``, ``views-check``,           12 of 12 read-back sessions pass with the
 ``views-check-fails``                      boundary SDCs stating run 20's insertion; the
