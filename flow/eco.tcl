@@ -257,16 +257,36 @@ size_up_violators
 repair_recovery {}
 
 # Diodes count as loads in the resizer's fanout check, though sign-off
-# leaves them out, so their nets are kept from repair_design.
+# leaves them out, so their nets are kept from repair_design, unless they
+# break a slew or capacitance limit that only repair_design mends
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::teeStringEnd]
+set violating_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name terminal
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $terminal]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set violating_nets [[$iterm getNet] getName] 1
+  }
+}
+
 set diode_nets {}
+set freed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
   set net [[$inst findITerm A] getNet]
-  if {$net ne "NULL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend diode_nets $net
+  if {$net eq "NULL" || [$net isDoNotTouch]} continue
+  if {[dict exists $violating_nets [$net getName]]} {
+    incr freed
+    continue
   }
+  $net setDoNotTouch 1
+  lappend diode_nets $net
 }
+puts "diode nets kept from repair_design: [llength $diode_nets], left to it for a limit: $freed"
 repair_design
 foreach net $diode_nets {
   $net setDoNotTouch 0

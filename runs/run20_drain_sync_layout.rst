@@ -203,6 +203,34 @@ The boundary SDCs stated run 18's and run 19's insertion, and the channel's shif
 sessions failed at first (``clk_scan`` 2.33 ns at slow against 2.01 ns stated). They now
 state run 20's means from the two sign-offs.
 
+Trials of the two flow fixes
+----------------------------
+
+Two fixes for the next layout were tried in a build of their own, outside run 20's.
+
+* **``res_data`` out of the move** (``port_register_exclude`` names ``res_data*``). The
+  channel was laid out again from its floorplan on that setting (8 threads). Its placement
+  drew 8 registers and 16 logic cells to the pins, against 40 and 48, and the read
+  registers stayed by their multiplexer. The ECO stage ended at setup +0.002 ns and hold
+  +0.045 ns, and the channel's sign-off passed every check but ``record``, which compared
+  its figures with an older record (power 24.918 mW against 24.312 mW recorded, wire
+  1.919 m against 1.880 m, 476 excepted endpoints against 480): setup +0.002 ns, hold
+  +0.046 ns, IR drop 0.325%, DRC 0. Flat timing of run 20's top with this channel passes
+  func at slow and fast::
+
+      u_channel0  top to channel  +1.166   channel to top  +1.261
+      u_channel1  top to channel  +0.869   channel to top  +1.338
+      u_channel2  top to channel  +0.509   channel to top  +0.987
+      u_channel3  top to channel  +0.468   channel to top  +0.957
+
+  Run 20's top was laid out on the views of run 20's channel, so this pair is a trial and
+  not a layout that ``make`` rebuilds.
+* **A diode net that breaks a limit is left to ``repair_design``** (``flow/eco.tcl``). The
+  top's ECO stage was run again on run 20's routed top with that change: round 1 left 1 of
+  1,391 diode nets to ``repair_design``, the net into ``u_channel3``'s ``res_ready``, and no
+  slew or capacitance violation stayed. The rounds ended at setup -0.093, -0.011 and
+  +0.018 ns and hold +0.023, +0.031 and +0.031 ns. No sign-off read that database.
+
 Before and after
 ----------------
 

@@ -142,12 +142,13 @@ set abstract_source final
 # Registers within three cells of logic of the top's pins, and the cells
 # on the way, stand within 40 um of them. The input FIFO's 736 storage
 # registers stay in their bank about 200 um from the pin field, and the
-# result FIFO's read register stays beside its read multiplexer. A
-# synchronizer's stages move together.
+# result FIFO's read register, which synthesis names res_data after the
+# port it drives, stays beside its read multiplexer. A synchronizer's
+# stages move together.
 set port_register_ports   {dsp_* res_* stop_req stop_ack}
 set port_register_depth   3
 set port_register_reach   40
-set port_register_exclude {u_dsp_fifo.storage* u_res_fifo.*word*}
+set port_register_exclude {u_dsp_fifo.storage* res_data*}
 
 # Spare gates, 0.5 % of the placed cells, in groups with a tie cell each,
 # and four scan registers in each group

@@ -66,7 +66,13 @@ beside their gates; and every spare group holds four registers and a tie-high. R
 `f45febf`. The channel signs off (SIGNOFF PASS, 29 passed). The top's sign-off passes 30
 of its 31 checks and fails on the slew of one channel input, flat timing misses on two
 top-to-channel paths into the result FIFO's read register `res_data`, and the top's routed
-utilization is above its band (`signoff/pending`, below). Until
+utilization is above its band (`signoff/pending`, below). The flow on this branch has two
+fixes since run 20 for the next layout, which has not been made: the boundary move leaves
+the read register `res_data` in place, and the ECO stage lets `repair_design` mend a net
+with an antenna diode that breaks a slew or capacitance limit. Trials of each, in the run
+20 record, gave flat timing +0.468 ns or better on every boundary path and no slew
+violation at the top. `make` on this branch therefore builds that next layout, not run
+20's databases. Until
 release 1.3 passes, release 1.2 stays the signed-off release. Release 1.2 builds from a
 checkout of the tag `v1.2` by `make signoff`, and release 1.1 from a checkout of `v1.1` the
 same way.
@@ -202,11 +208,14 @@ Release 1.2 (tag `v1.2`) is the signed-off release. On run 20
   margin. The exclusion meant to keep that register by its read multiplexer named it
   `u_res_fifo.*word*`, while the netlist calls it `res_data[N]`, so the boundary move still
   drew it to its pins (review row R85). The four channel-to-top paths hold +0.730 to
-  +1.035 ns with each synchronizer's stages together.
+  +1.035 ns with each synchronizer's stages together. The flow now names `res_data*`; a
+  channel laid out so, with run 20's top, passed flat timing (+0.468 ns and better).
 - **The top's sign-off fails its electrical check** on one pin: `u_channel3`'s `res_ready`
   at 0.269 ns of slew against the channel view's 0.25 ns. Its 870 um net carries an antenna
-  diode, and the ECO stage keeps every net with a diode from `repair_design`. Every other
-  check of the top's sign-off passes (30 of 31), setup +0.017 ns and hold +0.031 ns.
+  diode, and the ECO stage kept every net with a diode from `repair_design`. Every other
+  check of the top's sign-off passes (30 of 31), setup +0.017 ns and hold +0.031 ns. The
+  ECO stage now leaves such a net to `repair_design`; run again on run 20's routed top, it
+  mended the net and ended at setup +0.018 ns, and no sign-off has read that database.
 - **The top's routed utilization** is 56.77%, above the floorplan check's 56%.
 - The top-level bench sees the ports alone, so it cannot place a STATUS read at the edge
   where `stop_req` rises or falls. The unit bench of `ring_node` takes those reads
