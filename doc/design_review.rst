@@ -1323,8 +1323,9 @@ listed in the following table.
        synchronizer, whose settling time fell from 6.244 to 5.792 ns, and
        moved ``stop_seen`` 599 um from its crossing.
      - low
-     - Synchronizer stages are left out of the move.
-     - Run 19's placement log and the crossings check of its sign-off.
+     - The two stages of a synchronizer move together, and ``stop_seen``,
+       which is not a stage, is drawn like any register (R87).
+     - Run 20's placement log and the crossings check of its sign-off.
    * - R82
      - The clock-tree stage added its shift-hold cells after its own hold
        repair, and ended at -0.393 ns of func hold.

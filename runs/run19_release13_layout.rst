@@ -34,7 +34,7 @@ Changes
   for each corner; cells go behind a port buffer only where a port still misses.
 * ``flow/port_registers.tcl``: after global placement every register within three cells of
   logic of a pin to the top, and the cells on the way, move to within 40 um of the pin;
-  synchronizer stages and the input FIFO's storage bank stay.
+  the input FIFO's storage bank, ``stop_ack`` and ``stop_seen`` stay, named in a list.
 * ``flow/place.tcl``: an SRAM output's buffer goes just outside the macro's halo on the
   pin's edge.
 * ``flow/cts.tcl``, top: a clock gate's enable is driven from beside the gate, by its
@@ -94,7 +94,11 @@ The placement miss is the input budget of ``res_ready`` into the read register
 registers and 37 logic cells to their pins and moved 49 of them: ``res_empty`` now stands
 33 um from ``res_valid`` (644 um), ``core_ready`` 53 and 76 um from ``dsp_ready`` and
 ``res_valid`` (490 and 568 um), ``dsp_full`` 35 um (501 um) and ``res_data[0]`` 64 um (280 um).
-``stop_ack`` (732 um) and ``stop_seen`` (529 um) are synchronizer stages and stayed.
+``stop_ack`` (732 um), the second stage of the acknowledge's ``clk_core`` synchronizer, and
+``stop_seen`` (529 um), the ``clk_core`` register ahead of the stop synchronizer, were named
+in the exclusion list and stayed. ``core_ready`` is the second stage of the ``mclk``-up
+synchronizer and was not in the list, so it moved without its first stage (review row
+R87).
 
 The clock-tree stage measured every port's shift hold at slow and fast and found none
 missing (worst +0.025 ns at the tree), so **no shift-hold cell stands on any channel port**,
