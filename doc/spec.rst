@@ -1439,6 +1439,16 @@ Run               Content
                   ``mc_if`` by ``cmd_ready`` across a stop
 ================  ==========================================================================
 
+Two benches of the project stand beside it. The parked-result bench
+(``make park-drain``) holds ``req_valid`` high with new five-level lookups, holds
+``rsp_ready`` low for 1,000 to 3,000 cycles and then high, or high one cycle in
+eight, in four clock and latency settings with ``mclkN`` up to 4% fast, and checks
+every answer and its time in cycles with ``rsp_ready`` high, and that a write
+sent after the rise completes. Its worst answers lie near 500 such cycles, far
+under section 5.2's bound, so it checks them against 4,000. The drain-order bench
+(``make drain-order``) drives ``issue`` alone and checks the drain order of
+section 4.3 cycle by cycle.
+
 Outputs are judged from 83 ns after power-up, so that the bench also passes
 from a random start, before the first reset edge. Four of the model's findings
 and a stop taken without ``stop_ack`` are planted in copies of the RTL by
