@@ -21,22 +21,13 @@ are in `doc/interface.rst`, and the notes for chip integration are in `doc/integ
 check that `make signoff` runs passed: the planted faults, flat timing in both modes at slow and fast, clock
 insertion and skew, the IR drop sum, scan shift and scan enable, idle power, the storm, block
 power, the routed floorplans, the formal proof, the four-state simulation and the views'
-read-back check. Run 18 laid both levels out again: the channel's `res_ready` budget is 2.4 ns,
-so that its path from the pin makes room for the top's 2,560 um wire; a hoisted `mclk` gate far
-from its tree drives it through a buffer; the top keeps its south strip for the controller port
-buffers, buffers its SRAM outputs and puts `test_mode`'s buffers at the channel pins; and the
-ECO stages route again any net that the extraction reads in parts, ask more hold on the
-channel's scan inputs, twin clock buffers over 0.145 ns of slew and buffer SRAM inputs that
-still break the antenna rule. The views' read-back check now reads the own SDC as sign-off
-does and compares port slack after the offset of the register that it counts from (review
-row R62). Release 1.0 (tag `v1.0`, `runs/release_1.0.rst`, the channel of run 13 and the top
+read-back check. Release 1.0 (tag `v1.0`, `runs/release_1.0.rst`, the channel of run 13 and the top
 of run 15) was not signed off.
+
 **Release 1.2 (tag `v1.2`) is signed off.** It is release 1.1 with ECO 1 on the top
 (`doc/eco1.rst`, record `runs/eco1_stop_request.rst`): STATUS[23:20] shows each channel's stop
-request (`doc/interface.rst` section 5.3). The spare gates hold no register and the field
-needs four, so ECO 1 is a functional ECO that adds four registers on fill cells and leaves
-every other cell in place; it connects 11 spare gates and routes 63 nets again, with every
-other wire held. One `make signoff` from a clean checkout of commit `e969d7e`, at the pinned
+request (`doc/interface.rst` section 5.3), by four registers added on fill and 11 spare
+gates, with every other cell and wire held. One `make signoff` from a clean checkout of commit `e969d7e`, at the pinned
 thread counts, rebuilt release 1.1 and the ECO'd top with the recorded databases (byte for
 byte, the GDS and SPEF files apart from their dates) and gave **SIGNOFF PASS at `lpm_channel` (30 passed), `intrados_lpm` (32 passed) and
 `intrados_lpm_eco1` (33 passed)**, with the `record` check passing at all three and the
