@@ -509,12 +509,12 @@ registers. A port that func times from an early clock therefore misses hold in
 shift by about the difference of the two means, and the clock-tree stage gives
 such ports delay cells (``sg13g2_dlygate4sd3_1``, and ``sg13g2_buf_2`` for the
 last part of a deficit) next to their port buffers, counted from the func slack
-less the difference of the means. From release 1.3 the channel's shift SDC
-names the ``clk_core`` pin's copy of ``clk_scan`` as a clock of its own,
-``clk_scan_core``, so that the ports of each side count from the mean of their
-own side's registers. The channel's ports then meet shift hold without cells:
-its clock-tree stage measures them at slow and fast in a shift-mode session
-for each corner and found none missing in run 19. The cells and margins are
+less the difference of the means. The channel's shift SDC names the
+``clk_core`` pin's copy of ``clk_scan`` as a clock of its own, ``clk_scan_core``,
+so that the ports of each side count from the mean of their own side's
+registers. The channel's ports then meet shift hold without cells: its
+clock-tree stage measures them at slow and fast in a shift-mode session for
+each corner and found none missing in runs 19 and 20. The cells and margins are
 given in the following table.
 
 =======  ===========================================  ==========  ==============================  ======
@@ -523,7 +523,7 @@ Level    Ports                                        Margin      Cells         
 channel  ``clk_core`` side (``dsp_*``, ``res_*``,     0.10 ns     180, measured in shift mode     13
          ``stop_*``, chain 3), scan ports of the
          ``mclk`` chains
-channel  every port, each side from its own mean      0 ns        0                               19
+channel  every port, each side from its own mean      0 ns        0                               20
 top      host, ring and scan ports                    0.25 ns     227 on 178 ports                12
 =======  ===========================================  ==========  ==============================  ======
 
