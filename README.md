@@ -63,10 +63,9 @@ the read register `res_data` in place, and the ECO stage lets `repair_design` me
 with an antenna diode that breaks a slew or capacitance limit. Trials of each, in the run
 20 record, gave flat timing +0.468 ns or better on every boundary path and no slew
 violation at the top. `make` on this branch therefore builds that next layout, not run
-20's databases. Until
-release 1.3 passes, release 1.2 stays the signed-off release. Release 1.2 builds from a
-checkout of the tag `v1.2` by `make signoff`, and release 1.1 from a checkout of `v1.1` the
-same way.
+20's databases. Until release 1.3 passes, release 1.2 stays the signed-off release.
+Release 1.2 builds from a checkout of the tag `v1.2` by `make signoff`, and release 1.1
+from a checkout of `v1.1` the same way.
 
 ## Targets and measured results
 
