@@ -224,7 +224,10 @@ Two fixes for the next layout were tried in a build of their own, outside run 20
       u_channel3  top to channel  +0.468   channel to top  +0.957
 
   Run 20's top was laid out on the views of run 20's channel, so this pair is a trial and
-  not a layout that ``make`` rebuilds.
+  not a layout that ``make`` rebuilds. ``make flow-channel`` on the flow of ``4fd2ef4``
+  later rebuilt this channel in the build folder byte for byte (``final.odb`` and
+  ``final.v``), so its sign-off figures above are those of the next layout's channel; the
+  next layout's top has not been made.
 * **A diode net that breaks a limit is left to ``repair_design``** (``flow/eco.tcl``). The
   top's ECO stage was run again on run 20's routed top with that change: round 1 left 1 of
   1,391 diode nets to ``repair_design``, the net into ``u_channel3``'s ``res_ready``, and no
