@@ -58,12 +58,12 @@ beside their gates; and every spare group holds four registers and a tie-high. R
 of its 31 checks and fails on the slew of one channel input, flat timing misses on two
 top-to-channel paths into the result FIFO's read register `res_data`, and the top's routed
 utilization is above its band (`signoff/pending`, below). The flow on this branch has two
-fixes since run 20 for the next layout, which has not been made: the boundary move leaves
+fixes since run 20 for the next layout, whose top has not been made: the boundary move leaves
 the read register `res_data` in place, and the ECO stage lets `repair_design` mend a net
 with an antenna diode that breaks a slew or capacitance limit. Trials of each, in the run
 20 record, gave flat timing +0.468 ns or better on every boundary path and no slew
-violation at the top. `make` on this branch therefore builds that next layout, not run
-20's databases. Until release 1.3 passes, release 1.2 stays the signed-off release.
+violation at the top; `make flow-channel` on this flow rebuilt the trial's channel byte
+for byte. `make` on this branch therefore builds that next layout, not run 20's databases. Until release 1.3 passes, release 1.2 stays the signed-off release.
 Release 1.2 builds from a checkout of the tag `v1.2` by `make signoff`, and release 1.1
 from a checkout of `v1.1` the same way.
 
