@@ -18,10 +18,9 @@ from the register ring. Each of the four channel partitions (``u_channel0`` to
 the clock of its own RLDRAM controller (``mclk0`` to ``mclk3``) and its
 ``clk_core`` side on the top's gated ``clk_core``. All these clocks are
 asynchronous to each other, and every crossing between them is synchronized
-inside the block. Every channel output that the top samples leaves from a
-``clk_core`` register in the channel, so the crossings between a channel's
-``mclk`` and ``clk_core`` lie inside the channel. ``clk_scan`` replaces every
-clock at its root in shift mode.
+inside the block. The crossings between a channel's ``mclk`` and ``clk_core``
+lie inside the channel. ``clk_scan`` replaces every clock at its root in shift
+mode.
 
 Each root is a test multiplexer followed, where the domain can idle, by a
 latch-based clock gate. A branch taken ahead of the gate clocks the logic that
@@ -31,12 +30,9 @@ top makes a reset for each channel from ``rst_n`` and a register that the ring
 writes.
 
 The structure is that of the Intrados-LPM Specification, sections 7 and 8.
-Positions and measured figures are those of the routed layouts that each
-table or row names: the channel of run 17 (section 8.2) and, for the top, runs
-12 and 14, which stand on the channel views of earlier channel layouts. The
-tops of runs 17 and 18 were not measured for section 8.1; the top's sign-off of
-run 18 passes (section 9).
-Rows of the top that name run 12 were not measured again on run 14.
+Measured figures come from the routed layouts of run 20 at both levels, except
+where a table or row names an earlier run, whose figure the run 20 record does
+not give.
 
 
 2 Clocks and roots
@@ -117,14 +113,17 @@ south strip straight to the ``mclk`` pin of its channel.
 The top's ``clk_core`` multiplexer and gate and its ``clk_ring`` multiplexer
 stand on the rows next to their pins. In the channel the multiplexer and the
 gate stand next to the ``mclk`` pin, with the gate's ``sg13g2_buf_16`` beside
-them. ``clk_scan`` reaches the multiplexer from its pin among the pins to the
-top, about 1,700 um away, through three ``sg13g2_buf_16``: one at the pin and
-two about 570 um apart (from run 17; six about 250 um apart before, which took
-0.93 ns at the slow corner). The ungated branch's tree starts beside the
-multiplexer (from run 17). Before, it started at its registers' centre, 920 um
-north, and its wire loaded the multiplexer's output with 0.21 pF: 0.57 ns at
-0.68 ns of slew, ahead of every ``mclk`` register in both modes.
-Antenna repair no longer moves the gate (review row R54).
+them, and antenna repair leaves the gate in place (review row R54).
+
+The tree of the channel's ungated ``mclk`` branch starts beside the
+multiplexer, because a tree at its registers' centre, 920 um north, put
+0.21 pF on the multiplexer's output, and the multiplexer's 0.57 ns at 0.68 ns
+of slew then lay ahead of every ``mclk`` register in both modes (run 17
+record). ``clk_scan`` reaches the multiplexer from its pin among the pins to
+the top, about 1,700 um away, through three ``sg13g2_buf_16``, one at the pin
+and two about 570 um apart. The buffers are spaced this widely because six of
+them 250 um apart took 0.93 ns at the slow corner, mostly in their own delay
+(run 17 record).
 
 The inferred gates of both levels take ``scan_en`` on their test enable (the
 scan stage moves them there), so they are open in shift mode.
@@ -152,21 +151,28 @@ In the channel the registers that hang straight on a root's net, ahead of the
 acknowledge synchronizer and the other registers without an inferred gate),
 are taken off that net while the tree builder runs. Each group then gets a
 tree of ``sg13g2_buf_16`` of its own, and delay cells bring it to within
-0.25 ns of the rest of its clock. The tree builder puts each inferred gate
-level with the registers, so the registers behind a gate arrived about 0.8 ns
-after the others until run 16. From run 17 each inferred ``mclk`` gate is
-hoisted: it takes its clock from the tree net behind the same root gate that
-arrives early enough for the gate's own latency, with a load to spare under the
-fanout limit, through a ``sg13g2_buf_16`` beside that net's driver, and delay
-cells then bring its registers' mean to within 0.1 ns of the mean of the
-registers behind no inferred gate. A net's last free load goes to a further
-``sg13g2_buf_16`` that offers eight more. The controller command registers
-(``mc_cmd_wdata``, ``mc_cmd_addr``, ``mc_cmd_tag``) take no inferred gate, so
-that they sit near the mean arrival like the other port registers. The read
-clocks of the three context SRAMs are taken ahead of any balancing delay
-buffers of the tree builder, and from run 17 ``u_ctx_next``'s read clock
-(``B_CLK``) is taken a further 0.5 ns ahead, for its read data, which leaves
-the SRAM 5.6 ns after the clock at the slow corner.
+0.25 ns of the rest of its clock.
+
+The tree builder puts each inferred gate level with the registers, which
+leaves the registers behind a gate up to about 0.8 ns after the others (run 13
+record). Each inferred ``mclk`` gate is therefore hoisted. It takes its clock
+from the tree net behind the same root gate that arrives early enough for the
+gate's own latency, with a load to spare under the fanout limit, through a
+``sg13g2_buf_16`` beside that net's driver. A net's last free load goes to a
+further ``sg13g2_buf_16`` that offers eight more. A hoisted gate whose furthest
+load lies beyond 60 um drives it through a ``sg13g2_buf_16`` beside the gate,
+because gate ``_29286_``, held to the port strip south of ``u_ctx_next``, left
+its 23 registers 0.31 ns after the latest of the others on routed wires (run 18
+record). Delay cells then bring the mean of each hoisted gate's registers to
+within 0.1 ns of the mean of the registers behind no inferred gate.
+
+The controller command registers (``mc_cmd_wdata``, ``mc_cmd_addr``,
+``mc_cmd_tag``) take no inferred gate, so that they sit near the mean arrival
+like the other port registers. The read clocks of the three context SRAMs are
+taken ahead of any balancing delay buffers of the tree builder.
+``u_ctx_next``'s read clock (``B_CLK``) is taken a further 0.5 ns ahead,
+because its read data leaves the SRAM 5.6 ns after the clock at the slow
+corner (run 17 record).
 
 2.4 Gate enables
 ----------------
@@ -227,13 +233,13 @@ keeps its last word with ``res_valid`` at 0.
 
 Every channel output that the top samples on ``clk_core`` therefore leaves from
 a ``clk_core`` register in the channel: ``dsp_ready``, ``res_valid``, ``res_data``
-and ``stop_ack``. The top still passes each ``stop_ack`` through its own
-two-stage synchronizer (``u_clock_reset_ctrl.g_channel[N].u_ack_sync``), now on
-the same clock, so the acknowledge takes four or five ``clk_core`` edges from
-``stop_done`` to the top's sequencer. Both levels' func SDCs bound every path
-between two clocks to 5.0 ns with ``-ignore_clock_latency`` and drop hold
-between them. The channel's timing view then carries no ``mclk`` latency into
-the top's ``clk_core`` paths.
+and ``stop_ack``. The top passes each ``stop_ack`` through a two-stage
+synchronizer of its own (``u_clock_reset_ctrl.g_channel[N].u_ack_sync``),
+although both of its ends are on ``clk_core``, so the acknowledge takes four or
+five ``clk_core`` edges from ``stop_done`` to the top's sequencer. Both levels'
+func SDCs bound every path between two clocks to 5.0 ns with
+``-ignore_clock_latency`` and drop hold between them. The channel's timing view
+then carries no ``mclk`` latency into the top's ``clk_core`` paths.
 
 
 4 Resets
@@ -452,10 +458,8 @@ write during a sequence is given in the Intrados-LPM Interface, section 6.2.
 Steps 3, 6 and 8 need ``mclkN`` running, since ``stop_done`` and the
 channel's reset synchronizers are clocked by it. Every crossing in the sequence
 passes a two-stage synchronizer, so each hand-over takes two or three edges of
-the receiving clock. The acknowledge passes two, the channel's and the top's,
-and reaches the sequencer four or five ``clk_core`` edges after ``stop_done``
-changes. The drain of step 3 lasts
-until every walk in flight has ended, so its length depends on the
+the receiving clock, and the acknowledge passes two (section 3). The drain of
+step 3 lasts until every walk in flight has ended, so its length depends on the
 controller's read latency and on ``mcN_cmd_ready``.
 
 
@@ -469,39 +473,37 @@ open. ``clk_scan`` enters at the north edge and is buffered by a
 ``clk_ring`` multiplexers, each channel's ``clk_core`` side through the top's
 gated ``clk_core`` tree, and each channel's ``mclk`` side through the
 channel's own multiplexer. The 20 chains are listed in the following table,
-with the lengths of the final netlists of run 12 (top) and run 12.21
-(channel).
+with the lengths of the latest runs that counted each chain: the top's final
+netlist of run 12 and the channel's placement of run 19.
 
-===============  =======  =================================  ====================  =========
-Chains           Level    Root in shift mode                 Clock in func mode    Registers
-===============  =======  =================================  ====================  =========
-0, 1, 2          top      top ``clk_core`` multiplexer       ``clk_core``          1,042 each
-3                top      top ``clk_ring`` multiplexer       ``clk_ring``          139
-4N+4, 4N+5       channel  channel's ``mclk`` multiplexer     ``mclkN``             749 each
-4N+6             channel  channel's ``mclk`` multiplexer     ``mclkN``             748
-4N+7             channel  top ``clk_core`` multiplexer,      ``clk_core``          840
+===============  =======  =================================  ====================  ==========  =====
+Chains           Level    Root in shift mode                 Clock in func mode    Registers   Run
+===============  =======  =================================  ====================  ==========  =====
+0, 1, 2          top      top ``clk_core`` multiplexer       ``clk_core``          1,042 each  12
+3                top      top ``clk_ring`` multiplexer       ``clk_ring``          139         12
+4N+4             channel  channel's ``mclk`` multiplexer     ``mclkN``             772         19
+4N+5, 4N+6       channel  channel's ``mclk`` multiplexer     ``mclkN``             771 each    19
+4N+7             channel  top ``clk_core`` multiplexer,      ``clk_core``          856         19
                           through the top's gated tree
-===============  =======  =================================  ====================  =========
+===============  =======  =================================  ====================  ==========  =====
 
-The chains hold 15,609 registers, and the longest takes 1,042 shifts, or
-52.1 us at 20 MHz. In release 1.2 chain 2 holds 1,046 registers, so the
-chains hold 15,613 and the longest takes 1,046 shifts (52.3 us): ECO 1's four
-read-data registers follow ``read_data[20]`` in it. No chain crosses a root. Each chain is stitched after
-placement, in bands of twenty rows, and each synchronizer's first stage is
-stitched next to its second stage, so that the chain adds no load between
-them.
+In run 20 the scan shift simulation passes through every chain on the final
+netlists, with 3,179 registers in each channel and 16,057 in all. No chain
+crosses a root. Each chain is stitched after placement, in bands of twenty
+rows, and each synchronizer's first stage is stitched next to its second
+stage, so that the chain adds no load between them.
 
-Within a channel the ``clk_core`` side and the ``mclk`` side shift on
-``clk_scan`` from different roots, 0.94 to about 3.5 ns after the channel's pins
-at the slow corner in its own sign-off (run 13). The ``mclk`` side is the late
-one, because ``clk_scan`` enters in the north pin field and reaches the ``mclk``
-multiplexer at the south edge, about 1.7 mm away through six size-16 buffers.
-Each shift SDC therefore
-drops hold from the registers of one root into the functional D pins of the
-scan flops of another. While ``scan_en`` is 1 every scan flop loads its scan
-input, so those paths carry nothing that a chain shifts. ``make lpm_channel-scan-enable`` checks that every scan flop's
-enable reaches ``scan_en`` through buffers only (Intrados-LPM Design Review,
-row R36). The scan paths and every setup check stay timed.
+The roots of a level reach their registers at different times in shift mode.
+Within a channel the ``clk_core`` side shifts on the copy of ``clk_scan`` that
+the top's gated tree brings to the ``clk_core`` pin, and the ``mclk`` side on
+the copy that enters at the ``clk_scan`` pin and crosses the channel to the
+``mclk`` multiplexer (section 2.2). Each shift SDC therefore drops hold from
+the registers of one root into the functional D pins of the scan flops of
+another. While ``scan_en`` is 1 every scan flop loads its scan input, so those
+paths carry nothing that a chain shifts. ``make lpm_channel-scan-enable``
+checks that every scan flop's enable reaches ``scan_en`` through buffers only
+(Intrados-LPM Design Review, row R36). The scan paths and every setup check
+stay timed.
 
 At the top the shift port budgets count from the mean ``clk_scan`` arrival
 over all of the level's registers, and in func from the mean of one clock's
@@ -512,26 +514,20 @@ last part of a deficit) next to their port buffers, counted from the func slack
 less the difference of the means. The channel's shift SDC names the
 ``clk_core`` pin's copy of ``clk_scan`` as a clock of its own, ``clk_scan_core``,
 so that the ports of each side count from the mean of their own side's
-registers. The channel's ports then meet shift hold without cells: its
-clock-tree stage measures them at slow and fast in a shift-mode session for
-each corner and found none missing in runs 19 and 20. The cells and margins are
-given in the following table.
+registers. The channel's clock-tree stage measures the ports' shift hold at
+slow and fast in a shift-mode session for each corner and gives cells only to
+a port that still misses. The cells and margins are given in the following
+table.
 
 =======  ===========================================  ==========  ==============================  ======
 Level    Ports                                        Margin      Cells                           Run
 =======  ===========================================  ==========  ==============================  ======
-channel  ``clk_core`` side (``dsp_*``, ``res_*``,     0.10 ns     180, measured in shift mode     13
-         ``stop_*``, chain 3), scan ports of the
-         ``mclk`` chains
 channel  every port, each side from its own mean      0 ns        0                               20
 top      host, ring and scan ports                    0.25 ns     227 on 178 ports                12
 =======  ===========================================  ==========  ==============================  ======
 
 The top's margin is the wider, because flat timing counts the channels'
-registers into the mean and the top's views do not. In run 12 the channel's
-cells, then counted from func slack, fell short by up to 0.60 ns; in run 13 the
-channel passes output hold in shift mode at every corner, with 0.048 ns left at
-the fast corner.
+registers into the mean and the top's views do not.
 
 Only shift is constrained. Capture (``test_mode`` at 1 and ``scan_en`` at 0)
 has no SDC and has not been timed.
@@ -546,111 +542,75 @@ has no SDC and has not been timed.
 The figures of the top level are given in the following table. Those of the
 clock insertion check (``make clock-insertion``) are late arrivals at the slow
 corner with OCV, measured from the block's pins across both levels, with the
-channel's final netlist and parasitics, on the top of run 14 and the channel of
-run 13. The others come from the top's sign-off of the run that each row names,
-in which each channel is its timing view. A mean arrival is taken over every
-register of the top on the clock. The mean arrivals that the host and ring
-budgets count from are stated, for each clock and corner, in the top's
+channel's final netlist and parasitics. The others come from the top's
+sign-off, in which each channel is its timing view. A mean arrival is taken
+over every register of the top on the clock. The mean arrivals that the host
+and ring budgets count from are stated, for each clock and corner, in the top's
 delivered boundary SDC alone.
 
-====================================================  ========  ==================  =========  ======
-Figure                                                Corner    Measured            Limit      Run
-====================================================  ========  ==================  =========  ======
-``clk_core`` insertion, latest register               slow      2.532 ns            2.7 ns     14
-``clk_core`` skew over all its registers              slow      0.382 ns            0.6 ns     14
-``clk_core`` arrival, top registers                   slow      2.232 to 2.532 ns              14
-``clk_core`` arrival, channels' registers             slow      2.150 to 2.505 ns              14
-``clk_ring`` insertion, latest register               slow      1.360 ns            none       14
-``clk_ring`` skew                                     slow      0.153 ns            0.6 ns     14
-``mclkN`` insertion from the block pin, latest        slow      3.572 to 3.573 ns   4.6 ns     14
-register
-``mclkN`` skew (registers behind inferred gates       slow      1.427 ns            0.6 ns     14
-against the picker registers), fails
-``mclkN`` arrival, registers                          slow      2.145 to 3.573 ns              14
-``clk_core`` arrival, top registers, sign-off         slow      2.193 to 2.534 ns              12
-``clk_core`` port-register skew                       slow      0.191 ns            0.5 ns     12
-``clk_ring`` port-register skew                       slow      0.053 ns            1.2 ns     12
-``clk_scan`` port-register skew, shift                slow      0.722 ns            1.5 ns     12
-clock slew, worst register clock pin                  typ       49.2 ps             150 ps     14
-fanout, worst pin, clock nets included                slow      3                   8          12
-pulse-width slack, worst                              slow      3.147 ns            0          12
-recovery slack, worst                                 slow      2.595 ns            0          12
-removal slack, worst                                  fast      0.209 ns            0          12
-controller inputs, setup slack (``mcN_cmd_ready``)    slow      0.723 ns            0          12
-controller outputs, setup slack (``mcN_cmd_wdata``)   slow      0.346 ns            0          12
-====================================================  ========  ==================  =========  ======
+====================================================  ========  ==========  =========  ======
+Figure                                                Corner    Measured    Limit      Run
+====================================================  ========  ==========  =========  ======
+``clk_core`` insertion, latest register               slow      2.656 ns    2.7 ns     20
+``clk_core`` skew over all its registers              slow      0.431 ns    0.6 ns     20
+``mclkN`` insertion, pin to latest register           slow      2.067 ns    4.6 ns     20
+``mclkN`` skew over all its registers                 slow      0.342 ns    0.6 ns     20
+``clk_ring`` insertion, latest register               slow      1.416 ns    none       ECO 1
+``clk_ring`` skew                                     slow      0.144 ns    0.6 ns     20
+``clk_core`` port-register skew                       slow      0.142 ns    0.5 ns     18
+``clk_ring`` port-register skew                       slow      0.053 ns    1.2 ns     12
+``clk_scan`` port-register skew, shift                slow      0.802 ns    1.5 ns     18
+clock slew, worst register clock pin                  typ       49.2 ps     150 ps     15
+fanout, worst pin, clock nets included                slow      3           8          12
+pulse-width slack, worst                              slow      3.147 ns    0          12
+recovery slack, worst                                 slow      2.595 ns    0          12
+removal slack, worst                                  fast      0.209 ns    0          12
+controller inputs, setup slack (``mcN_cmd_ready``)    slow      0.723 ns    0          12
+controller outputs, setup slack (``mcN_cmd_wdata``)   slow      0.346 ns    0          12
+====================================================  ========  ==========  =========  ======
 
-In func mode the top's hold passes at every corner, and setup misses at the
-slow corner (section 9). In shift mode setup and hold pass at every corner.
+Every timing check of the top's sign-off passes in run 20 (setup +0.017 ns at
+slow, hold +0.031 ns at fast, shift hold +0.031 ns at fast).
 
 8.2 Channel
 -----------
 
 The figures of the channel are given in the following table. They come from
-the channel's own sign-off of run 17, in which ``mclk`` and ``clk_core`` are the
-channel's pins, and the run-13 column from its sign-off of run 14. A mean
-arrival is taken over every register of the clock, and a port register's skew
-is its distance from that mean.
+the channel's own sign-off, in which ``mclk`` and ``clk_core`` are the
+channel's pins. A port register's skew is its distance from the mean arrival
+over every register of its clock. The mean arrivals that the channel's port
+budgets count from are stated, for each clock and corner, in the channel's
+delivered boundary SDCs.
 
-====================================================  ========  ===========  ===========  =========
-Figure                                                Corner    Run 13       Run 17       Limit
-====================================================  ========  ===========  ===========  =========
-``mclk`` mean arrival over its registers              slow      2.352 ns     1.740 ns
-``mclk`` mean arrival over its registers              typ       1.451 ns     1.131 ns
-``mclk`` mean arrival over its registers              fast      0.940 ns     0.778 ns
-``mclk`` arrival, all registers                       slow      n/a          1.520 to
-                                                                             2.228 ns
-``mclk`` port-register skew                           slow      0.443 ns     0.143 ns     0.5 ns
-``mclk`` port-register skew                           typ       0.302 ns     0.115 ns     0.5 ns
-``clk_core`` mean arrival over its registers          slow      1.103 ns     1.107 ns
-``clk_core`` mean arrival over its registers          typ       0.699 ns     0.700 ns
-``clk_core`` mean arrival over its registers          fast      0.465 ns     0.464 ns
-``clk_core`` port-register skew                       slow      0.165 ns     0.174 ns     0.5 ns
-``clk_scan`` mean arrival over all registers, shift   slow      2.723 ns     1.980 ns
-``clk_scan`` mean arrival over all registers, shift   typ       1.709 ns     1.284 ns
-``clk_scan`` port-register skew, shift                slow      1.785 ns     1.047 ns     1.5 ns
-``clk_scan`` port-register skew, shift                typ       1.125 ns     0.705 ns     1.5 ns
-clock slew, worst register clock pin                  typ       143.5 ps     147.5 ps     150 ps
-====================================================  ========  ===========  ===========  =========
+====================================================  ========  ==========  =========  ======
+Figure                                                Corner    Measured    Limit      Run
+====================================================  ========  ==========  =========  ======
+``mclk`` port-register skew                           slow      0.211 ns    0.5 ns     18
+``mclk`` port-register skew                           typ       0.115 ns    0.5 ns     17
+``clk_core`` port-register skew                       slow      0.175 ns    0.5 ns     18
+clock slew, worst register clock pin                  typ       100.5 ps    150 ps     18
+====================================================  ========  ==========  =========  ======
 
-In run 13 the ``clk_scan`` port-register skew was set by the ``clk_core`` side's
-registers (``dsp_fifo``'s write pointer at 0.938 ns against the mean of
-2.723 ns), because ``clk_scan`` reached the ``mclk`` root across the channel
-late (section 2.2). In run 17 the same register stands at 0.933 ns against a
-mean of 1.980 ns. Setup and hold pass at every corner in both modes (setup
-+0.096 ns, hold +0.028 ns). The pulse-width, recovery and removal figures of
-run 13 were not written down again for run 17; sign-off's slack check, which
-judges them, passes.
+In shift mode the ports of each side count from their own side's mean
+(section 7). The channel's sign-off of run 20 passes every check, with setup
++0.031 ns at slow, hold +0.031 ns at fast and shift hold +0.031 ns at fast, and
+its summary gives a port skew of 0.180 ns. Its clocks check judges
+port-register skew in both modes, and its slack check judges pulse width,
+recovery and removal, whose figures the run 20 record does not give.
 
 
 9 Open items
 ============
 
-Release 1.2 changes no clock, gate or reset. ECO 1 adds four registers to the
-top's ``clk_core`` tree, one on each leaf of the ring node's read-data gate,
-and the clock insertion check on the ECO'd top gives the figures of release
-1.1 for ``clk_core`` and each ``mclkN``. ``clk_ring``'s insertion is 1.416 ns
-(1.398 ns in release 1.1), because the ECO's route let go of one of its tree's
-nets, and its skew 0.262 ns (ECO 1 record, and again in the release run of
-1.2, release 1.2 record).
+The following clocking and reset items are open on the layout of run 20.
 
-The following clocking and reset items are open at release 1.1, the layout of
-run 18 at both levels with the channel's clock plan of sections 2.2 and 2.3,
-which is signed off. Both levels' sign-offs pass, and so do the clock insertion
-check across the levels (``clk_core`` 2.561 ns and skew 0.377 ns, each
-``mclkN`` 2.148 ns and skew 0.466 ns) and flat timing, in run 18 and again in
-the release run (run 18 and release 1.1 records).
-
-* From run 18 a hoisted ``mclk`` gate whose tree starts more than 60 um away
-  drives it through a ``sg13g2_buf_16`` beside the gate: gate ``_29286_``,
-  held to the port strip south of ``u_ctx_next``, had left its 23 registers
-  0.31 ns after the latest others on routed wires in run 17. The hoisting's
-  delay cells are still sized on placement estimates.
-* Flat timing passes func slow by 0.001 ns, into the top's inferred gate
-  ``_17687_``.
-* Capture mode has no constraints (section 7).
+* Flat timing across both levels fails func at slow on the paths from the
+  top's reset controller into the result FIFO's read register (``res_data``)
+  of ``u_channel2`` and ``u_channel3`` (-0.008 and -0.024 ns, run 20 record).
+* The delay cells that balance the hoisted ``mclk`` gates (section 2.3) are
+  sized on placement estimates.
 * The testbench stops an ``mclkN`` outside ``rst_n`` only during a drain. Its
   test ``model_cases`` holds ``mclk0`` from two to four edges after controller
   0 takes the drain's last write and checks that the stop waits for the clock,
-  and it passed in the channel's sign-off of run 12.21. A controller clock
+  and it passes in the channel's sign-off bench (run 20). A controller clock
   stopped while its channel is already stopped has not been simulated.

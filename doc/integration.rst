@@ -17,56 +17,39 @@ built as two hardened levels. ``lpm_channel`` is placed four times inside
 ``intrados_lpm``, and the top's GDS holds the four channels, so it is the
 block's whole layout.
 
-The channel is delivered with its GDS, LEF, Liberty for the slow, typical and
-fast corners, netlist, SPEF for each corner, and an SDC for each of the modes
-``func`` and ``shift``. The top is delivered with its GDS, DEF, netlist, SPEF
-for each corner and an SDC for each mode. The place-and-route stages write no
-LEF or Liberty view of the top; ``make views`` writes them for both levels,
-beside a manifest.
+Both levels are delivered with their GDS, LEF abstract, netlist, power-pin
+netlist, SPEF for the slow, typical and fast corners, Liberty for each mode and
+corner, and a boundary SDC for each of the modes ``func`` and ``shift``. The
+top is also delivered with its DEF. ``make views`` writes the views of both
+levels with a manifest that names the run and the commit they come from.
 
 Each level's boundary SDC states its clocks' insertion, the mean arrival at
 the level's registers at the slow and the fast corner of the layout, and
 counts the port budgets from it. The level's own SDC, which its sign-off
-reads, counts them from the register nearest that mean. In the channel's
-shift mode the clock reaches the ``clk_core`` side at 0.38 to 0.50 ns and the
-``mclk`` side at 0.94 to 1.16 ns (fast corner, run 18), so no register lies at
-the mean: the register that the own SDC counts from arrives 0.253 ns after
-the stated 2.01 ns at the slow corner (late arrival) and 0.022 ns before the
-stated 0.88 ns at the fast corner (early arrival), and the shift budgets of
-the two SDCs differ by that much on every port, against a 50 ns period. In
-func mode the offsets are at most 0.089 ns. ``make views-check`` compares the
-two SDCs' port slack after these offsets (run 18's views: 12 of 12 sessions
-pass, with nothing left over).
+reads, counts them from the register nearest that mean, so the budgets of the
+two SDCs differ by that register's offset from the mean. ``make views-check``
+times every level, mode and corner with both SDCs and compares their port
+slack after that offset (run 20: 12 of 12 sessions pass).
 
-The figures in these notes come from routed layouts, and each names its run:
-the channel of run 13 and the top of run 14 after the ECO in rounds of run 15,
-which stands on the channel views of run 13, unless a figure names run 17. The
-port timing figures below come from run 14; the ECO rounds sized cells only.
-The outline, pins and supply straps were measured on run 12 and not again; the
-floorplan and grid stages that make them have not changed since. Release 1.0
-(tag ``v1.0``) is the layout of runs 13 and 15: a clean checkout rebuilt it by
-``make signoff`` with the same databases (the release record in ``runs/``).
-Run 17 lays both levels out again with a new channel clock plan, and run 18
-again with the changes of its record. Release 1.1 (tag ``v1.1``) is the layout
-of run 18 at both levels, rebuilt by ``make signoff`` from a clean checkout with
-the same databases, and signed off: SIGNOFF PASS at both levels, and every
-project check passed (the release record in ``runs/``). The channel's
-``mclk`` and ``clk_scan`` insertion fell in run 17 (Intrados-LPM Clocking and
-Reset Note, section 8.2), so the controller-port figures of section 6.2, taken
-on run 14, were not measured on runs 17 and 18, whose sign-offs pass their
-port budgets. Section 11 lists what is open.
+The present layout is run 20 at both levels, on the RTL and flow of commit
+``f45febf``. It is not signed off, and section 11 lists what is open. Each
+figure in these notes names the run that made it. The outline, pins and supply
+straps of sections 3 to 5 were measured on run 12, and the floorplan and
+power-grid stages that make them have not changed since. The port slack of
+sections 6.2, 7.1 and 8 was measured on the routed top of run 14 and not
+again. Run 20's sign-offs pass setup and hold at both levels, these ports
+included.
 
-Release 1.2 is release 1.1 with ECO 1 on the top (Intrados-LPM ECO 1 Plan). It
-adds STATUS[23:20], stop request (Intrados-LPM Interface, section 5.3), by four
-new registers and 11 spare gates in the ring node, and the channel is
-release 1.1's. For release 1.2 the integrator receives the ECO'd top's GDS,
-DEF, netlist and power-pin netlist, LEF, SPEF for each corner, SDC for each
-mode and timing views (``make views`` writes them with a manifest, beside
-those of release 1.1), and the same channel views as for release 1.1. Between
-the two releases the top's ports, pins, outline, power grid, clocks, budgets
-and boundary SDCs are the same. The netlist, GDS, DEF, SPEF and timing views
-differ, scan chain 2 holds 1,046 registers instead of 1,042 (section 9), and
-the top's list of spare gates has 79 entries instead of 90 (section 10).
+Release 1.2 (tag ``v1.2``) is the signed-off release. It is the channel of
+run 18 and the top of run 18 with ECO 1 (Intrados-LPM ECO 1 Plan), which adds
+STATUS[23:20] (Intrados-LPM Interface, section 5.3). Its ports, pins, outline,
+power grid and clocks are those of the present layout. Its netlists, GDS, DEF,
+SPEF, timing views and the insertion that its boundary SDCs state are its own.
+Its channel shift SDC names one clock, ``clk_scan``, on both clock pins and
+counts every port from the mean over all registers, where the present one
+times the ``clk_core`` pin as a clock of its own, ``clk_scan_core``. Its chains
+hold 15,613 registers (section 9), and its spare groups hold gates only, 105
+in each channel and 79 left at the top after ECO 1 (section 10).
 
 
 2 Clocks and resets
@@ -181,7 +164,8 @@ channel. ``u_channel1`` and ``u_channel3`` are mirrored, so controllers 1 and 3
 see their pins in the reverse order of controllers 0 and 2. The pins of
 controller 2 lie at those of controller 0 plus 1,719.36 um, and the pins of
 controller 3 at those of controller 1 plus 1,719.36 um. The spans of
-controllers 0 and 1 are given in the following table.
+controllers 0 and 1 in the routed top of run 12 are given in the following
+table.
 
 ===================================  =====  ==========================  ==========================
 Pins                                 Count  x, controller 0 (um)        x, controller 1 (um)
@@ -208,8 +192,8 @@ them north.
 -------------
 
 The west edge carries the 99 pins of the register ring on Metal3, each
-0.72 x 0.2 um, at least 1.26 um apart, in the top band. Their spans are given
-in the following table.
+0.72 x 0.2 um, at least 1.26 um apart, in the top band. Their spans in the
+routed top of run 12 are given in the following table.
 
 ===================================  =====  ============================
 Pins                                 Count  y (um)
@@ -257,16 +241,16 @@ level's own supply pins, which at the top are the TopMetal2 straps along their
 whole length. The drop along the straps and in the chip's grid therefore comes
 on top of the block's figures, which are given in the following table.
 
-========================  ===================  ================================================
+========================  ===================  ======
 Figure                    Measured             Run
-========================  ===================  ================================================
-Channel IR drop, static   0.107% (``VSS``)     12.21
-Top IR drop, static       0.094% (``VSS``)     12
-Sum                       0.201% of 3%         12.21 and 12
-Channel power, workload   23.3 mW              12.21
-Top power, workload       122.4 mW, with the   12
+========================  ===================  ======
+Channel IR drop, static   0.233%               20
+Top IR drop, static       0.124%               20
+Sum                       0.356% of 3%         20
+Channel power, workload   24.66 mW             20
+Top power, workload       132.0 mW, with the   20
                           four channel views
-========================  ===================  ================================================
+========================  ===================  ======
 
 
 6 Controllers
@@ -284,14 +268,13 @@ the 25.2 um strip, through its port buffer, to the channel's own pin, and
 6.2 Timing
 ----------
 
-The controller budgets count from the ``mclkN`` pin: 2.9 ns on the inputs and
-2.5 ns on the outputs, 0 ns minimum both ways. The Intrados-LPM Clocking and
-Reset Note, section 5.2, states what the controller must meet. In the top's
-routed top of run 14 the inputs leave 0.541 ns of setup slack
+The controller budgets are 2.9 ns on the inputs and 2.5 ns on the outputs,
+with 0 ns minimum both ways, counted from the ``mclkN`` pin. The Intrados-LPM
+Clocking and Reset Note, section 5.2, states what the controller must meet. On
+the routed top of run 14 the inputs left 0.541 ns of setup slack
 (``mc1_cmd_ready``) and the outputs 1.106 ns (``mc0_cmd_addr[16]``) at the slow
-corner, and hold passes with at least 0.479 ns at the fast corner. These come
-from a timing session on the top's final database and SPEF with the func SDC,
-and the top's sign-off of run 14 passes the same checks.
+corner, and hold passed with at least 0.479 ns at the fast corner, in a timing
+session on the final database and SPEF with the func SDC.
 
 6.3 Rules
 ---------
@@ -318,10 +301,10 @@ the pins within 3.6 ns of that arrival, and the block's outputs are valid
 treat the ``clk_core`` pin as a sink with the insertion that the top's
 delivered boundary SDC states.
 
-In the routed top of run 14 the host outputs pass setup with at least
-1.742 ns and output hold with 0.298 ns (fast corner). Every host input passes
-setup at the slow corner, the closest being ``req_data[91]`` with 0.395 ns, and
-hold at the fast corner, the closest being ``req_valid`` with 0.133 ns.
+On the routed top of run 14 the host outputs passed setup with at least
+1.742 ns and output hold with 0.298 ns (fast corner). The closest host input
+was ``req_data[91]`` in setup at the slow corner, with 0.395 ns, and
+``req_valid`` in hold at the fast corner, with 0.133 ns.
 
 7.2 Rules
 ---------
@@ -356,13 +339,14 @@ block answers each request within 16 ``clk_ring`` cycles.
 The ring ports are timed to 16 ns in and out of the 40 ns period, from the mean
 arrival of ``clk_ring`` over its registers, and the chip's clock tree must treat
 the ``clk_ring`` pin as a sink with the insertion that the top's delivered
-boundary SDC states. In the routed top of run 14
-the ring paths pass setup with 18.16 ns of slack and hold with 0.341 ns. For hold in shift mode each of
+boundary SDC states. On the routed top of run 14 the ring paths passed setup
+with 18.16 ns of slack and hold with 0.341 ns. For hold in shift mode each of
 the 98 ring data and valid ports has a delay cell (``sg13g2_dlygate4sd3_1``)
-beside its port buffer, and each of the 49 ring outputs has two more, which the
-clock-tree stage adds (run 14, Intrados-LPM Clocking and Reset Note,
-section 7). The stop, reset and restart of a channel over the ring are
-described in the Intrados-LPM Clocking and Reset Note, section 6.
+beside its port buffer, placed by the floorplan stage. In run 14 the
+clock-tree stage added two more on each of the 49 ring outputs (Intrados-LPM
+Clocking and Reset Note, section 7), and they were not counted again. The
+stop, reset and restart of a channel over the ring are described in the
+Intrados-LPM Clocking and Reset Note, section 6.
 
 
 9 Test
@@ -372,7 +356,7 @@ The block has 20 scan chains, on ``scan_in[19:0]`` and ``scan_out[19:0]``,
 shifted by ``clk_scan`` with ``test_mode``, ``scan_en`` and ``rst_n`` at 1 and
 ``mclk0`` to ``mclk3`` held low. Chains 0 to 3 are the top's, and chains 4N+4
 to 4N+7 are those of channel N. The Intrados-LPM Clocking and Reset Note,
-section 7, gives each chain's clock and length and the shift-mode timing.
+section 7, gives each chain's clock and the shift-mode timing.
 
 In func mode ``test_mode``, ``scan_en`` and ``clk_scan`` are held at 0 and
 ``scan_out`` carries no function. ``test_mode`` and ``clk_scan`` each drive
@@ -380,11 +364,11 @@ a ``sg13g2_buf_16`` behind their pins and a ``sg13g2_buf_8`` for each
 channel. ``test_mode`` holds every reset synchronizer's output inactive and
 each channel's reset input at ``rst_n``, and it holds every root gate open.
 
-The scan shift simulation of the final netlists passes all 20 chains, with
-15,609 registers (run 14). In release 1.2 chain 2 holds four more registers,
-the new read-data registers of ECO 1, behind ``read_data[20]``. Only shift is constrained, and capture has not been timed. The
-SRAM wrappers tie the macros' BIST inputs off, so the block gives no access to
-memory BIST.
+The scan shift simulation of run 20's final netlists passes all 20 chains,
+with 16,057 registers in all, of which each channel holds 3,179. The chains
+include the spare registers of section 10. Only shift is constrained, and
+capture has not been timed. The SRAM wrappers tie the macros' BIST inputs off,
+so the block gives no access to memory BIST.
 
 
 10 Spare cells
@@ -413,32 +397,53 @@ table.
 Level           Groups  Gates  Registers  Tie cells  Run
 ==============  ======  =====  =========  =========  ======
 each channel    21      105    84         42         19
-top             18      90     72         36         19
+top             18      90     72         36         20
 ==============  ======  =====  =========  =========  ======
 
 The four channels carry the same spare cells, since the channel is hardened
-once. Release 1.2's top had gates only, and its ECO 1 took 11 of them.
+once. The channel's spare cells were not counted again on run 20.
 
 
 11 Open items
 =============
 
-The items in the following table are open at release 1.1, the layout of run
-18, and on the ECO'd top of release 1.2, which keeps its worst paths. Both
-releases are signed off, each by one ``make signoff`` from a clean checkout
-(release 1.1 and release 1.2 records), and ``signoff/pending`` is empty.
+The items in the following table are open on run 20, the present layout. The
+first three fail checks of ``make signoff`` and are listed, with their causes,
+in ``signoff/pending``.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Flat timing margin          func slow +0.001 ns into the top's inferred gate             18
-                            ``_17687_`` from ``u_channel3``'s ``res_valid``, whose
-                            enable a ``sg13g2_nor2_2`` drives through 138 fF
-DRC                         clean at both levels, density not checked, and the top       18
+Flat timing, top to         func slow -0.024 ns into ``u_channel3`` and -0.008 ns into   20
+channel                     ``u_channel2``, against slack 0 and the +0.15 ns boundary
+                            margin, from the top's reset controller through
+                            ``res_ready`` into the channel's result FIFO read register
+                            ``res_data``, which the boundary move drew to its pins
+                            because its exclusion missed the register's netlist name.
+                            The other six boundary paths hold +0.410 to +1.035 ns.
+Top electrical check        ``u_channel3``'s ``res_ready`` at 0.269 ns of slew at the    20
+                            slow corner, in func and shift, against the channel view's
+                            0.25 ns. Its 870 um net carries an antenna diode, and the
+                            ECO stage kept every net with a diode from
+                            ``repair_design``.
+Top routed utilization      56.77% against 56% at most. The spare cells take 0.74        20
+                            points, and the rest has not been traced.
+Rebuild                     the layout, sign-offs and checks ran in one build at         20
+                            ``f45febf`` with the boundary SDCs of the following
+                            commit, and no clean checkout has rebuilt them
+Surviving mutants           four in the top's bench: ``gate_enable``, ``s3_drain`` and   20
+                            the finish picker's ``cand_valid`` without their resets,
+                            and ``skid1_from_read`` stuck at 1
+Answer-time bound           derived by hand (Intrados-LPM Specification, section 5.2)    20
+                            and not proven. The benches measure worst answers near
+                            500 cycles with ``rsp_ready`` high.
+DRC                         clean at both levels, density not checked, and the top       20
                             checked with the channels as black boxes
-Shift budgets               the channel's own SDC counts its shift budgets from a        18
-                            register whose late arrival is 0.253 ns after the stated
-                            insertion at the slow corner (section 1); the views'
-                            check compares port slack after that offset
 Capture mode                no constraints, not timed                                    none
 ==========================  ===========================================================  ======
+
+The present flow names the read register ``res_data*`` in the boundary move's
+exclusion and leaves a diode net that breaks a slew or capacitance limit to
+``repair_design``. In trials on run 20's top the first gave flat timing
+of +0.468 ns and better on every boundary path, and the second left no slew or
+capacitance violation. No layout of both levels has been made with them.
