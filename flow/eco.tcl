@@ -293,8 +293,11 @@ foreach net $diode_nets {
 }
 
 # Setup and hold
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.0
+}
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -repair_tns 100
+  -skip_buffer_removal -setup_margin $eco_setup_margin -repair_tns 100
 # Scan inputs are timed here in func, against the func clocks, while shift
 # mode reads them against the mean clk_scan arrival. On the channel of run
 # 18 scan_in[0] missed shift-mode hold at the fast corner by 0.014 ns after

@@ -96,7 +96,7 @@ $(eval $(call stage,intrados_lpm,cts,flow/cts.tcl,$(TOP)/place.odb $(wildcard fl
 $(eval $(call stage,intrados_lpm,groute,flow/intrados_lpm/groute.tcl,$(TOP)/cts.odb flow/picture.tcl))
 $(eval $(call stage,intrados_lpm,route,flow/route.tcl,$(TOP)/groute.odb))
 # The top's ECO runs the partition's ECO in rounds (flow/intrados_lpm/eco.tcl)
-$(eval $(call stage,intrados_lpm,eco,flow/intrados_lpm/eco.tcl,$(TOP)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl))
+$(eval $(call stage,intrados_lpm,eco,flow/intrados_lpm/eco.tcl,$(TOP)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/intrados_lpm/eco_settings.tcl))
 $(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb))
 
 # -- GDS ----------------------------------------------------------------------

@@ -72,7 +72,7 @@ set topmetal2_offset 13.6
 
 # -- Clock trees -------------------------------------------------------------
 
-set cts_buffers          {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  200
