@@ -4,19 +4,19 @@ intrados_lpm,bench_idle_start_ns,36480.8
 intrados_lpm,bench_lookups_per_cycle,0.8
 intrados_lpm,bench_sustained_end_ns,33073.1
 intrados_lpm,bench_sustained_start_ns,11641.1
-intrados_lpm,cell_area_um2,450898
+intrados_lpm,cell_area_um2,435394
 intrados_lpm,core_area_um2,5.50175e+06
 intrados_lpm,die_area_um2,5.54311e+06
 intrados_lpm,excepted_endpoints,848
 intrados_lpm,exceptions,19
-intrados_lpm,hold_slack_ns,0.031234
+intrados_lpm,hold_slack_ns,0.038938
 intrados_lpm,max_delays_ns,5
 intrados_lpm,period_ns,7.143
-intrados_lpm,power_mw,131.996
-intrados_lpm,setup_slack_ns,0.017467
+intrados_lpm,power_mw,129.085
+intrados_lpm,setup_slack_ns,0.056419
 intrados_lpm,synth_cells,12305
-intrados_lpm,timed_endpoints,16118
-intrados_lpm,wire_length_um,2.04109e+06
+intrados_lpm,timed_endpoints,16122
+intrados_lpm,wire_length_um,2.00409e+06
 intrados_lpm_eco1,bench_idle_end_ns,47196.8
 intrados_lpm_eco1,bench_idle_start_ns,36480.8
 intrados_lpm_eco1,bench_lookups_per_cycle,0.8
@@ -40,16 +40,16 @@ lpm_channel,bench_idle_start_ns,36480.8
 lpm_channel,bench_lookups_per_cycle,0.8
 lpm_channel,bench_sustained_end_ns,33073.1
 lpm_channel,bench_sustained_start_ns,11641.1
-lpm_channel,cell_area_um2,408106
+lpm_channel,cell_area_um2,409037
 lpm_channel,core_area_um2,1.09459e+06
 lpm_channel,die_area_um2,1.11635e+06
 lpm_channel,excepted_endpoints,476
 lpm_channel,exceptions,14
-lpm_channel,hold_slack_ns,0.030787
+lpm_channel,hold_slack_ns,0.046049
 lpm_channel,max_delays_ns,5
 lpm_channel,period_ns,7.143
-lpm_channel,power_mw,24.6629
-lpm_channel,setup_slack_ns,0.031181
+lpm_channel,power_mw,24.9181
+lpm_channel,setup_slack_ns,0.001889
 lpm_channel,synth_cells,18144
-lpm_channel,timed_endpoints,14803
-lpm_channel,wire_length_um,1.94133e+06
+lpm_channel,timed_endpoints,14807
+lpm_channel,wire_length_um,1.91925e+06

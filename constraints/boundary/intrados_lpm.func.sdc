@@ -23,11 +23,11 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of each clock at the top's registers after its pin (ns), at
 # the slow corner, where setup is judged, and at the fast corner, where hold
-# is judged. Final layout of run 20 (the top's sign-off). The mclk clocks
+# is judged. Final layout of run 21 (the top's sign-off). The mclk clocks
 # have no register at this level, and their budgets count from the pin.
 set insertion {
-  clk_core {slow 2.32 fast 1.01}
-  clk_ring {slow 1.20 fast 0.51}
+  clk_core {slow 2.29 fast 1.00}
+  clk_ring {slow 1.19 fast 0.49}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.

@@ -19,9 +19,9 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of clk_scan at the top's registers after its pin (ns), at the
 # slow corner, where setup is judged, and at the fast corner, where hold is
-# judged. Final layout of run 20 (the top's sign-off).
+# judged. Final layout of run 21 (the top's sign-off).
 set insertion {
-  clk_scan {slow 2.65 fast 1.13}
+  clk_scan {slow 2.70 fast 1.17}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.

@@ -19,10 +19,10 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of each clock at the partition's registers after its pin
 # (ns), at the slow corner, where setup is judged, and at the fast corner,
-# where hold is judged. Final layout of run 20 (the channel's sign-off).
+# where hold is judged. Final layout of run 21 (the channel's sign-off).
 set insertion {
-  clk_core {slow 1.05 fast 0.44}
-  mclk     {slow 1.78 fast 0.81}
+  clk_core {slow 1.06 fast 0.45}
+  mclk     {slow 1.77 fast 0.79}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.

@@ -22,10 +22,10 @@ set_propagated_clock [all_clocks]
 
 # Mean arrival of each clock at its registers after its pin (ns), at the
 # slow corner, where setup is judged, and at the fast corner, where hold is
-# judged. Final layout of run 20 (the channel's sign-off).
+# judged. Final layout of run 21 (the channel's sign-off).
 set insertion {
-  clk_scan      {slow 2.33 fast 1.06}
-  clk_scan_core {slow 1.05 fast 0.44}
+  clk_scan      {slow 2.31 fast 1.04}
+  clk_scan_core {slow 1.06 fast 0.45}
 }
 
 # Port delays for a budget that counts from the registers' mean arrival.
