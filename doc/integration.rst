@@ -29,22 +29,23 @@ counts the port budgets from it. The level's own SDC, which its sign-off
 reads, counts them from the register nearest that mean, so the budgets of the
 two SDCs differ by that register's offset from the mean. ``make views-check``
 times every level, mode and corner with both SDCs and compares their port
-slack after that offset (run 20: 12 of 12 sessions pass).
+slack after that offset.
 
-The present layout is run 20 at both levels, on the RTL and flow of commit
-``f45febf``. It is not signed off, and section 11 lists what is open. Each
-figure in these notes names the run that made it. The outline, pins and supply
-straps of sections 3 to 5 were measured on run 12, and the floorplan and
-power-grid stages that make them have not changed since. The port slack of
-sections 6.2, 7.1 and 8 was measured on the routed top of run 14 and not
-again. Run 20's sign-offs pass setup and hold at both levels, these ports
-included.
+The present layout is run 21 at both levels, on the RTL of commit ``f45febf``
+and the flow of commit ``a829d73``. It is not signed off, and section 11 lists
+what is open. Each figure in these notes names the run that made it. The
+outline, pins and supply straps of sections 3 to 5 were measured on run 12,
+and the floorplan and power-grid stages that make them have not changed since.
+The port slack of sections 6.2, 7.1 and 8 was measured on the routed top of
+run 14 and not again. Run 21's sign-offs pass setup and hold at both levels,
+these ports included.
 
 Release 1.2 (tag ``v1.2``) is the signed-off release. It is the channel of
 run 18 and the top of run 18 with ECO 1 (Intrados-LPM ECO 1 Plan), which adds
 STATUS[23:20] (Intrados-LPM Interface, section 5.3). Its ports, pins, outline,
-power grid and clocks are those of the present layout. Its netlists, GDS, DEF,
-SPEF, timing views and the insertion that its boundary SDCs state are its own.
+power grid and clock names are those of the present layout. Its netlists, GDS,
+DEF, SPEF, timing views, clock trees and the insertion that its boundary SDCs
+state are its own.
 Its channel shift SDC names one clock, ``clk_scan``, on both clock pins and
 counts every port from the mean over all registers, where the present one
 times the ``clk_core`` pin as a clock of its own, ``clk_scan_core``. Its chains
@@ -244,11 +245,11 @@ on top of the block's figures, which are given in the following table.
 ========================  ===================  ======
 Figure                    Measured             Run
 ========================  ===================  ======
-Channel IR drop, static   0.233%               20
-Top IR drop, static       0.124%               20
-Sum                       0.356% of 3%         20
-Channel power, workload   24.66 mW             20
-Top power, workload       132.0 mW, with the   20
+Channel IR drop, static   0.325%               21
+Top IR drop, static       0.109%               21
+Sum                       0.434% of 3%         21
+Channel power, workload   24.92 mW             21
+Top power, workload       129.1 mW, with the   21
                           four channel views
 ========================  ===================  ======
 
@@ -364,11 +365,12 @@ a ``sg13g2_buf_16`` behind their pins and a ``sg13g2_buf_8`` for each
 channel. ``test_mode`` holds every reset synchronizer's output inactive and
 each channel's reset input at ``rst_n``, and it holds every root gate open.
 
-The scan shift simulation of run 20's final netlists passes all 20 chains,
+The scan shift simulation of run 21's final netlists passes all 20 chains,
 with 16,057 registers in all, of which each channel holds 3,179. The chains
-include the spare registers of section 10. Only shift is constrained, and
-capture has not been timed. The SRAM wrappers tie the macros' BIST inputs off,
-so the block gives no access to memory BIST.
+include the spare registers of section 10. Every scan enable pin (3,179 in
+each channel and 3,345 at the top) reaches ``scan_en`` through buffers only.
+Only shift is constrained, and capture has not been timed. The SRAM wrappers
+tie the macros' BIST inputs off, so the block gives no access to memory BIST.
 
 
 10 Spare cells
@@ -397,53 +399,31 @@ table.
 Level           Groups  Gates  Registers  Tie cells  Run
 ==============  ======  =====  =========  =========  ======
 each channel    21      105    84         42         19
-top             18      90     72         36         20
+top             18      90     72         36         21
 ==============  ======  =====  =========  =========  ======
 
 The four channels carry the same spare cells, since the channel is hardened
-once. The channel's spare cells were not counted again on run 20.
+once.
 
 
 11 Open items
 =============
 
-The items in the following table are open on run 20, the present layout. The
-first three fail checks of ``make signoff`` and are listed, with their causes,
-in ``signoff/pending``.
+The items in the following table are open on run 21, the present layout.
+``signoff/pending`` is empty.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Flat timing, top to         func slow -0.024 ns into ``u_channel3`` and -0.008 ns into   20
-channel                     ``u_channel2``, against slack 0 and the +0.15 ns boundary
-                            margin, from the top's reset controller through
-                            ``res_ready`` into the channel's result FIFO read register
-                            ``res_data``, which the boundary move drew to its pins
-                            because its exclusion missed the register's netlist name.
-                            The other six boundary paths hold +0.410 to +1.035 ns.
-Top electrical check        ``u_channel3``'s ``res_ready`` at 0.269 ns of slew at the    20
-                            slow corner, in func and shift, against the channel view's
-                            0.25 ns. Its 870 um net carries an antenna diode, and the
-                            ECO stage kept every net with a diode from
-                            ``repair_design``.
-Top routed utilization      56.77% against 56% at most. The spare cells take 0.74        20
-                            points, and the rest has not been traced.
-Rebuild                     the layout, sign-offs and checks ran in one build at         20
-                            ``f45febf`` with the boundary SDCs of the following
-                            commit, and no clean checkout has rebuilt them
-Surviving mutants           four in the top's bench: ``gate_enable``, ``s3_drain`` and   20
+Rebuild                     the layouts, sign-offs and checks ran in one build, and no   21
+                            clean checkout has rebuilt them, so run 21 is not a release
+Surviving mutants           four in the top's bench: ``gate_enable``, ``s3_drain`` and   21
                             the finish picker's ``cand_valid`` without their resets,
                             and ``skid1_from_read`` stuck at 1
 Answer-time bound           derived by hand (Intrados-LPM Specification, section 5.2)    20
                             and not proven. The benches measure worst answers near
                             500 cycles with ``rsp_ready`` high.
-DRC                         clean at both levels, density not checked, and the top       20
+DRC                         clean at both levels, density not checked, and the top       21
                             checked with the channels as black boxes
 Capture mode                no constraints, not timed                                    none
 ==========================  ===========================================================  ======
-
-The present flow names the read register ``res_data*`` in the boundary move's
-exclusion and leaves a diode net that breaks a slew or capacitance limit to
-``repair_design``. In trials on run 20's top the first gave flat timing
-of +0.468 ns and better on every boundary path, and the second left no slew or
-capacitance violation. No layout of both levels has been made with them.

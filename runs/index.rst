@@ -105,6 +105,14 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 20      run20_drain_sync_layout       intrados     clock tree    -1.21     n/a         +0.03       n/a       not run       n/a
 20      run20_drain_sync_layout       intrados     global route  -0.15     n/a         -0.08       0         not run       n/a
 20      run20_drain_sync_layout       intrados     after ECO     +0.017    0           +0.031      0         0 (sign-off)  450,898
+21      run21_clock_buffers_layout    lpm_channel  placement     -0.02     -0.018      -0.08       n/a       not run       n/a
+21      run21_clock_buffers_layout    lpm_channel  clock tree    +0.11     0           +0.03       n/a       not run       n/a
+21      run21_clock_buffers_layout    lpm_channel  global route  -0.12     -2.151      -0.14       0         not run       n/a
+21      run21_clock_buffers_layout    lpm_channel  after ECO     +0.002    0           +0.046      0         0 (sign-off)  409,037
+21      run21_clock_buffers_layout    intrados     placement     -0.06     -0.248      -0.30       n/a       not run       n/a
+21      run21_clock_buffers_layout    intrados     clock tree    -1.26     -3.786      +0.02       n/a       not run       n/a
+21      run21_clock_buffers_layout    intrados     global route  -0.23     -0.372      -0.07       0         not run       n/a
+21      run21_clock_buffers_layout    intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change
