@@ -558,14 +558,14 @@ Figure                                                Corner    Measured    Limi
 ``mclkN`` skew over all its registers                 slow      0.365 ns    0.6 ns     21
 ``clk_ring`` insertion, latest register               slow      1.280 ns    none       21
 ``clk_ring`` skew                                     slow      0.196 ns    0.6 ns     21
-``clk_core`` port-register skew                       slow      0.142 ns    0.5 ns     18
-``clk_ring`` port-register skew                       slow      0.053 ns    1.2 ns     12
-``clk_scan`` port-register skew, shift                slow      0.802 ns    1.5 ns     18
+``clk_core`` port-register skew                       slow      0.176 ns    0.5 ns     21
+``clk_ring`` port-register skew                       slow      0.158 ns    1.2 ns     21
+``clk_scan`` port-register skew, shift                slow      0.807 ns    1.5 ns     21
 clock slew, worst register clock pin                  typ       69.6 ps     150 ps     21
-fanout, worst pin, clock nets included                slow      3           8          12
-pulse-width slack, worst                              slow      3.147 ns    0          12
-recovery slack, worst                                 slow      2.595 ns    0          12
-removal slack, worst                                  fast      0.209 ns    0          12
+fanout, worst pin, clock nets included                slow      6           8          21
+pulse-width slack, worst                              slow      3.165 ns    0          21
+recovery slack, worst                                 slow      3.179 ns    0          21
+removal slack, worst                                  fast      0.158 ns    0          21
 controller inputs, setup slack (``mcN_cmd_ready``)    slow      0.723 ns    0          12
 controller outputs, setup slack (``mcN_cmd_wdata``)   slow      0.346 ns    0          12
 ====================================================  ========  ==========  =========  ======
@@ -592,9 +592,9 @@ delivered boundary SDCs.
 ====================================================  ========  ==========  =========  ======
 Figure                                                Corner    Measured    Limit      Run
 ====================================================  ========  ==========  =========  ======
-``mclk`` port-register skew                           slow      0.211 ns    0.5 ns     18
-``mclk`` port-register skew                           typ       0.115 ns    0.5 ns     17
-``clk_core`` port-register skew                       slow      0.175 ns    0.5 ns     18
+``mclk`` port-register skew                           slow      0.182 ns    0.5 ns     21
+``mclk`` port-register skew                           typ       0.120 ns    0.5 ns     21
+``clk_core`` port-register skew                       slow      0.128 ns    0.5 ns     21
 clock slew, worst register clock pin                  typ       105.4 ps    150 ps     21
 ====================================================  ========  ==========  =========  ======
 

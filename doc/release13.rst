@@ -225,12 +225,10 @@ every chain, the port budgets and the thread counts (8 and 6) stay as in
 release 1.2. The spare registers add about 5,400 um2 of cells to the
 channel (1.3% of its cell area) and 4,600 um2 to the top.
 
-7 First layout
-==============
+7 Layout
+========
 
-Run 19 laid both levels out with this plan (the run 19 record). The channel's
-sign-off passes with no shift-hold cell on any port, and every channel-to-top path holds at
-least +0.335 ns in flat timing. Two top-to-channel paths into the drawn read register
-``res_data`` miss the +0.15 ns margin (review row R85), and the top misses setup by
-0.106 ns inside the top, so the plan's section 2.3 changes for the next layout: the read
-register stays by its read multiplexer.
+Run 21 lays out both levels with this plan, and both sign off (the run 21 record). The
+result FIFO's read register ``res_data`` stays by its read multiplexer, since drawn to its
+pins it left two top-to-channel paths short of the +0.15 ns margin in run 19 (review row
+R85). Every boundary path holds that margin in run 21, the closest by 0.079 ns.

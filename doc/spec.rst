@@ -617,8 +617,10 @@ registers do. The registers of each gate, those of the root gate and the ungated
 each get a binary tree of ``sg13g2_inv_16`` over the eight core columns that they
 fill, with nodes at most 430 um apart and no leaf of more than 64 registers. The
 channels' ``clk_core`` pins hang on two trunks along their north edges. The tree
-builder then builds only the leaves, and delay cells bring every leaf to within
-0.25 ns of the latest, counting each channel's own latency from its timing view
+builder then builds only the leaves, from buffers no stronger than ``sg13g2_buf_8``,
+since each drives at most eight registers within 60 um. With ``sg13g2_buf_16`` its
+833 buffers took 4.8 points of the top's utilization (run 20, run 21 record). Delay
+cells bring every leaf to within 0.25 ns of the latest, counting each channel's own latency from its timing view
 (1.06 to 1.13 ns at the slow corner). At the clock-tree stage this gives 2.52 ns of
 insertion and 0.21 ns of skew (run 9). A tree-builder net that drives more than
 eight clock pins gets a level of size-16 buffers in groups of eight, for the
