@@ -11,7 +11,7 @@ other three keep serving lookups. The specification is `doc/spec.rst`, the ports
 are in `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst` and
 `doc/clocking.rst`.
 
-![Routed top level of release 1.1 (run 18): four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_run18.png)
+![Routed top level of run 21: four channel abstracts on the south edge, u_channel1 and u_channel3 mirrored, the top band with its two SRAMs between the channels' pin fields](runs/images/intrados_lpm_final_run21.png)
 
 **Release 1.1 (tag `v1.1`) is signed off.** It is the layout of run 18 at both levels
 (`runs/run18_ready_budget.rst`), rebuilt from a clean checkout of commit `ea16626` by one
@@ -42,7 +42,7 @@ the build and CI: `eco/`, `designs/intrados_lpm_eco1.json`,
 (commit `e969d7e`, tag `v1.2`), whose Makefile includes `eco/eco1.mk`. On this branch the RTL
 holds ECO 1's field, and the release 1.3 layout needs no ECO or metal-change script.
 
-**Release 1.3 is under way on this branch and is not signed off.** Its RTL holds ECO 1's
+**Release 1.3 is under way on this branch and is not yet released.** Its RTL holds ECO 1's
 field (`rtl/top/ring_node.sv`) and a channel drain that lets a parked result leave within a
 bound under any load (`rtl/channel/walk_pipe.sv`, `issue.sv`; review rows R86 and R88):
 the specification, section 5.2, derives the longest answer time, and the interface, section
@@ -50,20 +50,14 @@ the specification, section 5.2, derives the longest answer time, and the interfa
 Both levels are laid out with the changes of the Intrados-LPM Release 1.3 Plan
 (`doc/release13.rst`): the channel's shift SDCs time its `clk_core` pin as a clock of its
 own, so that no delay cell serves shift hold in a func path across a channel pin; the
-registers behind the channel's pins to the top stand within 40 um of them, and a
-synchronizer's two stages move together; the top's clock-gate enables are driven from
-beside their gates; and every spare group holds four registers and a tie-high. Run 20
-(`runs/run20_drain_sync_layout.rst`) is the layout of both levels on the RTL and flow of
-`f45febf`. The channel signs off (SIGNOFF PASS, 29 passed). The top's sign-off passes 30
-of its 31 checks and fails on the slew of one channel input, flat timing misses on two
-top-to-channel paths into the result FIFO's read register `res_data`, and the top's routed
-utilization is above its band (`signoff/pending`, below). The flow on this branch has two
-fixes since run 20 for the next layout, whose top has not been made: the boundary move leaves
-the read register `res_data` in place, and the ECO stage lets `repair_design` mend a net
-with an antenna diode that breaks a slew or capacitance limit. Trials of each, in the run
-20 record, gave flat timing +0.468 ns or better on every boundary path and no slew
-violation at the top; `make flow-channel` on this flow rebuilt the trial's channel byte
-for byte. `make` on this branch therefore builds that next layout, not run 20's databases. Until release 1.3 passes, release 1.2 stays the signed-off release.
+registers behind the channel's pins to the top stand within 40 um of them, a
+synchronizer's two stages move together, and the result FIFO's read register stays by its
+multiplexer; the top's clock-gate enables are driven from beside their gates; and every
+spare group holds four registers and a tie-high. Run 21
+(`runs/run21_clock_buffers_layout.rst`) is the layout of both levels on the RTL of
+`f45febf` and the flow of `a829d73`, and `make` on this branch builds it. One `make signoff` on its build gave **SIGNOFF PASS at `lpm_channel` (30 passed) and at `intrados_lpm` (32 passed)**, and every project check that it runs passed.
+No clean checkout has rebuilt run 21 yet, so it is not a release, and release 1.2 stays the
+signed-off release until release 1.3 is made.
 Release 1.2 builds from a checkout of the tag `v1.2` by `make signoff`, and release 1.1
 from a checkout of `v1.1` the same way.
 
@@ -106,29 +100,29 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13, release 1.1 |
 | Hand-off views read back with their boundary SDCs | every level, mode and corner | 12 of 12 sessions; port slack equals the own SDC's after the reference register's offset, 0.000 ns left in each (`make views-check`) | run 18's views at `ea16626`, release 1.1 |
 
-### Run 20 (release 1.3 layout, not signed off)
+### Run 21 (release 1.3 layout)
 
-The figures of run 20 (`runs/run20_drain_sync_layout.rst`), both levels laid out on the RTL
-and flow of `f45febf` (channel at 8 threads, top at 6), from the sign-offs and project
-checks on its final databases.
+The figures of run 21 (`runs/run21_clock_buffers_layout.rst`), both levels laid out on the
+RTL of `f45febf` and the flow of `a829d73` (channel at 8 threads, top at 6), from the
+sign-offs and project checks on its final databases.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 20 |
+| Sustained rate, lookups per clk_core cycle | at least 0.6 | 0.80 | sign-off bench, run 21 |
 | Parked results at the read peak | every lookup answered within the interface's bound | worst 497 cycles with `rsp_ready` high after a 1,000 to 3,000 cycle stall, 489 with `rsp_ready` high one cycle in eight; write done in 331 and 258 (`make park-drain`) | `f45febf` |
 | Longest answer time (derived) | stated for the host | 136,000 clk_core cycles with `rsp_ready` high (specification, section 5.2) | `f45febf` |
-| Channel `signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed; setup +0.031 ns, hold +0.031 ns, IR drop 0.233%, 24.66 mW | run 20 |
-| Top `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, electrical fails (`u_channel3`'s `res_ready` at 0.269 ns of slew, 0.25 ns allowed); setup +0.017 ns, hold +0.031 ns, IR drop 0.124% | run 20 |
-| Mutants, channel / top | 85% / 70% | 90% / 90%; top 96.7% / 85% | run 20 |
-| Coverage, lines / branches | 90% / 90% | channel 100% / 100%; top 99.8% / 99.0% | run 20 |
-| Flat timing across the levels | slack 0 and +0.15 ns at each boundary | fails func at slow: top to `u_channel3` -0.024 ns, to `u_channel2` -0.008 ns; channel to top +0.730 to +1.035 ns; func fast hold +0.031 ns, shift hold +0.182 / +0.031 ns | run 20 |
-| Clock insertion, clk_core / mclk; skew | 2.7 / 4.6 ns; 0.6 ns | 2.656 / 2.067 ns; skew clk_core 0.431, each mclkN 0.342, clk_ring 0.144 ns | run 20 |
-| Static IR drop, channel + top | at most 3% | 0.233% + 0.124% = 0.356% | run 20 |
-| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 52.91% / 56.77% (fails) | run 20 |
-| Scan shift, scan enable | every chain | channel 4 chains, 3,179 registers; top 20 chains, 16,057 registers; enables through buffers | run 20 |
-| Idle over full-load power | at most 15% | channel cells 3.26%, top cells 1.19%; whole block 1.01% typ, 1.08% slow, 1.03% fast | run 20 |
-| Storm | at least 400 events, no error | 420 events in 30,521 and 30,122 cycles, zero errors, RTL and final netlists | run 20 |
-| Hand-off views read back | every level, mode and corner | 12 of 12 sessions | run 20 |
+| Channel `signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 passed; setup +0.002 ns, hold +0.046 ns, IR drop 0.325%, 24.92 mW | run 21 |
+| Top `signoff` | SIGNOFF PASS | SIGNOFF PASS, 32 passed; setup +0.056 ns, hold +0.039 ns, IR drop 0.109%, 129.1 mW | run 21 |
+| Mutants, channel / top | 85% / 70% | 90% / 90%; top 96.7% / 85% | run 21 |
+| Coverage, lines / branches | 90% / 90% | channel 100% / 100%; top 99.8% / 99.0% | run 21 |
+| Flat timing across the levels | slack 0 and +0.15 ns at each boundary | pass: func slow setup +0.002 ns (the channels' own `mclk` paths), boundary paths +0.229 ns and better (top to `u_channel3`); func fast hold +0.042 ns; shift hold +0.105 / +0.042 ns | run 21 |
+| Clock insertion, clk_core / mclk; skew | 2.7 / 4.6 ns; 0.6 ns | 2.589 / 2.063 ns; skew clk_core 0.387, each mclkN 0.365, clk_ring 0.196 ns | run 21 |
+| Static IR drop, channel + top | at most 3% | 0.325% + 0.109% = 0.434% | run 21 |
+| Routed utilization, channel / top | 50% to 54% / 52% to 56% | 53.03% / 54.82% | run 21 |
+| Scan shift, scan enable | every chain | channel 4 chains, 3,179 registers; top 20 chains, 16,057 registers; 3,179 and 3,345 enable pins through buffers | run 21 |
+| Idle over full-load power | at most 15% | channel cells 3.09%, top cells 1.22%, block cells 2.71%; whole block 0.87% typ, 0.95% slow, 0.89% fast | run 21 |
+| Storm | at least 400 events, no error | 420 events in 30,521 and 30,122 cycles, zero errors, RTL and final netlists | run 21 |
+| Hand-off views read back | every level, mode and corner | 12 of 12 sessions, with the boundary SDCs stating run 21's mean arrivals | run 21 |
 
 ### Release 1.2 (ECO 1)
 
@@ -188,25 +182,13 @@ changes. `build/` is not committed.
 
 ## What is open
 
-Release 1.2 (tag `v1.2`) is the signed-off release. On run 20
-(`runs/run20_drain_sync_layout.rst`), the layout of both levels at `f45febf`,
-`signoff/pending` lists what fails:
+Release 1.2 (tag `v1.2`) is the signed-off release. On run 21
+(`runs/run21_clock_buffers_layout.rst`), the layout of both levels on this branch:
 
-- **Flat timing, top to channel.** Func at slow misses on two paths from the top's reset
-  controller through `res_ready` into the channel's result FIFO read register `res_data`:
-  -0.024 ns into `u_channel3` and -0.008 ns into `u_channel2`, against the +0.15 ns boundary
-  margin. The exclusion meant to keep that register by its read multiplexer named it
-  `u_res_fifo.*word*`, while the netlist calls it `res_data[N]`, so the boundary move still
-  drew it to its pins (review row R85). The four channel-to-top paths hold +0.730 to
-  +1.035 ns with each synchronizer's stages together. The flow now names `res_data*`; a
-  channel laid out so, with run 20's top, passed flat timing (+0.468 ns and better).
-- **The top's sign-off fails its electrical check** on one pin: `u_channel3`'s `res_ready`
-  at 0.269 ns of slew against the channel view's 0.25 ns. Its 870 um net carries an antenna
-  diode, and the ECO stage kept every net with a diode from `repair_design`. Every other
-  check of the top's sign-off passes (30 of 31), setup +0.017 ns and hold +0.031 ns. The
-  ECO stage now leaves such a net to `repair_design`; run again on run 20's routed top, it
-  mended the net and ended at setup +0.018 ns, and no sign-off has read that database.
-- **The top's routed utilization** is 56.77%, above the floorplan check's 56%.
+- Run 21 is not a release. Its layouts, sign-offs and checks ran in one build, and no clean
+  checkout has rebuilt them.
+- The channel's setup slack is +0.002 ns, in its own `mclk` path into the issue picker's
+  `request[6]`, so it leaves no margin for a change of tool or thread count.
 - The top-level bench sees the ports alone, so it cannot place a STATUS read at the edge
   where `stop_req` rises or falls. The unit bench of `ring_node` takes those reads
   (`make status-edges`); a copy that shows the field one cycle late passes the top-level
@@ -224,5 +206,5 @@ Release 1.2 (tag `v1.2`) is the signed-off release. On run 20
   bench.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
 - Capture mode has no constraints and is not timed.
-- `signoff/pending` lists every check that a full sign-off run fails today, with its cause;
-  it is empty at releases 1.1 and 1.2.
+- `signoff/pending` lists every check that a full sign-off run fails, with its cause. It is
+  empty: every check of `make signoff` passes on run 21.
