@@ -32,7 +32,8 @@ times every level, mode and corner with both SDCs and compares their port
 slack after that offset.
 
 The present layout is run 21 at both levels, on the RTL of commit ``f45febf``
-and the flow of commit ``a829d73``. It is not signed off, and section 11 lists
+and the flow of commit ``a829d73``. Both levels give SIGNOFF PASS on it, and
+no clean checkout has rebuilt it, so it is not a release. Section 11 lists
 what is open. Each figure in these notes names the run that made it. The
 outline, pins and supply straps of sections 3 to 5 were measured on run 12,
 and the floorplan and power-grid stages that make them have not changed since.
@@ -420,7 +421,7 @@ Rebuild                     the layouts, sign-offs and checks ran in one build, 
 Surviving mutants           four in the top's bench: ``gate_enable``, ``s3_drain`` and   21
                             the finish picker's ``cand_valid`` without their resets,
                             and ``skid1_from_read`` stuck at 1
-Answer-time bound           derived by hand (Intrados-LPM Specification, section 5.2)    20
+Answer-time bound           derived by hand (Intrados-LPM Specification, section 5.2)    21
                             and not proven. The benches measure worst answers near
                             500 cycles with ``rsp_ready`` high.
 DRC                         clean at both levels, density not checked, and the top       21
