@@ -154,10 +154,11 @@ accepted before it took effect in all channels has been answered
 A lookup is answered within 136,000 ``clk_core`` cycles in which ``rsp_ready``
 is high, counted from the cycle in which it is accepted. The bound holds while
 every ``mclkN`` runs and every controller holds ``mcN_cmd_ready`` high, and
-cycles in which a controller holds it low add to it. A host can use it as the
-time-out for lookups counted in LOST0 to LOST3 (section 5.4), and can reuse a
-timed-out tag without risk of a late answer. The Intrados-LPM Specification,
-section 5.2, derives the bound for the channel's 128 threads.
+cycles in which a controller holds it low, or in which no channel is running
+(STATUS[15:12] all 0), add to it. A host can use it as the time-out for lookups
+counted in LOST0 to LOST3 (section 5.4), and can reuse a timed-out tag without
+risk of a late answer. The Intrados-LPM Specification, section 5.2, derives the
+bound for the channel's 128 threads.
 
 
 4 Controller ports

@@ -436,7 +436,7 @@ host can time out the lookups that a forced reset loses (Interface, section
 ``rsp_ready`` is high. It holds while every ``mclkN`` runs, no slower than
 ``clk_core`` (Intrados-LPM Clocking and Reset Note, section 5.1), and every
 controller holds ``mcN_cmd_ready`` high. Cycles in which a controller holds it
-low add to the bound.
+low, or in which no channel is running (STATUS[15:12] all 0), add to the bound.
 
 A step of X that goes on whatever ``rsp_ready`` does is bounded in all cycles,
 and a step that waits for ``rsp_merge`` to take a result is bounded in cycles
