@@ -420,7 +420,10 @@ Rebuild                     the layouts, sign-offs and checks ran in one build, 
                             clean checkout has rebuilt them, so run 21 is not a release
 Surviving mutants           four in the top's bench: ``gate_enable``, ``s3_drain`` and   21
                             the finish picker's ``cand_valid`` without their resets,
-                            and ``skid1_from_read`` stuck at 1
+                            and ``skid1_from_read`` stuck at 1. Five in the channel's
+                            bench: four of review row R51, and the finish picker
+                            advancing on a retry launch, which only the unit bench of
+                            the drain order catches
 Answer-time bound           derived by hand (Intrados-LPM Specification, section 5.2)    21
                             and not proven. The benches measure worst answers near
                             500 cycles with ``rsp_ready`` high.

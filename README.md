@@ -202,6 +202,11 @@ Release 1.2 (tag `v1.2`) is the signed-off release. On run 21
 - Four mutants survive the top's sign-off bench, registers without a reset whose clock runs
   while their domain is held in reset (`gate_enable`, `s3_drain`, the finish picker's
   `cand_valid`) and the skid term `skid1_from_read` stuck at 1 (review row R51's class).
+- Five mutants survive the channel's sign-off bench. Four are review row R51's: the group 3
+  picker's node at threads 62 and 63, `stop_last` stuck at 0, the test clock inverted at the
+  `mclk` multiplexer and `s2_valid` without its reset. The fifth, the finish picker advancing
+  on a retry launch, changes only the drain order, which the top-level bench does not check;
+  the unit bench of the drain order catches it (`make drain-order-fails`).
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
