@@ -113,6 +113,7 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 21      run21_clock_buffers_layout    intrados     clock tree    -1.26     -3.786      +0.02       n/a       not run       n/a
 21      run21_clock_buffers_layout    intrados     global route  -0.23     -0.372      -0.07       0         not run       n/a
 21      run21_clock_buffers_layout    intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
+22      run22_drain_retry_bench       both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change

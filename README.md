@@ -206,7 +206,9 @@ Release 1.2 (tag `v1.2`) is the signed-off release. On run 21
   picker's node at threads 62 and 63, `stop_last` stuck at 0, the test clock inverted at the
   `mclk` multiplexer and `s2_valid` without its reset. The fifth, the finish picker advancing
   on a retry launch, changes only the drain order, which the top-level bench does not check;
-  the unit bench of the drain order catches it (`make drain-order-fails`).
+  the unit bench of the drain order catches it (`make drain-order-fails`). The top-level
+  bench is locked, so a round that catches it there was withdrawn
+  (`runs/run22_drain_retry_bench.rst`).
 - The storm ran with zero delays; no installed simulator takes the block's SDF with the
   bench.
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
