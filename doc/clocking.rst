@@ -610,9 +610,9 @@ width, recovery and removal.
 9 Open items
 ============
 
-The following clocking and reset items are open on the layout of run 21.
+The following clocking and reset items are open on release 1.3, the layout of
+run 21.
 
-* Run 21 ran in one build, and no clean checkout has rebuilt it.
 * Of the four mutants that survive the top's bench, three remove a reset:
   ``gate_enable``, ``s3_drain`` and the finish picker's ``cand_valid``. Each is
   a register whose clock runs while its domain is held in reset, so it loads a

@@ -31,17 +31,18 @@ two SDCs differ by that register's offset from the mean. ``make views-check``
 times every level, mode and corner with both SDCs and compares their port
 slack after that offset.
 
-The present layout is run 21 at both levels, on the RTL of commit ``f45febf``
-and the flow of commit ``a829d73``. Both levels give SIGNOFF PASS on it, and
-no clean checkout has rebuilt it, so it is not a release. Section 11 lists
-what is open. Each figure in these notes names the run that made it. The
+The present layout is release 1.3 (tag ``v1.3``), which is run 21 at both
+levels, on the RTL of commit ``f45febf`` and the flow of commit ``a829d73``. A
+``make signoff`` from a clean checkout rebuilt it with the same databases and
+gave SIGNOFF PASS at both levels (Intrados-LPM Release 1.3 Record). Section 11
+lists what is open. Each figure in these notes names the run that made it. The
 outline, pins and supply straps of sections 3 to 5 were measured on run 12,
 and the floorplan and power-grid stages that make them have not changed since.
 The port slack of sections 6.2, 7.1 and 8 was measured on the routed top of
 run 14 and not again. Run 21's sign-offs pass setup and hold at both levels,
 these ports included.
 
-Release 1.2 (tag ``v1.2``) is the signed-off release. It is the channel of
+Release 1.2 (tag ``v1.2``), the release before it, is the channel of
 run 18 and the top of run 18 with ECO 1 (Intrados-LPM ECO 1 Plan), which adds
 STATUS[23:20] (Intrados-LPM Interface, section 5.3). Its ports, pins, outline,
 power grid and clock names are those of the present layout. Its netlists, GDS,
@@ -410,14 +411,12 @@ once.
 11 Open items
 =============
 
-The items in the following table are open on run 21, the present layout.
+The items in the following table are open on release 1.3, the present layout.
 ``signoff/pending`` is empty.
 
 ==========================  ===========================================================  ======
 Item                        Status                                                       Run
 ==========================  ===========================================================  ======
-Rebuild                     the layouts, sign-offs and checks ran in one build, and no   21
-                            clean checkout has rebuilt them, so run 21 is not a release
 Surviving mutants           four in the top's bench: ``gate_enable``, ``s3_drain`` and   21
                             the finish picker's ``cand_valid`` without their resets,
                             and ``skid1_from_read`` stuck at 1. Five in the channel's

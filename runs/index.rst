@@ -114,6 +114,8 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 21      run21_clock_buffers_layout    intrados     global route  -0.23     -0.372      -0.07       0         not run       n/a
 21      run21_clock_buffers_layout    intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 22      run22_drain_retry_bench       both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
+v1.3    release_1.3                   lpm_channel  after ECO     +0.002    0           +0.046      0         0 (sign-off)  409,037
+v1.3    release_1.3                   intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
 
 ECO 1 (``eco1``, record ``eco1_stop_request``) is the top of release 1.1 after the change
@@ -126,13 +128,13 @@ record ``release_1.1``) rebuilt both levels of run 18 from a clean checkout with
 databases, so its rows are run 18's; it is signed off. Release 1.2 (``v1.2``, record
 ``release_1.2``) rebuilt release 1.1 and the ECO'd top of ECO 1 from a clean checkout with
 the same databases, so its rows are those of release 1.1's channel and of ECO 1; it is
-signed off.
+signed off. Release 1.3 (``v1.3``, record ``release_1.3``) rebuilt both levels of run 21
+from a clean checkout with the same databases, so its rows are run 21's; it is signed off.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
-``record`` check asks for; its rows come from both levels' passing sign-offs of run 18 and
-from the ECO'd top's passing sign-off of ECO 1, and the release runs' ``record`` checks
-passed against them (releases 1.1 and 1.2). At the tag ``v1.0``
-they were those of runs 14 and 15.
+``record`` check asks for; its rows come from both levels' passing sign-offs of run 21, and
+release 1.3's ``record`` checks passed against them. At the tags ``v1.1`` and ``v1.2`` they
+were those of run 18 and of ECO 1, and at ``v1.0`` those of runs 14 and 15.
 
 RTL freeze
 ----------

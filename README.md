@@ -42,7 +42,7 @@ the build and CI: `eco/`, `designs/intrados_lpm_eco1.json`,
 (commit `e969d7e`, tag `v1.2`), whose Makefile includes `eco/eco1.mk`. On this branch the RTL
 holds ECO 1's field, and the release 1.3 layout needs no ECO or metal-change script.
 
-**Release 1.3 is under way on this branch and is not yet released.** Its RTL holds ECO 1's
+**Release 1.3 (tag `v1.3`) is signed off.** Its RTL holds ECO 1's
 field (`rtl/top/ring_node.sv`) and a channel drain that lets a parked result leave within a
 bound under any load (`rtl/channel/walk_pipe.sv`, `issue.sv`; review rows R86 and R88):
 the specification, section 5.2, derives the longest answer time, and the interface, section
@@ -55,9 +55,12 @@ synchronizer's two stages move together, and the result FIFO's read register sta
 multiplexer; the top's clock-gate enables are driven from beside their gates; and every
 spare group holds four registers and a tie-high. Run 21
 (`runs/run21_clock_buffers_layout.rst`) is the layout of both levels on the RTL of
-`f45febf` and the flow of `a829d73`, and `make` on this branch builds it. One `make signoff` on its build gave **SIGNOFF PASS at `lpm_channel` (30 passed) and at `intrados_lpm` (32 passed)**, and every project check that it runs passed.
-No clean checkout has rebuilt run 21 yet, so it is not a release, and release 1.2 stays the
-signed-off release until release 1.3 is made.
+`f45febf` and the flow of `a829d73`, and `make` on this branch builds it. One `make signoff`
+from a clean checkout of commit `ebb65f2`, at the pinned thread counts, rebuilt run 21 with
+the same databases (byte for byte, the GDS and SPEF files apart from their dates) in 3 h 15
+min and gave **SIGNOFF PASS at `lpm_channel` and at `intrados_lpm`**, with the `record`
+check passing at both, and every project check that it runs passed. `signoff run --release`
+passed at both levels (30 and 32 passed), `lock` included (`runs/release_1.3.rst`).
 Release 1.2 builds from a checkout of the tag `v1.2` by `make signoff`, and release 1.1
 from a checkout of `v1.1` the same way.
 
@@ -100,11 +103,12 @@ the RTL and flow of `b8f000e`; run 13 is the channel on the RTL of `59825c6` and
 | Formal proof of the result FIFO's read register | proved | k-induction at depth 24 (`make formal`) | run 13, release 1.1 |
 | Hand-off views read back with their boundary SDCs | every level, mode and corner | 12 of 12 sessions; port slack equals the own SDC's after the reference register's offset, 0.000 ns left in each (`make views-check`) | run 18's views at `ea16626`, release 1.1 |
 
-### Run 21 (release 1.3 layout)
+### Run 21 (release 1.3)
 
 The figures of run 21 (`runs/run21_clock_buffers_layout.rst`), both levels laid out on the
 RTL of `f45febf` and the flow of `a829d73` (channel at 8 threads, top at 6), from the
-sign-offs and project checks on its final databases.
+sign-offs and project checks on its final databases. The release run of release 1.3
+(`runs/release_1.3.rst`) rebuilt the same databases and measured the same figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -182,11 +186,9 @@ changes. `build/` is not committed.
 
 ## What is open
 
-Release 1.2 (tag `v1.2`) is the signed-off release. On run 21
-(`runs/run21_clock_buffers_layout.rst`), the layout of both levels on this branch:
+Release 1.3 (tag `v1.3`, the layout of run 21, `runs/release_1.3.rst`) is the signed-off
+release. On it:
 
-- Run 21 is not a release. Its layouts, sign-offs and checks ran in one build, and no clean
-  checkout has rebuilt them.
 - The channel's setup slack is +0.002 ns, in its own `mclk` path into the issue picker's
   `request[6]`, so it leaves no margin for a change of tool or thread count.
 - The top-level bench sees the ports alone, so it cannot place a STATUS read at the edge
@@ -214,4 +216,4 @@ Release 1.2 (tag `v1.2`) is the signed-off release. On run 21
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
 - Capture mode has no constraints and is not timed.
 - `signoff/pending` lists every check that a full sign-off run fails, with its cause. It is
-  empty: every check of `make signoff` passes on run 21.
+  empty: every check of `make signoff` passes on release 1.3.
