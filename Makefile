@@ -23,6 +23,7 @@ include tests/status_edges/status_edges.mk
 include tests/stop_control/stop_control.mk
 include tests/park_drain/park_drain.mk
 include tests/drain_order/drain_order.mk
+include scripts/antenna/antenna.mk
 
 # -- Function -----------------------------------------------------------------
 
@@ -57,7 +58,7 @@ test: ci
 ci: bench mutants coverage four-state formal formal-fails lpm_channel-place lpm_channel-check-floorplan \
     check-floorplan-fails lpm_channel-scan-shift scan-shift-fails lpm_channel-scan-enable scan-enable-fails early \
     status-edges status-edges-fails stop-control stop-control-fails park-drain park-drain-fails \
-    drain-order drain-order-fails
+    drain-order drain-order-fails antenna-fails
 
 # -- Sign-off --------------------------------------------------------------------
 
@@ -70,6 +71,7 @@ signoff: flow-channel flow-top
 	$(MAKE) -k faults four-state formal formal-fails || status=1; \
 	$(MAKE) -k level-checks || status=1; \
 	$(MAKE) -k lpm_channel-check-routed-floorplan intrados_lpm-check-routed-floorplan || status=1; \
+	$(MAKE) -k lpm_channel-antenna intrados_lpm-antenna antenna-fails || status=1; \
 	$(MAKE) -k storm block-power || status=1; \
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-shift intrados_lpm-scan-shift || status=1; \
 	$(MAKE) -k NETLIST_STAGE=final lpm_channel-scan-enable intrados_lpm-scan-enable || status=1; \

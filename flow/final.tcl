@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/diodes.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -12,6 +13,9 @@ read_constraints
 # -- Routed checks ----------------------------------------------------------
 
 check_antennas -report_file $build/final_antenna.rpt
+# The diodes that global routing put beside macro and partition inputs must
+# still be there after the repairs and the ECO (flow/diodes.tcl)
+report_pin_diodes $build/final_pin_diodes.rpt 80
 check_placement -verbose
 
 # global_connect passes cells held with dont_touch, which left the supply

@@ -82,22 +82,22 @@ $(eval $(call stage,lpm_channel,scan,flow/scan.tcl,$(CHANNEL)/floorplan.odb))
 $(eval $(call stage,lpm_channel,pdn,flow/lpm_channel/pdn.tcl,$(CHANNEL)/scan.odb))
 $(eval $(call stage,lpm_channel,place,flow/place.tcl,$(CHANNEL)/pdn.odb flow/stitch.tcl flow/spares.tcl flow/port_registers.tcl))
 $(eval $(call stage,lpm_channel,cts,flow/cts.tcl,$(CHANNEL)/place.odb flow/shift_hold.tcl constraints/lpm_channel.shift.sdc))
-$(eval $(call stage,lpm_channel,groute,flow/groute.tcl,$(CHANNEL)/cts.odb flow/picture.tcl))
+$(eval $(call stage,lpm_channel,groute,flow/groute.tcl,$(CHANNEL)/cts.odb flow/picture.tcl flow/diodes.tcl))
 $(eval $(call stage,lpm_channel,route,flow/route.tcl,$(CHANNEL)/groute.odb))
 # The channel's ECO runs in rounds too, as the top's does
 $(eval $(call stage,lpm_channel,eco,flow/intrados_lpm/eco.tcl,$(CHANNEL)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/lpm_channel/eco_settings.tcl))
-$(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/eco.odb))
+$(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/eco.odb flow/diodes.tcl))
 
 $(eval $(call stage,intrados_lpm,floorplan,flow/intrados_lpm/floorplan.tcl,$(TOP)/synth.v $(CHANNEL_VIEWS)))
 $(eval $(call stage,intrados_lpm,scan,flow/scan.tcl,$(TOP)/floorplan.odb))
 $(eval $(call stage,intrados_lpm,pdn,flow/intrados_lpm/pdn.tcl,$(TOP)/scan.odb))
 $(eval $(call stage,intrados_lpm,place,flow/place.tcl,$(TOP)/pdn.odb flow/stitch.tcl flow/spares.tcl flow/port_registers.tcl $(CHANNEL_VIEWS)))
 $(eval $(call stage,intrados_lpm,cts,flow/cts.tcl,$(TOP)/place.odb $(wildcard flow/intrados_lpm/cts_*.tcl) $(CHANNEL_VIEWS)))
-$(eval $(call stage,intrados_lpm,groute,flow/intrados_lpm/groute.tcl,$(TOP)/cts.odb flow/picture.tcl))
+$(eval $(call stage,intrados_lpm,groute,flow/intrados_lpm/groute.tcl,$(TOP)/cts.odb flow/picture.tcl flow/diodes.tcl))
 $(eval $(call stage,intrados_lpm,route,flow/route.tcl,$(TOP)/groute.odb))
 # The top's ECO runs the partition's ECO in rounds (flow/intrados_lpm/eco.tcl)
 $(eval $(call stage,intrados_lpm,eco,flow/intrados_lpm/eco.tcl,$(TOP)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/intrados_lpm/eco_settings.tcl))
-$(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb))
+$(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb flow/diodes.tcl))
 
 # -- GDS ----------------------------------------------------------------------
 

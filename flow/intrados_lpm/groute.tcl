@@ -9,53 +9,11 @@
 
 source flow/load.tcl
 source flow/repair.tcl
+source flow/diodes.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
-
-# -- Diodes at the partitions' edges ---------------------------------------
-
-# A partition's abstract has no antenna values, so a top net into one of its
-# inputs, or from one of its outputs, can break the rule in the GDS while
-# the router's check passes. Each such pin and each gate that a partition
-# drives gets a diode beside it. Clock pins are left alone.
-if {[llength $hard_blocks]} {
-  set block  [ord::get_db_block]
-  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $hard_blocks} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[string match *clk* [[$iterm getMTerm] getName]]} continue
-      set targets {}
-      if {[$iterm isInputSignal]} {
-        lappend targets $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets $load
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        if {!$found} continue
-        set cell [odb::dbInst_create $block $diode partition_diode_[incr diodes]]
-        [$cell findITerm A] connect $net
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-      }
-    }
-  }
-  puts "partition diodes: $diodes"
-  global_connect
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  check_placement -verbose
-}
 
 # -- Global route -----------------------------------------------------------
 
@@ -111,6 +69,14 @@ puts "cells released from dont_touch: $held"
 global_connect
 join_regions
 detailed_placement
+
+# -- Diodes at macro and partition pins ---------------------------------------
+
+# The router's antenna check cannot see inside an SRAM or a partition, so
+# their pins get diodes beside them (flow/diodes.tcl). They come after the
+# repairs, which would otherwise buffer some of these nets between the diode
+# and the pin.
+place_pin_diodes
 
 # Every net is routed again on the repaired placement. At 50 congestion
 # iterations two gcells beside u_top_walk stayed over by one track each
