@@ -65,7 +65,7 @@ def make_deck(work):
     text, made = re.subn(r"^ *script_dir = .*$", f"script_dir = '{deck_dir}'", text, flags=re.M)
     if made != 1:
         cannot_run(f"script_dir set {made} times, expected 1")
-    deck = os.path.join(work, "strict.drc")
+    deck = os.path.abspath(os.path.join(work, "strict.drc"))
     with open(deck, "w") as out:
         out.write(text)
     return deck
