@@ -11,7 +11,8 @@
 # diode near the pin, joined by a short wire on the pin's own layer, is what
 # protects the gates behind it. Each of these gets an sg13g2_antennanp
 # beside it before global routing:
-#   - every input of an SRAM (its own wire takes up to 41% of the limit);
+#   - every input of an SRAM, its clocks too (its own wire takes up to 41%
+#     of the limit);
 #   - every input of a hardened partition, and every gate that a partition
 #     output drives. A partition's clock pins are left alone: the clock
 #     enters the partition's own tree there.
@@ -52,7 +53,8 @@ proc place_pin_diodes {} {
     if {!$is_sram && !$is_partition} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {$is_partition && [$net getSigType] ne "SIGNAL"} continue
       set targets {}
       if {$is_sram} {
         if {[$iterm isInputSignal]} {
@@ -112,8 +114,8 @@ proc report_pin_diodes {report distance} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {$master in $::hard_blocks && [string match *clk* [[$iterm getMTerm] getName]]} continue
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {$master in $::hard_blocks && ([$net getSigType] ne "SIGNAL" || [string match *clk* [[$iterm getMTerm] getName]])} continue
       incr pins
       lassign [$iterm getAvgXY] found px py
       set near 0
