@@ -42,6 +42,13 @@ The port slack of sections 6.2, 7.1 and 8 was measured on the routed top of
 run 14 and not again. Run 21's sign-offs pass setup and hold at both levels,
 these ports included.
 
+Release 1.3's channel GDS breaks the kit's antenna rule on three nets into
+``u_ctx_key``'s inputs (cumulative ratios 278.5, 262.3 and 238.4 against 200),
+which the sign-off's antenna check does not show; section 11 lists it. The flow
+after it (run 23) puts a diode beside every SRAM input. Its channel still fails
+the project's antenna check on one gate pair (251.1), and its top had not been
+checked when these notes were written (Run 23 record).
+
 Release 1.2 (tag ``v1.2``), the release before it, is the channel of
 run 18 and the top of run 18 with ECO 1 (Intrados-LPM ECO 1 Plan), which adds
 STATUS[23:20] (Intrados-LPM Interface, section 5.3). Its ports, pins, outline,
@@ -428,5 +435,11 @@ Answer-time bound           derived by hand (Intrados-LPM Specification, section
                             500 cycles with ``rsp_ready`` high.
 DRC                         clean at both levels, density not checked, and the top       21
                             checked with the channels as black boxes
+Antenna rule in the GDS     the channel breaks it on three nets into ``u_ctx_key``       23
+                            (278.5, 262.3 and 238.4 against 200), seen by the
+                            project's antenna check with the SRAMs' own metal and
+                            gates; the top was not checked. Run 23's channel, with
+                            diodes at every SRAM input, still fails on one gate pair
+                            (251.1)
 Capture mode                no constraints, not timed                                    none
 ==========================  ===========================================================  ======

@@ -114,6 +114,8 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 21      run21_clock_buffers_layout    intrados     global route  -0.23     -0.372      -0.07       0         not run       n/a
 21      run21_clock_buffers_layout    intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 22      run22_drain_retry_bench       both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
+23      run23_antenna_diodes          lpm_channel  global route  -0.17     -0.665      +0.02       0         not run       n/a
+23      run23_antenna_diodes          intrados     global route  -0.45     n/a         -0.05       0         not run       n/a
 v1.3    release_1.3                   lpm_channel  after ECO     +0.002    0           +0.046      0         0 (sign-off)  409,037
 v1.3    release_1.3                   intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
@@ -130,6 +132,9 @@ databases, so its rows are run 18's; it is signed off. Release 1.2 (``v1.2``, re
 the same databases, so its rows are those of release 1.1's channel and of ECO 1; it is
 signed off. Release 1.3 (``v1.3``, record ``release_1.3``) rebuilt both levels of run 21
 from a clean checkout with the same databases, so its rows are run 21's; it is signed off.
+Run 23 puts antenna diodes at every SRAM input; its record gives the channel's antenna
+check, which still fails on one gate pair, and the top's layout had not ended when it was
+written.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
 ``record`` check asks for; its rows come from both levels' passing sign-offs of run 21, and

@@ -55,7 +55,8 @@ synchronizer's two stages move together, and the result FIFO's read register sta
 multiplexer; the top's clock-gate enables are driven from beside their gates; and every
 spare group holds four registers and a tie-high. Run 21
 (`runs/run21_clock_buffers_layout.rst`) is the layout of both levels on the RTL of
-`f45febf` and the flow of `a829d73`, and `make` on this branch builds it. One `make signoff`
+`f45febf` and the flow of `a829d73`. `make` on this branch no longer builds it: the flow
+now puts antenna diodes at every SRAM input (run 23, below and under What is open). One `make signoff`
 from a clean checkout of commit `ebb65f2`, at the pinned thread counts, rebuilt run 21 with
 the same databases (byte for byte, the GDS and SPEF files apart from their dates) in 3 h 15
 min and gave **SIGNOFF PASS at `lpm_channel` and at `intrados_lpm`**, with the `record`
@@ -153,14 +154,14 @@ channel's figures are release 1.1's, above.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with its built-in
-slang front end, Verilator, Icarus Verilog, SymbiYosys with Yices, the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, and, for `make model`
+slang front end, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout (its `klayout` program, and its Python module for `make antenna-fails`), the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` (its KLayout antenna deck is read at run time by the antenna check), and, for `make model`
 only, Debian's `rumur` package, which the target installs when it is missing.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the formal proof and its failing case, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels, and the unit and top-level benches below with their failing cases) |
+| `make test` | the test command: what `.ci/run` calls (bench, mutants and coverage at both levels, the four-state simulation, the formal proof and its failing case, the channel through placement, the floorplan check, the scan shift simulation, the scan enable check and the failing case of each, `signoff --early` at both levels, the unit and top-level benches below with their failing cases, and the antenna check's failing cases) |
 | `make bench`, `make mutants`, `make coverage`, `make faults` | `signoff run --only` those checks |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make formal`, `make formal-fails` | the SymbiYosys proof of `lpm_async_fifo`'s read register (`sby`, `yosys-smtbmc`, Yices), and its failing case on a copy without the load enable |
@@ -172,6 +173,7 @@ only, Debian's `rumur` package, which the target installs when it is missing.
 | `make storm`, `make storm-fails` | the stop, restart and reset storm on RTL and on both levels' final netlists, and its failing case |
 | `make block-power`, `make block-power-fails` | idle over full-load power of the whole block on the final netlists, and its failing case (about 35 minutes) |
 | `make LEVEL-check-routed-floorplan`, `make check-routed-floorplan-fails` | routed utilization within two points of the target, keep-outs, orientations, pins and layers, and its failing case |
+| `make lpm_channel-antenna`, `make intrados_lpm-antenna`, `make antenna-fails` | the antenna check of a level's GDS, with the metal and gates inside macros and a diode counted only from the metal that joins it to the gate (a copy of the kit's antenna deck, made at run time); a ratio up to 220 stands and is listed; and its failing cases on four small layouts (in CI) |
 | `make model` | the Murphi model of the stop protocol, outside CI |
 | `make lpm_channel-STAGE`, `make intrados_lpm-STAGE` | one stage (synth, floorplan, scan, pdn, place, cts, groute, route, eco, final, gds) |
 | `make flow-channel`, `make flow-top` | a level to GDS, each level's stages at its pinned thread count (`FLOW_THREADS_lpm_channel` 8, `FLOW_THREADS_intrados_lpm` 6); the route stage stops while the global route overflows |
@@ -188,6 +190,13 @@ changes. `build/` is not committed.
 
 Release 1.3 (tag `v1.3`, the layout of run 21, `runs/release_1.3.rst`) is the signed-off
 release. On it:
+
+- **The channel's GDS breaks the kit's antenna rule** on three nets into `u_ctx_key`'s
+  inputs, which neither `check_antennas` nor the sign-off's antenna check shows: the
+  antenna check (`make lpm_channel-antenna`) fails with cumulative ratios of 278.5 from
+  Metal4, 262.3 and 238.4 from Metal3, against 200, near the pins `A_ADDR[7]`,
+  `A_BIST_ADDR[4]` and `B_BIST_ADDR[0]` (the channel rebuilt from `fc06764` on this
+  machine, `runs/run23_antenna_diodes.rst`). The top's GDS was not checked.
 
 - The channel's setup slack is +0.002 ns, in its own `mclk` path into the issue picker's
   `request[6]`, so it leaves no margin for a change of tool or thread count.
@@ -216,4 +225,20 @@ release. On it:
 - DRC does not check density, and the top's DRC treats the channels as black boxes.
 - Capture mode has no constraints and is not timed.
 - `signoff/pending` lists every check that a full sign-off run fails, with its cause. It is
-  empty: every check of `make signoff` passes on release 1.3.
+  empty: every check of the `signoff` command passes on release 1.3.
+
+The flow on this branch (run 23, `runs/run23_antenna_diodes.rst`) puts an antenna diode
+beside every SRAM input and keeps the top's diodes at the partitions' edges. What stands on
+it:
+
+- **The channel still fails the antenna check** on one gate pair inside `u_ctx_key`, near
+  its pins `A_ADDR[0]`, `A_CLK`, `A_MEN` and `A_WEN`: cumulative ratio 251.1 from Metal3,
+  against 200 (2 failing, 2 standing at 201.3). Its first diffusion joins it on Metal4.
+  The net was not identified, and the flow has no step yet that finds a diode joined only
+  above Metal3. This is a miss of `make signoff`.
+- The channel's sign-off of run 23 had passed lock, design, size, structure, crossings,
+  antenna, grid, placement, routing, lvs and equiv when the record was written; its
+  timing, power and the rest had not ended.
+- The top's layout of run 23 had reached global routing (no overflow); its sign-off, its
+  antenna check and the project checks had not run. No release is made from this flow
+  until `make signoff` passes on it.
