@@ -91,13 +91,21 @@ The check on run 23's channel GDS (``make lpm_channel-antenna``)::
       gate at (102.60, 1002.27): cumulative ratio 251.1, over 200 from Metal3
     ANTENNA FAIL: 2 failing, 2 standing
 
-**The channel still fails the check, on one gate pair.** It lies inside ``u_ctx_key``,
-beside its pins ``A_ADDR[0]``, ``A_CLK``, ``A_MEN`` and ``A_WEN``. The marker's figures
-(Metal2 69.3, Metal3 180.9, and 0 on Metal4 and above) show that the gate's first
-diffusion joins it on Metal4. Which pin's net it is was not found. The DEF routes of
-``A_ADDR[0]``, ``A_MEN`` and ``A_WEN`` join their diodes through Metal2 and Metal3, and the
-clock net of ``A_CLK`` has no Metal4. Tracing the GDS net was not done. The flow has no
-step yet that finds a diode joined only above Metal3, or that moves such a net.
+**The channel still fails the check, on one gate pair.** It lies inside ``u_ctx_key``, at
+y = 1002.27 um, where its pins ``A_ADDR[0]``, ``A_ADDR[1]``, ``A_CLK``, ``A_MEN`` and
+``A_WEN`` enter. The marker's figures (Metal2 69.3, Metal3 180.9, and 0 on Metal4 and
+above) show that the gate's first diffusion joins it on Metal4. Which net it is was not
+established: the DEF routes of ``A_ADDR[0]``, ``A_ADDR[1]``, ``A_MEN`` and ``A_WEN`` join
+their diodes through Metal2 and Metal3, the clock net of ``A_CLK`` has no Metal4, and the
+GDS net was not traced.
+
+An ad hoc reading of the DEF routes (a script outside the repository) of the 24
+``u_ctx_key`` input nets that enter between y = 985 and 1020 um found 7 whose diode is not
+joined to the pin by Metal1 to Metal3. In ``A_REN``'s net (``net115``, tied low), for
+one, the router joins the pin's Metal3 to the diode's by a 2 um Metal4 jog. The
+failing gate pair may belong to one of them; that was not established. The reading shows
+that the router may join a diode above Metal3, and the flow has no step yet that finds
+such a net or routes it again.
 
 Sign-off of run 23's channel (``signoff run signoff/lpm_channel.toml -j 4``): lock,
 design, size, structure, crossings, antenna, grid, placement, lvs and equiv passed when

@@ -231,11 +231,12 @@ The flow on this branch (run 23, `runs/run23_antenna_diodes.rst`) puts an antenn
 beside every SRAM input and keeps the top's diodes at the partitions' edges. What stands on
 it:
 
-- **The channel still fails the antenna check** on one gate pair inside `u_ctx_key`, near
-  its pins `A_ADDR[0]`, `A_CLK`, `A_MEN` and `A_WEN`: cumulative ratio 251.1 from Metal3,
-  against 200 (2 failing, 2 standing at 201.3). Its first diffusion joins it on Metal4.
-  The net was not identified, and the flow has no step yet that finds a diode joined only
-  above Metal3. This is a miss of `make signoff`.
+- **The channel still fails the antenna check** on one gate pair inside `u_ctx_key`, where
+  its pins `A_ADDR[0]`, `A_ADDR[1]`, `A_CLK`, `A_MEN` and `A_WEN` enter: cumulative ratio
+  251.1 from Metal3, against 200 (2 failing, 2 standing at 201.3). Its first diffusion
+  joins it on Metal4. The net was not identified. The router can join a pin's diode by
+  Metal4 (`A_REN`'s net does), and the flow has no step yet that finds such a net or
+  routes it again. This is a miss of `make signoff`.
 - The channel's sign-off of run 23 had passed lock, design, size, structure, crossings,
   antenna, grid, placement, routing, lvs and equiv when the record was written; its
   timing, power and the rest had not ended.
