@@ -45,8 +45,12 @@ $(call stamp,$(FLOW_BUILD)/$(1)/synth.sha,$(2) flow/$(1).mk flow/synth.tcl const
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.sha
 	rm -rf $(FLOW_BUILD)/$(1)/orfs $$@
+	# Two calls, since under make -j the flow's make runs both targets at once
+	# and do-yosys then starts before the canonical RTLIL exists
 	$(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1).mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
-	  FLOW_RTL="$(abspath $(2))" do-yosys-canonicalize do-yosys
+	  FLOW_RTL="$(abspath $(2))" do-yosys-canonicalize
+	$(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(1).mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
+	  FLOW_RTL="$(abspath $(2))" do-yosys
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
 	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
 

@@ -107,10 +107,13 @@ failing gate pair may belong to one of them; that was not established. The readi
 that the router may join a diode above Metal3, and the flow has no step yet that finds
 such a net or routes it again.
 
-Sign-off of run 23's channel (``signoff run signoff/lpm_channel.toml -j 4``): lock,
-design, size, structure, crossings, antenna, grid, placement, lvs and equiv passed when
-this record was written. The rest of that run, the channel's timing included, had not
-ended.
+Sign-off of run 23's channel (``signoff run signoff/lpm_channel.toml -j 4``): when this
+record was written, 27 checks had passed: lock, design, size, structure, crossings,
+antenna, grid, placement, lvs, equiv, routing, power, parasitics, electrical, corners,
+slack, macros, exceptions, constrained, clocks, sdc, coverage, ir, bench, rtl, drc and
+gatesim. Mutants, levels, goals, faults and record had not ended. The slack check's
+worst func paths: setup +0.017 ns at the slow corner, hold +0.041 ns at the fast corner
+(run 21: +0.002 and +0.046 ns).
 
 Top
 ---

@@ -237,9 +237,9 @@ it:
   joins it on Metal4. The net was not identified. The router can join a pin's diode by
   Metal4 (`A_REN`'s net does), and the flow has no step yet that finds such a net or
   routes it again. This is a miss of `make signoff`.
-- The channel's sign-off of run 23 had passed lock, design, size, structure, crossings,
-  antenna, grid, placement, routing, lvs and equiv when the record was written; its
-  timing, power and the rest had not ended.
+- The channel's sign-off of run 23 had passed 27 checks when the record was written,
+  slack among them (func setup +0.017 ns at slow, hold +0.041 ns at fast); mutants,
+  levels, goals, faults and record had not ended.
 - The top's layout of run 23 had reached global routing (no overflow); its sign-off, its
   antenna check and the project checks had not run. No release is made from this flow
   until `make signoff` passes on it.
