@@ -115,6 +115,7 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 21      run21_clock_buffers_layout    intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 22      run22_drain_retry_bench       both         RTL bench     n/a       n/a         n/a         n/a       n/a           n/a
 23      run23_antenna_diodes          lpm_channel  global route  -0.17     -0.665      +0.02       0         not run       n/a
+23      run23_antenna_diodes          lpm_channel  after ECO     +0.017    0           +0.041      0         0 (sign-off)  n/a
 23      run23_antenna_diodes          intrados     global route  -0.45     n/a         -0.05       0         not run       n/a
 v1.3    release_1.3                   lpm_channel  after ECO     +0.002    0           +0.046      0         0 (sign-off)  409,037
 v1.3    release_1.3                   intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394

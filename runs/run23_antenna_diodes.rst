@@ -107,12 +107,13 @@ failing gate pair may belong to one of them; that was not established. The readi
 that the router may join a diode above Metal3, and the flow has no step yet that finds
 such a net or routes it again.
 
-Sign-off of run 23's channel (``signoff run signoff/lpm_channel.toml -j 4``): when this
-record was written, 27 checks had passed: lock, design, size, structure, crossings,
-antenna, grid, placement, lvs, equiv, routing, power, parasitics, electrical, corners,
-slack, macros, exceptions, constrained, clocks, sdc, coverage, ir, bench, rtl, drc and
-gatesim. Mutants, levels, goals, faults and record had not ended. The slack check's
-worst func paths: setup +0.017 ns at the slow corner, hold +0.041 ns at the fast corner
+Sign-off of run 23's channel (``signoff run signoff/lpm_channel.toml -j 4``, 16:01 to
+16:39 UTC)::
+
+    SIGNOFF PASS lpm_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its antenna check passes: that check does not see the metal and gates inside the SRAMs,
+which is what this run's own check adds. The slack check's worst func paths: setup +0.017 ns at the slow corner, hold +0.041 ns at the fast corner
 (run 21: +0.002 and +0.046 ns).
 
 Top
@@ -120,6 +121,6 @@ Top
 
 The top's floorplan, placement and tree took the new channel views. Its global route put
 564 diodes at the two SRAMs' inputs and 1,465 at the partitions' edges, with no overflow
-and setup at -0.45 ns on global-route estimates (the stage before its detailed route and
-ECO). The rest of the top's flow, its sign-off and its antenna check had not run when this
-record was written.
+and setup at -0.45 ns on global-route estimates. When this record was written the top had
+been routed and its ECO stage was running; its sign-off and its antenna check had not
+run.

@@ -237,9 +237,8 @@ it:
   joins it on Metal4. The net was not identified. The router can join a pin's diode by
   Metal4 (`A_REN`'s net does), and the flow has no step yet that finds such a net or
   routes it again. This is a miss of `make signoff`.
-- The channel's sign-off of run 23 had passed 27 checks when the record was written,
-  slack among them (func setup +0.017 ns at slow, hold +0.041 ns at fast); mutants,
-  levels, goals, faults and record had not ended.
-- The top's layout of run 23 had reached global routing (no overflow); its sign-off, its
-  antenna check and the project checks had not run. No release is made from this flow
+- The channel of run 23 gives SIGNOFF PASS (30 passed; func setup +0.017 ns at slow, hold
+  +0.041 ns at fast), while the project's antenna check fails on it as above.
+- The top's layout of run 23 had been routed and its ECO stage was running when the record
+  was written; its sign-off, its antenna check and the project checks had not run. No release is made from this flow
   until `make signoff` passes on it.
