@@ -70,7 +70,57 @@ if {$corner eq "slow"} {
   if {![regsub {(\n\s*SIZE [^;]*;)} $text "\\1\n  SYMMETRY X Y ;" text]} {
     error "the channel abstract has no SIZE line"
   }
+
+  # The writer gives no antenna values. Each port gets those that
+  # flow/pin_antenna.py reads from the channel's wires: an input its gate
+  # area and, per layer from the one below its own, the worst cumulative
+  # ratio of its gates inside the channel; a port whose island at its own
+  # layer holds a diode or driver, that diffusion area. The top's router
+  # and its own estimate then see the channel's gates behind each pin.
+  set ports $build/lpm_channel_antenna.txt
+  if {[catch {
+    exec env PIN_ANTENNA_DB=$build/$abstract_source.odb PIN_ANTENNA_PORTS=$ports \
+      [info nameofexecutable] -python -exit flow/pin_antenna.py 2>@1
+  } message]} {
+    error "the antenna values of the channel's ports failed: $message"
+  }
+  set values [dict create]
+  set file [open $ports]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    dict set values [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+  set added 0
+  set lines {}
+  set pin ""
+  foreach line [split $text \n] {
+    lappend lines $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*USE\s} $line] && [dict exists $values $pin]} {
+      lassign [dict get $values $pin] direction layer diffusion gates
+      set ratios [lrange [dict get $values $pin] 4 end]
+      if {$diffusion > 0} {
+        lappend lines "    ANTENNADIFFAREA $diffusion LAYER $layer ;"
+      }
+      if {$gates > 0} {
+        lappend lines "    ANTENNAMODEL OXIDE1 ;"
+        lappend lines "      ANTENNAGATEAREA $gates LAYER $layer ;"
+        foreach entry $ratios {
+          lassign [split $entry :] ratio_layer ratio
+          lappend lines "      ANTENNAMAXAREACAR $ratio LAYER $ratio_layer ;"
+        }
+      }
+      incr added
+      set pin ""
+    }
+  }
+  if {$added != [dict size $values]} {
+    error "antenna values for [dict size $values] ports, and $added found in the abstract"
+  }
+  puts "antenna values written for $added ports"
   set file [open $build/lpm_channel.lef w]
-  puts -nonewline $file $text
+  puts -nonewline $file [join $lines \n]
   close $file
 }

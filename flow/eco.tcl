@@ -5,6 +5,8 @@
 
 source flow/load.tcl
 source flow/repair.tcl
+source flow/diodes.tcl
+source flow/pin_antenna.tcl
 if {[file exists flow/$level/eco_settings.tcl]} {
   source flow/$level/eco_settings.tcl
 }
@@ -456,25 +458,7 @@ proc buffer_sram_antenna_pins {round} {
   }
   global_route -start_incremental
   foreach iterm $pins {
-    set macro [$iterm getInst]
-    set net   [$iterm getNet]
-    set name  [regsub -all {[].[]} "[$macro getName]_[[$iterm getMTerm] getName]" _]_antenna_buffer
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_input_buffer] $name]
-    set driven [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $driven
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $driven
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set box [$macro getBBox]
-    set row [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 15000 : [$box yMax] + 11000}]
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($row)}]
-    $buffer setPlacementStatus PLACED
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "antenna: buffer $name at [$macro getName]/[[$iterm getMTerm] getName]"
+    buffer_macro_input $iterm $::antenna_input_buffer
   }
   global_connect
   join_regions
@@ -488,13 +472,62 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   remove_fillers
-  if {$round > 1 && [info exists sram_input_buffer]} {
+  if {$round > 1 && [info exists antenna_input_buffer]} {
     buffer_sram_antenna_pins $round
   }
   repair_antennas_fixed -iterations 1 -ratio_margin 30
   filler_placement $fill_cells
   check_placement -verbose
   route_detailed
+}
+
+# check_antennas sees neither an SRAM's own wire nor, beyond its abstract, a
+# partition's, and it counts a diode that only a higher metal joins to the
+# pin. flow/pin_antenna.py estimates the kit's rule at each macro and
+# partition input from the routed wires, and an input whose estimate is
+# above pin_antenna_limit gets a buffer beside its pin. The channel of run
+# 23 passed check_antennas, while the check of its GDS read 251.1 on
+# u_ctx_key's A_BIST_ADDR[1] (estimate 252.5): the router had joined the
+# pin's diode by Metal4 and left 36 um2 of Metal3 on the pin's side.
+if {[info exists pin_antenna_limit]} {
+  for {set round 1} {$round <= 3} {incr round} {
+    write_db $build/eco_pin_antenna.odb
+    set pins [pin_antenna_over $build/eco_pin_antenna.odb $build/eco_pin_antenna_round$round.rpt $pin_antenna_limit]
+    file delete $build/eco_pin_antenna.odb
+    puts "pin antenna round $round: [llength $pins] inputs over $pin_antenna_limit"
+    # An input that already has its buffer is listed and left as it is: its
+    # net is a few microns long, and the rest of its estimate is the
+    # partition's or macro's own wire. On the top of run 24 the router joined
+    # u_channel1/dsp_data[78] to its buffer by Metal5, and the estimate
+    # stayed at 179.9, of which the channel's own wire gave 178.8.
+    set pins [lmap pin $pins {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match *_antenna_buffer [[$driver getInst] getName]]} {
+        puts "pin antenna: [[$pin getInst] getName]/[[$pin getMTerm] getName] stays over\
+              $pin_antenna_limit behind its buffer"
+        continue
+      }
+      set pin
+    }]
+    if {![llength $pins]} break
+    if {$round == 3} {
+      puts "pin antenna: inputs still over $pin_antenna_limit after the rounds:\
+            [lmap pin $pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]"
+      break
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach iterm $pins {
+      buffer_macro_input $iterm $antenna_input_buffer
+    }
+    global_connect
+    join_regions
+    detailed_placement
+    global_route -end_incremental -verbose
+    filler_placement $fill_cells
+    check_placement -verbose
+    route_detailed
+  }
 }
 
 # The net behind a new antenna buffer can miss its guide when the repair's

@@ -5,6 +5,7 @@
 
 source flow/load.tcl
 source flow/diodes.tcl
+source flow/pin_antenna.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -33,6 +34,12 @@ global_connect
 # router's patches
 write_db $build/final.odb
 write_def $build/final.def
+
+# The antenna estimate of every macro and partition input (flow/pin_antenna.py),
+# against the rule's limit of 200. The project's check of the GDS is the
+# rule's own; this report names the pins.
+set over [pin_antenna_over $build/final.odb $build/final_pin_antenna.rpt 200]
+puts "antenna estimate: [llength $over] macro and partition inputs over 200"
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # -- Extraction and timing ----------------------------------------------------

@@ -89,8 +89,8 @@ $(eval $(call stage,lpm_channel,cts,flow/cts.tcl,$(CHANNEL)/place.odb flow/shift
 $(eval $(call stage,lpm_channel,groute,flow/groute.tcl,$(CHANNEL)/cts.odb flow/picture.tcl flow/diodes.tcl))
 $(eval $(call stage,lpm_channel,route,flow/route.tcl,$(CHANNEL)/groute.odb))
 # The channel's ECO runs in rounds too, as the top's does
-$(eval $(call stage,lpm_channel,eco,flow/intrados_lpm/eco.tcl,$(CHANNEL)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/lpm_channel/eco_settings.tcl))
-$(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/eco.odb flow/diodes.tcl))
+$(eval $(call stage,lpm_channel,eco,flow/intrados_lpm/eco.tcl,$(CHANNEL)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/lpm_channel/eco_settings.tcl flow/diodes.tcl flow/pin_antenna.tcl flow/pin_antenna.py))
+$(eval $(call stage,lpm_channel,final,flow/final.tcl,$(CHANNEL)/eco.odb flow/diodes.tcl flow/pin_antenna.tcl flow/pin_antenna.py))
 
 $(eval $(call stage,intrados_lpm,floorplan,flow/intrados_lpm/floorplan.tcl,$(TOP)/synth.v $(CHANNEL_VIEWS)))
 $(eval $(call stage,intrados_lpm,scan,flow/scan.tcl,$(TOP)/floorplan.odb))
@@ -100,8 +100,8 @@ $(eval $(call stage,intrados_lpm,cts,flow/cts.tcl,$(TOP)/place.odb $(wildcard fl
 $(eval $(call stage,intrados_lpm,groute,flow/intrados_lpm/groute.tcl,$(TOP)/cts.odb flow/picture.tcl flow/diodes.tcl))
 $(eval $(call stage,intrados_lpm,route,flow/route.tcl,$(TOP)/groute.odb))
 # The top's ECO runs the partition's ECO in rounds (flow/intrados_lpm/eco.tcl)
-$(eval $(call stage,intrados_lpm,eco,flow/intrados_lpm/eco.tcl,$(TOP)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/intrados_lpm/eco_settings.tcl))
-$(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb flow/diodes.tcl))
+$(eval $(call stage,intrados_lpm,eco,flow/intrados_lpm/eco.tcl,$(TOP)/route.odb flow/eco.tcl flow/intrados_lpm/eco_nets.tcl flow/intrados_lpm/eco_settings.tcl flow/diodes.tcl flow/pin_antenna.tcl flow/pin_antenna.py))
+$(eval $(call stage,intrados_lpm,final,flow/final.tcl,$(TOP)/eco.odb flow/diodes.tcl flow/pin_antenna.tcl flow/pin_antenna.py))
 
 # -- GDS ----------------------------------------------------------------------
 
@@ -132,7 +132,7 @@ $(TOP)/final.gds: $(CHANNEL)/final.gds
 # Each corner's timing view is written in a session of its own. With both
 # corners loaded, the fast view takes the slow clock-to-output and hides
 # hold misses at the top.
-$(eval $(call stamp,$(CHANNEL)/abstract.sha,$(CHANNEL)/final.odb flow/abstract.tcl flow/gating_arcs.tcl flow/load.tcl flow/lpm_channel/settings.tcl constraints/lpm_channel.func.sdc))
+$(eval $(call stamp,$(CHANNEL)/abstract.sha,$(CHANNEL)/final.odb flow/abstract.tcl flow/pin_antenna.py flow/gating_arcs.tcl flow/load.tcl flow/lpm_channel/settings.tcl constraints/lpm_channel.func.sdc))
 
 $(CHANNEL_VIEWS) &: $(CHANNEL)/abstract.sha
 	rm -f $(CHANNEL_VIEWS)

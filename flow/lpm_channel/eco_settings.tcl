@@ -5,8 +5,11 @@
 # ---------------------------------------------------------------------------
 
 # SRAM inputs whose net still breaks the antenna rule after a round of
-# diodes get this buffer beside the pin (flow/eco.tcl)
-set sram_input_buffer         sg13g2_buf_2
+# diodes, or whose antenna estimate is above pin_antenna_limit, get this
+# buffer beside the pin (flow/eco.tcl). The limit is the rule's 200 less a
+# margin for what the estimate leaves out.
+set antenna_input_buffer      sg13g2_buf_2
+set pin_antenna_limit         160
 
 # The ECO's hold repair asks 0.15 ns more on the scan inputs, which shift
 # mode times against the mean clk_scan arrival (flow/eco.tcl)
