@@ -45,9 +45,11 @@ these ports included.
 Release 1.3's channel GDS breaks the kit's antenna rule on three nets into
 ``u_ctx_key``'s inputs (cumulative ratios 278.5, 262.3 and 238.4 against 200),
 which the sign-off's antenna check does not show; section 11 lists it. The flow
-after it (run 23) puts a diode beside every SRAM input. Its channel still fails
-the project's antenna check on one gate pair (251.1), and its top had not been
-checked when these notes were written (Run 23 record).
+after it (run 24) puts a diode beside every SRAM input, estimates the rule at
+every macro and partition input of the routed layout and buffers an input whose
+estimate is above 160. On run 24 the project's antenna check passes at both
+levels, with no gate over 200 beyond the 220 that may stand (Run 24 record).
+Run 24 is not a release.
 
 Release 1.2 (tag ``v1.2``), the release before it, is the channel of
 run 18 and the top of run 18 with ECO 1 (Intrados-LPM ECO 1 Plan), which adds
@@ -435,11 +437,12 @@ Answer-time bound           derived by hand (Intrados-LPM Specification, section
                             500 cycles with ``rsp_ready`` high.
 DRC                         clean at both levels, density not checked, and the top       21
                             checked with the channels as black boxes
-Antenna rule in the GDS     the channel breaks it on three nets into ``u_ctx_key``       23
+Antenna rule in the GDS     the channel breaks it on three nets into ``u_ctx_key``       24
                             (278.5, 262.3 and 238.4 against 200), seen by the
                             project's antenna check with the SRAMs' own metal and
-                            gates; the top was not checked. Run 23's channel, with
-                            diodes at every SRAM input, still fails on one gate pair
-                            (251.1)
+                            gates; the top was not checked. The layout of run 24
+                            passes that check at both levels, and is not a release
+Antenna values in views     the abstracts of ``make views`` carry none, so the chip's    24
+                            router does not see the gates behind the top's inputs
 Capture mode                no constraints, not timed                                    none
 ==========================  ===========================================================  ======

@@ -117,6 +117,9 @@ v1.2    release_1.2                   intrados     ECO 1         +0.030    0    
 23      run23_antenna_diodes          lpm_channel  global route  -0.17     -0.665      +0.02       0         not run       n/a
 23      run23_antenna_diodes          lpm_channel  after ECO     +0.017    0           +0.041      0         0 (sign-off)  n/a
 23      run23_antenna_diodes          intrados     global route  -0.45     n/a         -0.05       0         not run       n/a
+24      run24_pin_antenna             lpm_channel  after ECO     +0.019    0           +0.041      0         0 (sign-off)  413,200
+24      run24_pin_antenna             intrados     global route  -0.251    -0.520      -0.065      0         not run       n/a
+24      run24_pin_antenna             intrados     after ECO     +0.109    0           +0.041      0         0 (sign-off)  434,380
 v1.3    release_1.3                   lpm_channel  after ECO     +0.002    0           +0.046      0         0 (sign-off)  409,037
 v1.3    release_1.3                   intrados     after ECO     +0.056    0           +0.039      0         0 (sign-off)  435,394
 ======  ============================  ===========  ============  ========  ==========  ==========  ========  ============  =========
@@ -135,7 +138,10 @@ signed off. Release 1.3 (``v1.3``, record ``release_1.3``) rebuilt both levels o
 from a clean checkout with the same databases, so its rows are run 21's; it is signed off.
 Run 23 puts antenna diodes at every SRAM input; its record gives the channel's antenna
 check, which still fails on one gate pair, and the top's layout had not ended when it was
-written.
+written. Run 24 buffers the macro and partition inputs whose antenna estimate is above 160;
+the project's antenna check passes on both of its levels and both sign-offs pass. Its
+channel rows take the sign-off's cell area (4.132e+05 um2 in its figures); it is not a
+release.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``, which sign-off's
 ``record`` check asks for; its rows come from both levels' passing sign-offs of run 21, and

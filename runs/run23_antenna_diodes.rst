@@ -91,7 +91,8 @@ The check on run 23's channel GDS (``make lpm_channel-antenna``)::
       gate at (102.60, 1002.27): cumulative ratio 251.1, over 200 from Metal3
     ANTENNA FAIL: 2 failing, 2 standing
 
-**The channel still fails the check, on one gate pair.** It lies inside ``u_ctx_key``, at
+**The channel still fails the check, on one gate pair.** (The Run 24 record establishes
+its net: ``u_ctx_key``'s ``A_BIST_ADDR[1]``, ``net36``.) It lies inside ``u_ctx_key``, at
 y = 1002.27 um, where its pins ``A_ADDR[0]``, ``A_ADDR[1]``, ``A_CLK``, ``A_MEN`` and
 ``A_WEN`` enter. The marker's figures (Metal2 69.3, Metal3 180.9, and 0 on Metal4 and
 above) show that the gate's first diffusion joins it on Metal4. Which net it is was not

@@ -10,8 +10,8 @@
 VIEWS_SOURCE  ?= $(FLOW_BUILD)
 VIEWS_OUT     ?= $(FLOW_BUILD)/views
 VIEWS_THREADS ?= 2
-VIEWS_RUN_lpm_channel  ?= 21
-VIEWS_RUN_intrados_lpm ?= 21
+VIEWS_RUN_lpm_channel  ?= 24
+VIEWS_RUN_intrados_lpm ?= 24
 
 VIEWS_STA      = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_OPENROAD = $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS)

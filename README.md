@@ -56,7 +56,8 @@ multiplexer; the top's clock-gate enables are driven from beside their gates; an
 spare group holds four registers and a tie-high. Run 21
 (`runs/run21_clock_buffers_layout.rst`) is the layout of both levels on the RTL of
 `f45febf` and the flow of `a829d73`. `make` on this branch no longer builds it: the flow
-now puts antenna diodes at every SRAM input (run 23, below and under What is open). One `make signoff`
+now puts antenna diodes at every SRAM input and buffers the macro and partition inputs whose
+antenna estimate is high (run 24, below and under What is open). One `make signoff`
 from a clean checkout of commit `ebb65f2`, at the pinned thread counts, rebuilt run 21 with
 the same databases (byte for byte, the GDS and SPEF files apart from their dates) in 3 h 15
 min and gave **SIGNOFF PASS at `lpm_channel` and at `intrados_lpm`**, with the `record`
@@ -227,18 +228,26 @@ release. On it:
 - `signoff/pending` lists every check that a full sign-off run fails, with its cause. It is
   empty: every check of the `signoff` command passes on release 1.3.
 
-The flow on this branch (run 23, `runs/run23_antenna_diodes.rst`) puts an antenna diode
-beside every SRAM input and keeps the top's diodes at the partitions' edges. What stands on
-it:
+The flow on this branch (run 24, `runs/run24_pin_antenna.rst`) puts an antenna diode
+beside every SRAM input and keeps the top's diodes at the partitions' edges. After routing,
+`flow/pin_antenna.py` estimates the kit's antenna rule at every macro and partition input,
+counting a layer only until a diode or driver joins the pin, and the ECO puts a buffer
+beside each input whose estimate is above 160. The channel's abstract gives each port its
+antenna values. What stands on it:
 
-- **The channel still fails the antenna check** on one gate pair inside `u_ctx_key`, where
-  its pins `A_ADDR[0]`, `A_ADDR[1]`, `A_CLK`, `A_MEN` and `A_WEN` enter: cumulative ratio
-  251.1 from Metal3, against 200 (2 failing, 2 standing at 201.3). Its first diffusion
-  joins it on Metal4. The net was not identified. The router can join a pin's diode by
-  Metal4 (`A_REN`'s net does), and the flow has no step yet that finds such a net or
-  routes it again. This is a miss of `make signoff`.
-- The channel of run 23 gives SIGNOFF PASS (30 passed; func setup +0.017 ns at slow, hold
-  +0.041 ns at fast), while the project's antenna check fails on it as above.
-- The top's layout of run 23 had been routed and its ECO stage was running when the record
-  was written; its sign-off, its antenna check and the project checks had not run. No release is made from this flow
-  until `make signoff` passes on it.
+- The project's antenna check passes at both levels: the channel with 0 failing and 2
+  standing (201.3, the input of `hold8789`), the top, whose GDS holds the four channels,
+  with 0 failing and 4 standing (the same pair, and 200.4 at `_12150_`).
+- The channel gives SIGNOFF PASS (30 passed; func setup +0.019 ns at slow, hold +0.041 ns
+  at fast), and the top SIGNOFF PASS (32 passed; +0.109 ns and +0.041 ns).
+- The ECO left `u_channel1/dsp_data[78]` at an estimate of 179.9 behind its buffer, the
+  router having joined the buffer by Metal5; 178.8 of it is the channel's own wire. The
+  check of the GDS does not flag it.
+- The estimate reads the routed database, not the GDS. On the channel of release 1.3 it read
+  1.0 to 1.6 above the check at seven inputs; an eighth gate pair of that check, at 203.5,
+  was not matched to an input.
+- The hand-off views (`make views`) write their own abstracts, which carry no antenna
+  values; the chip's router does not see the gates behind the top's inputs.
+- Each group of project checks that `make signoff` runs passed on this layout, run one by
+  one and not as one `make signoff` from a clean checkout. No release is made from this
+  flow until `make signoff` passes on it.
